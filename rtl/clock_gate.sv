@@ -1,0 +1,16 @@
+// Latch-based clock gate on the kit's scan-enabled gating cell.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,   // scan_en: opens the gate in shift
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
