@@ -1,0 +1,197 @@
+Design review
+=============
+
+We reviewed the architecture plan against the requirements before any
+design work, by working concrete cases through it step by step: ordinary
+operation, limits, errors and mode changes, and the area, timing and
+clock budgets. Every fault below was shown with a failing case and fixed
+in the plan, and no requirement was eased. Rows R1 to R15 come from the
+first reading and rows C1 to C5 from a second reading of the fixed plan.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - With L = 256 a scan that ended inside an integration left it open,
+       so a commit waited into the next scan, one dump mixed both scans,
+       and a status read on the same handshake never returned while the
+       stream was idle.
+     - serious
+     - ``CONTROL`` has ``COMMIT`` and ``RESTART``, and a commit with no
+       integration open applies at once. Status reads have their own
+       request and acknowledge.
+     - test=scans, test=ring
+   * - R2
+     - The half swap was decided on the product side while the ping-pong
+       buffer let the next frame be rotated earlier, so the first frame
+       of a new integration used the old phases.
+     - serious
+     - The input side counts frames, applies the commit before beat 0 of
+       the first new frame and tags that frame. The halves swap when the
+       tag reaches the lanes.
+     - test=scans
+   * - R3
+     - With the write-pointer synchronizer behind the idle clock gate, a
+       dump after a long idle spell was never seen by the read side, so
+       the FIFO filled and ``s_axis_tready`` stayed low for good.
+     - serious
+     - Synchronizers, reset synchronizers, gate enables and wake-up
+       control stay on ungated clocks.
+     - test=backpressure. An RTL check that no synchronizer clock is
+       gated is planned.
+   * - R4
+     - A frame with ``tlast`` on beat 9 advanced only accumulators 0 to
+       19, which left beams 2 and 3 with a phase step after every such
+       frame.
+     - moderate
+     - Every frame advances all 32 accumulators exactly once, the two phase
+       adders finishing with ``s_axis_tready`` low. Beats past 15 are
+       neither rotated nor accumulated.
+     - test=errors
+   * - R5
+     - At LANES = 7 a frame takes 21 slots, 2% slower than the required
+       144/7 cycles.
+     - moderate
+     - LANES is 6 or 8. Seven lanes would need slots that span two
+       frames.
+     - test=workload (``frame_cycles`` at the chosen LANES)
+   * - R6
+     - The back-pressure threshold was put at 11 frames per channel, but
+       the 72 dump slots stretch 40 frames to 792 cycles, so it is 10.
+     - minor
+     - The specification states 10 frames per channel.
+     - test=backpressure
+   * - R7
+     - A core reset at dump word 300 left the readout with 299 words and
+       no ``tlast``, so the next dump closed an 875-word packet.
+     - serious
+     - The read side holds each word until its handshake and pads a cut
+       dump with zero words up to word 576 and ``tlast``, counting them.
+       The serializer shares ``rst_rd_n``.
+     - test=core_reset
+   * - R8
+     - Frames were accepted about 3 cycles after a core reset, before any
+       commit could cross, so a whole integration was rotated with reset
+       settings.
+     - serious
+     - Settings are invalid after ``rst_core_n`` and ``s_axis_tready``
+       stays low until the first commit, which applies at once.
+     - test=core_reset
+   * - R9
+     - ``rst_rd_n`` alone cleared the dump control asynchronously while
+       the core ran, so near and far banks could disagree on a dump slot,
+       and ``rst_ring_n`` alone could tear a boundary load.
+     - moderate
+     - A far domain samples a foreign reset through two flops and applies
+       it as a synchronous clear. Shadow data flops have no asynchronous
+       reset, hold while ``rst_ring_n`` is asserted and are cleared after
+       its release.
+     - test=ring_reset, test=reset_sweep. A gate-level run with the reset
+       edge moved across one core period is planned and has not been run.
+   * - R10
+     - A shadow write made while a commit was pending, which can last
+       134 us or indefinitely, let the boundary load a mix of two sets of
+       settings.
+     - moderate
+     - Shadow writes and a second commit are refused while a commit is
+       pending, and the sticky ``REFUSED`` bit records it.
+     - test=ring
+   * - R11
+     - Carrying eight 32-bit dump words per slot to a buffer in the middle
+       band needed about 140 wires on each side of the 40 um column gap
+       against about 100 usable tracks.
+     - serious
+     - Each bank channel keeps its half of the dump buffer and sends one
+       word a cycle, about 40 wires a side.
+     - Planned flow run, global route overflow inside the column gap.
+   * - R12
+     - The stacked heights came to 1,288 um against a 1,285 um core with
+       no halos, and the front end started at 62% density while the
+       region east of it sat at 14%.
+     - serious
+     - The phase bank and shadow registers move to the west half of the
+       middle band (front end about 32%), and heights are derived from the
+       synthesized core with halos.
+     - Floorplan and global placement in CI, with utilization per region
+       and a legal macro check.
+   * - R13
+     - At LANES = 6 a frame waits 9 slots behind the one before it, so
+       its last accumulator write comes 42 cycles after its last beat,
+       against a bound of 40.
+     - moderate
+     - At 6 lanes ``s_axis_tready`` is held until a frame's first beat is
+       at most 26 cycles ahead of its first slot.
+     - RTL assertion on the bound of 16 + 144/LANES cycles, exercised by
+       every bench run.
+   * - R14
+     - Two levels of ``sg13g2_slgcp_1`` and their buffers cost about
+       0.7 ns, giving 2.55 ns of insertion and forcing 0.45 ns of padding
+       on the SRAM branch.
+     - moderate
+     - Every flop sits behind exactly one gate level, with 0.45 ns
+       budgeted for a gate and its buffer.
+     - Planned insertion-delay script at the slow corner, after the clock
+       tree.
+   * - R15
+     - The unit estimates add up to about 26,000 cells at LANES = 8, so no
+       choice of LANES reaches the stated 31,000.
+     - moderate
+     - LANES is set nearest 31,000 within 6 to 8 from the first synthesis,
+       and the planned size is corrected to the measured count with no
+       padding and no cut in function.
+     - First synthesis cell count per module, recorded in the
+       specification.
+   * - C1
+     - A dropped first frame of an integration took the half swap with
+       it, so two integrations merged.
+     - serious
+     - The boundary travels as its own ordered marker behind the closing
+       integration's last frame, and it is counted from well-formed
+       frames only.
+     - test=errors
+   * - C2
+     - The last integration of a scan was not dumped until the next scan
+       sent a frame.
+     - serious
+     - The halves swap and the dump starts once the last frame has left
+       the lanes, or once a restart closes a partial integration, with no
+       further frame needed.
+     - test=scans
+   * - C3
+     - With a commit pending and frames back to back, the new settings
+       loaded before the closing frame's last phase advances were
+       written, which corrupted the last accumulators.
+     - serious
+     - At a boundary with a pending commit, ``s_axis_tready`` stays low
+       until the closing frame's last phase advance is written. The
+       settings load next, and then beat 0 is accepted.
+     - test=scans, test=workload
+   * - C4
+     - After a reset of one domain, the asynchronously cleared toggle or
+       Gray pointer could reach the other domain a cycle before its
+       two-flop copy of that reset, and was taken for a new request.
+     - serious
+     - Received toggles and Gray pointers pass through three flops, one
+       more than the foreign reset, and the synchronized foreign reset
+       masks requests and FIFO reads in the same cycle.
+     - test=reset_sweep, test=ring_reset
+   * - C5
+     - A status read that met a core reset had no defined reply.
+     - moderate
+     - Every status read is answered after the node's fixed latency of 8
+       ``clk_ring`` cycles, with ``NOCORE`` set and zero data when the
+       core is in reset or the snapshot has not arrived.
+     - test=ring, test=core_reset
+
+The ``test=`` entries are runs of the top-level testbench, and their
+results are those of the sign-off bench check. Entries marked planned
+have no run yet.
