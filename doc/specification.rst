@@ -1,0 +1,599 @@
+Karpathos-CORR specification
+============================
+
+Karpathos-CORR is one slice of a radio-array correlator. It takes a 32-bit
+AXI4-Stream of eight stations by four beams over four fine channels, removes
+the fringe rate of each station-beam with a phase rotator, forms the 36
+baselines of each beam (autocorrelations included) and accumulates the
+complex products in eight two-port SRAM banks. At the end of an integration
+the banks swap halves, and the finished half drains through an asynchronous
+FIFO to a second stream. A byte-wide register ring loads the phases, the
+rates and the integration length. What is seen at the ports and registers is
+specified in *Karpathos-CORR interface*. This note gives the structure, the
+sizes and the budgets behind it.
+
+The block is one flat level, ``karpathos_corr``, in IHP SG13G2. It holds
+about 31,000 standard cells (estimate) and eight
+RM_IHPSG13_2P_256x32_c2_bm_bist macros. The core clock runs at 137.5 MHz,
+the readout clock at 100 MHz and the ring clock at 20 MHz, all three
+asynchronous. The 16 SRAM clock pins are clocked early on a planned skew
+schedule. We close the block from RTL to GDS in the functional mode
+(``func``) and the scan shift mode (``shift``).
+
+Targets
+-------
+
+The limits below are the specification's. Sign-off judges timing, port
+budgets, layout and IR drop. Project scripts measure insertion delay, skew,
+the schedule, the hold-buffer share, the idle power ratio and the floorplan
+and scan rules.
+
+=========================  ==============================================================
+item                       target
+=========================  ==============================================================
+clocks in ``func``         ``clk_core`` 7.2727 ns (137.5 MHz), ``clk_rd`` 10 ns (100 MHz),
+                           ``clk_ring`` 50 ns (20 MHz), asynchronous to each other
+clocks in ``shift``        the 25 MHz scan clock (40 ns) on all three clock ports, under
+                           the same names
+modes                      ``func`` with ``test_mode`` = 0 and ``scan_en`` = 0, ``shift``
+                           with both at 1
+corners                    setup at slow_1p08V_125C, hold at slow_1p08V_125C and
+                           fast_1p32V_m40C, power and IR drop at typ_1p20V_25C
+uncertainty                setup 3% of the period (0.2182 ns, 0.30 ns and 1.5 ns in
+                           ``func``, 1.2 ns in ``shift``), hold 0.05 ns
+on-chip variation          5% early and late derate on cells and nets
+port budgets in ``func``   ``s_axis_*`` 2.9 ns in and out, ``m_axis_*`` 5.0 ns, ``ring_*``
+                           20 ns, other ports 2.9 ns, counted from the mean clock arrival
+                           at the registers
+port budgets in ``shift``  10 ns in and out on all ports
+drivers and loads          sg13g2_buf_8 on the clock ports and sg13g2_buf_4 on the other
+                           inputs, 50 fF on the ``m_axis_*`` outputs and 10 fF on the
+                           others
+clock crossings            ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with
+                           ``set_false_path -hold``, and no clock groups
+insertion delay            at most 2.7 ns per clock
+skew outside the schedule  at most 0.6 ns
+scheduled offsets          each within 150 ps of its planned value, none larger than 1.5 ns
+hold buffers               under 8% of the standard-cell area
+idle power                 standard-cell power with the stream idle and the ring quiet at
+                           most 15% of full load
+outline                    rectangle, 1.6:1, wide east-west, 53% starting utilization
+layers                     signals on Metal1 to Metal5, grid on Metal5 and TopMetal1,
+                           TopMetal2 left to the chip
+static IR drop             within 3% per rail
+throughput                 at most 18 cycles a frame and 72 dump slots a dump (bench
+                           figures ``frame_cycles`` and ``dump_slots``)
+latency                    last accumulator write at most 16 + N cycles after the frame's
+                           last beat, N = 144/LANES, with no dump in progress
+size                       synthesized netlist at most 1.5 times the planned 62,000 cells
+                           (sign-off size check)
+=========================  ==============================================================
+
+Units and pipeline
+------------------
+
+All units run on ``clk_core`` except the readout and the ring side. The cell
+counts are estimates from the unit contents.
+
+=====================  =====  =====  =======================================================
+module                 clock  cells  contents
+=====================  =====  =====  =======================================================
+``stream_in``          core   300    beat register, beat counter, frame checks, registered
+                                     ``tready``
+``phase_bank``         core   4,500  32 phase accumulators (24-bit phase, 16-bit rate) in
+                                     flops, two adders serving all 32
+``rotator`` x2         core   3,000  phasor lookup (64-entry quarter-wave table, 8 phase
+                                     bits), 8x8 complex multiply, round and saturate to
+                                     symmetric 4-bit
+``frame_buffer``       core   1,300  two halves of 32 x 8 bits (ping-pong)
+``operand_xbar``       core   2,600  one station pair per lane per slot, from a constant
+                                     schedule table built from LANES
+``cmac_lane`` x LANES  core   2,000  x_i * conj(x_j), 8-bit real and imaginary results,
+                                     250 cells a lane
+``result_xbar``        core   600    steers each product to its bank, one write per bank
+                                     per cycle
+``acc_bank`` x8        core   3,200  SRAM wrapper, read-data register, two 16-bit adders,
+                                     write port, first-frame overwrite, 400 cells a bank
+``corr_ctrl``          core   800    slot schedule, integration count, half swap, dump
+                                     slot insertion
+``dump_ctrl``          core   1,300  dump address sequence, 8-word dump buffer,
+                                     per-channel written flags
+``async_fifo``         both   1,800  16 x 32 flops written on ``clk_core``, Gray pointers
+``stream_out``         rd     150    ``m_axis`` registers, padding of a cut dump
+ring side              ring   4,200  ring pipeline, shadow phases and rates, commit and
+                                     status handshakes (``ring_node``, ``config_regs``,
+                                     ``config_xfer``)
+=====================  =====  =====  =======================================================
+
+The SRAM, the clock gate (sg13g2_slgcp_1) and the synchronizers sit behind
+the wrappers ``sram_2p_256x32``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. The flops number about 5,500. Of these 1,280 hold the active
+phase state, 1,280 the shadow settings, 512 the frame buffer, 512 the FIFO,
+256 the read data and 256 the dump buffer.
+
+The table adds up to about 26,000 cells at LANES = 8. A lane is only a few
+hundred cells, so LANES can lower the count but cannot raise it to 31,000.
+We count cells at the first synthesis without the buffers that ABC inserts,
+module by module against this table, and set LANES within 6 to 8 nearest
+31,000. The planned size is then corrected to the measured count, with no
+padding and no cut in function. LANES = 7 is excluded because 144/7 is not a
+whole number of slots, and 21 slots would be 2% slower than required. The
+measured count is recorded in the section "First synthesis" once it has been
+run. The sign-off size check reads the synthesized netlist as written, with
+its buffers, and allows 1.5 times the 62,000 cells planned in the limits.
+
+A frame carries 4 beams x 36 baselines = 144 products. With LANES lanes a
+frame takes N = 144/LANES product slots (18 at LANES = 8). The two
+phase adders advance two accumulators a cycle, so the 32 advances of a frame
+take its 16 beats. Each accumulator advances in the cycle after its sample
+is rotated. The pipeline in ``clk_core`` cycles, counted from the handshake
+of a frame's last beat, is:
+
+==============  ===========================================================================
+cycles          stage
+==============  ===========================================================================
+4               beat register, phase select and phasor lookup, complex multiply, round
+                and saturate, frame buffer write
+at most N - 15  wait behind the previous frame in the ping-pong buffer
+3               operand select, lane multiply, transport to the bank channel
+2               SRAM read (port B), read-data register and add, SRAM write (port A)
+N               product slots
+==============  ===========================================================================
+
+A frame's beats go into the half of the frame buffer that the frame two
+ahead used. That half is free once the previous frame starts its slots, and
+the last beat comes at least 15 cycles after beat 0. Its slots therefore
+start at most N - 15 cycles after its last beat, plus the 4 front-end
+cycles. Adding the stages one after the other gives an upper bound on the
+time to the last accumulator write.
+
+.. code-block:: text
+
+   latency <= 4 + (N - 15) + 3 + 2 + N = 2N - 6,   bound 16 + N
+   LANES = 8:  N = 18, latency <= 30 cycles, bound 34, margin 4
+   LANES = 6:  N = 24, latency <= 42 cycles, bound 40, fails by 2
+
+At LANES = 6, ``s_axis_tready`` is therefore held until a frame's first beat
+is at most 26 cycles ahead of its first slot. The last beat follows the
+first by at least 15 cycles, so the first slot comes at most 11 cycles after
+the last beat and the last write at most 11 + 5 + 24 = 40 cycles after it.
+An RTL assertion checks the bound of 16 + N cycles on each frame in all
+bench runs.
+
+Throughput
+----------
+
+At LANES = 8 a frame takes 18 slots and delivers 16 beats, so the input is
+held for 2 cycles a frame and the sustained rate is one frame per 18 cycles.
+A dump reads 576 words, one from each of the eight banks in a dump slot, so
+it takes 576 / 8 = 72 dump slots. In a dump slot all lanes stall for one
+cycle, and each bank loses one product slot to the dump read.
+
+The FIFO drains at one word per ``clk_rd`` cycle, so a dump takes 576 x 10
+ns = 5.76 us, which is 792 ``clk_core`` cycles. An integration of L frames
+per channel lasts 4L x 18 cycles plus the 72 dump slots of the previous
+dump. The next half swap waits for that dump, so the input is not held when
+
+.. code-block:: text
+
+   4L x 18 + 72 >= 792,   so 72 L >= 720,   so L >= 10
+
+Integrations shorter than 10 frames per channel therefore back-pressure the
+input stream. At L = 10 both sides equal 792. The swap waits only until the
+last dump slot of the previous dump has read the banks, and that slot comes
+about 24 words (16 in the FIFO and 8 in the dump buffer) ahead of the last
+word on ``m_axis``. This is about 33 ``clk_core`` cycles. The three-flop
+pointer synchronizers take back about 7 of them, which leaves about 26
+cycles of margin at L = 10 (estimate). At L = 9 the integration is 72 cycles
+short. The threshold assumes that ``m_axis_tready`` stays high. A slower
+readout stretches the dumps and raises it.
+
+Memories
+--------
+
+Each ``acc_bank`` wraps one RM_IHPSG13_2P_256x32_c2_bm_bist. Port B reads
+and port A writes, both on ``clk_core``. A_BM is tied to all ones, A_DLY and
+B_DLY to 1 as the datasheet requires, and BIST_EN to 0. The banks map onto
+beams and baselines as follows.
+
+======  ====  =================  ===========================
+bank k  beam  baselines          position
+======  ====  =================  ===========================
+0, 1    0     0 to 17, 18 to 35  row 0, west and east column
+2, 3    1     0 to 17, 18 to 35  row 1, west and east column
+4, 5    2     0 to 17, 18 to 35  row 2, west and east column
+6, 7    3     0 to 17, 18 to 35  row 3, west and east column
+======  ====  =================  ===========================
+
+The word address is {ping-pong half, channel[1:0], slot[4:0]}. Of the 256
+words, 2 x 4 x 18 = 144 are used. With LANES = 8, lane l works for bank l in
+each slot. With fewer lanes, the schedule table rotates the lanes over the
+banks so that no bank gets two writes in one cycle.
+
+The accumulate reads the word in cycle 0, registers the read data and adds
+the product in cycle 1, and writes the sum at the next edge. The first frame
+of each channel in an integration writes its product without the add, so no
+clearing pass is needed. A clearing pass would cost 72 extra writes per bank
+per integration. A channel that received no frame in an integration dumps
+zeros, which its written flag selects. Well-formed frames beyond 256 for one
+channel in one integration are discarded and counted.
+
+There is no read-after-write bypass. A word {h, c, s} is read in slot s of a
+frame of channel c and written 2 cycles later. The next read of the same
+word is in slot s of the next frame of that channel, at least N = 18 cycles
+later. Dump slots only lengthen that distance, and dump reads address the
+other half. A bypass would put a comparator and a multiplexer on the
+one-cycle add path for a case that cannot occur. The macro has no conflict
+handling between its ports, so an RTL assertion checks that no read meets a
+pending write.
+
+Sums are 16-bit two's complement. A product has real and imaginary parts of
+at most 7 x 7 + 7 x 7 = 98 in magnitude, so 256 frames give at most 256 x 98
+= 25,088, below 32,767. The word holds {imag[15:0], real[15:0]}.
+
+Clocks, resets and crossings
+----------------------------
+
+The three clocks are asynchronous. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path
+-hold``. The bound keeps the skew between the bits of a Gray count below one
+period of its source clock (7.27 ns at the least). Qualified data has at
+least two periods of the receiving clock (14.5 ns in the core) before its
+qualifier has passed the synchronizer.
+
+=====================================  ===============  ===================================
+crossing                               from, to         scheme
+=====================================  ===============  ===================================
+FIFO write pointer (Gray, 5 bits)      core, rd         three-flop synchronizer
+FIFO read pointer (Gray, 5 bits)       rd, core         three-flop synchronizer
+FIFO words (16 x 32)                   core, rd         qualified by the synchronized write
+                                                        pointer
+commit request (toggle)                ring, core       three-flop synchronizer
+shadow phases, rates, length, restart  ring, core       qualified by the request, held
+                                                        stable until the acknowledge
+commit acknowledge (toggle)            core, ring       three-flop synchronizer
+status request (toggle)                ring, core       three-flop synchronizer
+status acknowledge (toggle)            core, ring       three-flop synchronizer
+status snapshot (84 bits)              core, ring       qualified by the status acknowledge
+``PADDED_WORDS`` (Gray, 16 bits)       rd, core         three-flop synchronizer, then part
+                                                        of the snapshot
+``rst_core_n``                         pin, ring, rd    two-flop synchronizer, applied as a
+                                                        synchronous clear
+``rst_ring_n``, ``rst_rd_n``           pin, core        two-flop synchronizer, applied as a
+                                                        synchronous clear
+each reset pin                         pin, own domain  reset synchronizer, asserted
+                                                        asynchronously, released after two
+                                                        edges
+=====================================  ===============  ===================================
+
+A reset of one domain alone resets that domain and the far ends of the
+crossings that it touches. The behaviour at the ports is given in
+*Karpathos-CORR interface*, section "Resets". A far domain samples the raw
+reset pin through two flops on its clock and applies it as a synchronous
+clear, never as an asynchronous reset of running logic. The shadow data
+flops have no asynchronous reset. They hold while ``rst_ring_n`` is asserted
+and are cleared in the first ring cycle after its release.
+
+Received toggles and Gray pointers pass through three flops, one more than
+the foreign reset. A reset clears the toggles and pointers of its domain
+asynchronously, and the cleared value can look like a new request or a moved
+pointer on the far side. The far side's two-flop copy of that reset arrives
+no later than the cleared value leaves the third flop, and it masks requests
+and FIFO reads in the same cycle.
+
+Each reset must stay low for 8 cycles of the slowest clock that it clears.
+The far domain sees the pin through its two flops within 3 of its edges (one
+more if the first flop resolves late) and clears its toggles at the fourth.
+The reset domain must still be held at that point, or its synchronizers
+would take the far side's stale toggle as a new request. Four edges are the
+least, and we require twice that.
+
+.. code-block:: text
+
+   rst_core_n   core, far ends in ring and rd    slowest clk_ring 50 ns   8 x 50 = 400 ns
+   rst_ring_n   ring, far end in core            slowest clk_ring 50 ns   8 x 50 = 400 ns
+   rst_rd_n     rd, far end in core              slowest clk_rd   10 ns   8 x 10 =  80 ns
+
+Skew schedule
+-------------
+
+The macro's access takes most of the period at the slow corner, and its
+inputs need a long hold. We clock the 16 SRAM clock pins (A_CLK and B_CLK of
+the eight macros) early, at a planned offset of -0.8 ns against the mean
+``clk_core`` arrival at the registers. No other endpoint is scheduled.
+
+The figures below come from the macro's Liberty at each corner, read at a
+clock slew of 0.10 ns and a data slew of 0.06 ns, the worse of rise and
+fall. They rest on the SRAM's model and are estimates. The fast view is
+characterized at -55 C and is used at the fast_1p32V_m40C corner as it is.
+
+=================================================  =====  =======  =====
+arc (ns)                                           slow   typical  fast
+=================================================  =====  =======  =====
+B_DOUT clock to output, 10 fF                      5.32   3.09     1.94
+B_DOUT clock to output, 0.35 ns clock slew, 64 fF  5.50   3.21     2.03
+A_DIN setup                                        -0.84  -0.34    -0.24
+A_DIN hold                                         1.02   0.48     0.37
+A_ADDR and B_ADDR setup                            -0.63  -0.37    -0.21
+A_ADDR and B_ADDR hold                             0.89   0.56     0.37
+A_WEN, A_MEN and B_MEN setup                       0.41   0.26     0.17
+A_WEN, A_MEN and B_MEN hold                        0.41   0.29     0.21
+B_REN setup                                        0.09   0.06     0.05
+B_REN hold                                         0.45   0.31     0.22
+A_CLK and B_CLK minimum pulse width                0.40   0.21     0.12
+=================================================  =====  =======  =====
+
+A_BM has the same tables as A_DIN. It is tied high, so no register launches
+into it and its checks see no path. For the launching registers we take
+sg13g2_sdfrbpq_1, the scan flop that replaces each flop. Its clock to output
+is 0.37 ns at the slow corner and 0.17 ns at the fast corner, and its setup
+at the slow corner is 0.34 ns. Below, T = 7.2727 ns and the setup
+uncertainty is 0.2182 ns. All slacks in this section rest on the macro's
+Liberty and are estimates.
+
+The read path runs from B_CLK to the read-data register. With 5.5 ns of
+access, which covers the table up to a clock slew of 0.35 ns and 64 fF:
+
+.. code-block:: text
+
+   slack = T + 0.8 - 0.2182 - 5.5 x 1.05 - 0.3          = 1.78 ns
+   with the scan flop's setup, 0.34 + 0.05 wire         = 1.69 ns
+   with 5% derate on the clock branches past their common point,
+   0.05 x (0.9 + 1.7)                                   = 1.56 ns (estimate)
+
+The add-to-write path runs from the read-data register through the 16-bit
+add and the first-frame select to A_DIN. A ripple carry at the slow corner
+takes about 16 x 0.12 ns plus an XOR at each end, about 2.3 ns. With 0.2 ns
+for the select and 0.2 ns of wire:
+
+.. code-block:: text
+
+   arrival  = 1.05 x (0.37 + 2.3 + 0.2 + 0.2)           = 3.22 ns
+   required = T - 0.8 - 0.2182 + 0.84 - 0.13            = 6.96 ns
+   slack                                                = 3.7 ns (estimate)
+   slack with the macro's setup taken as 0              = 2.9 ns
+
+Hold at the macro's inputs counts from the early SRAM clock. The derate on
+the clock branches past their common point costs 0.13 ns at the slow corner
+and about 0.07 ns at the fast corner. At the fast corner the offset shrinks with the buffer delays. The
+kit's sg13g2_buf_8 takes 0.087 ns at the fast corner against 0.168 ns at the
+slow corner, so the offset becomes about 0.52 x -0.8 = -0.42 ns.
+
+.. code-block:: text
+
+   slow, A_DIN through one gate:  0.95 x (0.37 + 0.12) - (-0.8 + 1.02) - 0.05 - 0.13 = +0.07 ns
+   slow, address from a flop:     0.95 x  0.37         - (-0.8 + 0.89) - 0.05 - 0.13 = +0.08 ns
+   slow, enables from a flop:     0.95 x  0.37         - (-0.8 + 0.45) - 0.05 - 0.13 = +0.52 ns
+   fast, A_DIN through one gate:  0.95 x (0.17 + 0.05) - (-0.42 + 0.37) - 0.05 - 0.07 = +0.14 ns
+   fast, address from a flop:     0.95 x  0.17         - (-0.42 + 0.37) - 0.05 - 0.07 = +0.09 ns
+   slow, A_DIN with no offset:    0.95 x (0.37 + 0.12) - 1.02 - 0.05                 = -0.60 ns
+
+The offset thus adds 0.8 ns to the read path and turns about 384 input hold
+checks (256 A_DIN, 128 address bits) from -0.6 ns to small positive values.
+At the edge of its tolerance (-0.65 ns) the address hold at the slow corner
+falls to about -0.07 ns, so some delay cells on the address bits are
+expected. One sg13g2_dlygate4sd3_1 (16.3 um2) on each of the 384 pins would
+take about 6,300 um2, about 1% of the standard-cell area.
+
+The schedule is a committed file that lists each of the 16 endpoints, its
+reason and its planned offset. A project script writes the achieved offset
+at the slow corner from the final layout. Planned offsets are fixed before
+the first clock tree and change only with a written reason.
+
+Clock gating and idle power
+---------------------------
+
+With the stream idle and the ring quiet, standard-cell power must be at most
+15% of full load, and clock tree buffers are most of the idle power. Each
+gated flop sits behind one gate level, a ``clock_gate`` wrapper around
+sg13g2_slgcp_1 with its test enable on ``scan_en``. Two levels would cost
+about 0.7 ns of insertion against 0.45 ns for one, which brings the tree to
+2.55 ns and leaves 0.15 ns to the limit.
+
+Units whose registers load on most cycles when active get one gate near the
+root of their branch:
+
+- the rotators, the lanes and the bank registers,
+- the dump buffer and the FIFO write side,
+- the FIFO read data.
+
+Registers that update rarely get fine gates, which are also closed at idle:
+
+- one per phase accumulator (32),
+- one per shadow register (65),
+- one per frame buffer sample pair (32).
+
+The synchronizers, the reset synchronizers, the gate-enable logic and the
+control that wakes a unit stay on ungated clocks. A closed gate then cannot
+block its wake-up, which would otherwise leave a dump after a long idle
+spell unseen and hold the input for good (finding R3 in *Design review*).
+The SRAM branch has no gate, and the macros' enables stay low at idle.
+
+At idle the core tree still drives its trunk and distribution, the clock
+pins of about 80 gates and about 300 ungated flops. We estimate about 7 pF
+of switched capacitance there, against about 40 pF for the whole core tree
+at full load, where the data paths add roughly as much again. This puts the
+idle ratio near 10% (estimate). Idle and full-load power come from two bench
+runs on the final netlist with extracted parasitics at the typical corner,
+compared by a project script.
+
+Clock tree insertion delay
+--------------------------
+
+The ``clk_core`` pin sits on the south edge near x = 600 um, and the trunk
+runs about 1,100 um to a root buffer near the core centre. The farthest sink
+is half the core width plus half its height from the root, about 1,670 um.
+Stage delays below are for the slow corner, with a sg13g2_buf_16 about every
+300 um of wire and about 0.15 ns a stage.
+
+===============  ====  ============================================================
+part             ns    content
+===============  ====  ============================================================
+trunk            0.6   pin to root, four stages
+distribution     0.9   root to a branch, six stages
+gate and buffer  0.45  sg13g2_slgcp_1 (0.26 to 0.33 ns at 24 to 39 fF) and the
+                       sg13g2_buf_8 behind it (0.12 to 0.17 ns)
+leaves           0.35  one buffer and the wire to at most 8 flops
+total            2.3   against a limit of 2.7 ns, which leaves 0.4 ns of margin
+===============  ====  ============================================================
+
+The SRAM branch has the trunk and the distribution but no gate and no leaf
+level, so its 1.5 ns sits 0.8 ns ahead of the registers, as the schedule
+plans. Ungated flops get a balancing delay in place of the gate to stay
+within 0.6 ns of the rest. Leaves drive at most 8 sinks because the kit's
+Liberty limits fanout to 8, on clock nets too. The ``clk_rd`` tree reaches
+only the readout at the east end of the middle band, about 1,900 um from its
+pin. That costs about 1.0 ns of trunk and brings it to about 1.8 ns with its
+gate and leaves. The ``clk_ring`` tree is shorter.
+
+Floorplan
+---------
+
+The core is sized from the macro area and the standard-cell area after scan
+insertion at a starting utilization of 53%, at 1.6:1. A scan flop
+(sg13g2_sdfrbpq_1) is 63.5 um2 and other cells average about 11.5 um2.
+
+.. code-block:: text
+
+   macros   8 x 702.83 x 136.97                       = 770,133 um2
+   cells    63.5 x 5,500 + 11.5 x (C - 5,500)         = 585,000 um2 at C = 26,000
+                                                        643,000 um2 at C = 31,000
+   core     (770,133 + 630,000) / 0.53                = 2,641,760 um2
+   width    sqrt(1.6 x 2,641,760)                     = 2,056 um
+   height   2,056 / 1.6                               = 1,285 um
+
+We size for 630,000 um2 of cells, and the flow rounds the outline to whole
+sites (0.48 um) and rows (3.78 um). The core is recomputed from the first
+synthesis, and the measured size is recorded in the section "First
+synthesis" once it has been run. Data flows west to east.
+
+The bank array is two columns by four rows of SRAMs at the east edge, with a
+40 um gap between the columns. Row r holds beam r, with half 0 in the west
+column. Rows 0 and 1 face each other across channel A and rows 2 and 3
+across channel B. Row 0 is mirrored (MX) at the south edge, row 1 is R0, row
+2 MX and row 3 R0 at the north edge, so all pin edges face a logic channel.
+The macros block Metal1 to Metal4, so signals cross a row only through the
+column gap or around the west end of the array. Macros carry a 10 um halo.
+The heights from south to north are:
+
+===========  ===========  ==============================================================
+band         height (um)  content
+===========  ===========  ==============================================================
+row 0        136.97       banks 0 and 1, pins facing north
+channel A    150          read-data registers, adders, address registers and dump buffer
+                          half of banks 0 to 3, 130 um placeable inside the halos
+row 1        136.97       banks 2 and 3, pins facing south
+middle band  437          1,285 - 4 x 136.97 - 2 x 150, 417 um placeable
+row 2        136.97       banks 4 and 5, pins facing north
+channel B    150          as channel A, for banks 4 to 7
+row 3        136.97       banks 6 and 7, pins facing south
+===========  ===========  ==============================================================
+
+The bank array is 2 x 702.83 + 40 = 1,445.7 um wide. The front end takes the
+rest of the width, 2,056 - 1,445.7 - 10 = 600 um, at full height. It holds
+the stream input at the west pins, the rotators, the frame buffer, the
+operand crossbar, the lanes on its east side and the result crossbar. The
+ring node sits in its north part under the ring pins. Products enter both
+channels from their west ends. The middle band holds the phase bank in its
+west part, the shadow registers and ``config_xfer`` in the middle, and the
+FIFO and the readout toward the east pins. Only 2 x 8 phase bits and the
+frame timing cross from the phase bank to the rotators, and the shadow copy
+is a crossing bounded at 7.0 ns, so neither needs to be close to its reader.
+The phase bank and the shadow registers together would fill about three
+quarters of the band's west half, so the shadow registers take the middle.
+
+================  =============  ======  =====  ========  =======
+region            placeable um2  cells   flops  cell um2  density
+================  =============  ======  =====  ========  =======
+front end         772,000        11,200  1,300  196,400   25%
+middle band       607,000        10,650  3,370  297,700   49%
+channels A and B  378,500        3,900   810    87,000    23%
+total             1,757,500      25,750  5,480  581,100   33%
+================  =============  ======  =====  ========  =======
+
+These densities are estimates at 26,000 cells. At 31,000 cells, grown in
+proportion, the front end comes to about 30% (finding R12 in *Design
+review*). The middle band is the densest region, so its height is checked
+first. At 60% density it needs about 300,000 / 0.6 / 1,456 = 340 um of
+placeable height, which the 417 um cover.
+
+The column gap joins the middle band to both channels. It carries one 32-bit
+dump word per channel from the dump buffer halves to the FIFO, the clock
+branches and some control, about 40 wires on each side (finding R11 in
+*Design review*). The vertical layers Metal2 and Metal4 offer 40 / 0.48 = 83
+tracks each in the gap, and about 100 of the 166 remain after pin access and
+the macro edges. Keeping the dump buffer in the channels is what keeps this
+low. Eight words per dump slot into the middle band would need about 140
+wires a side.
+
+=====  ======  ==============================  ===========================================
+edge   layer   place                           ports
+=====  ======  ==============================  ===========================================
+west   Metal3  centred on the core height      ``s_axis_*`` (37)
+east   Metal3  centred on the middle band      ``m_axis_*`` (35)
+north  Metal2  over the front end              ``ring_*`` (18)
+south  Metal2  ending just west of bank row 0  clocks, resets, ``test_mode``, ``scan_en``,
+                                               ``scan_in`` and ``scan_out`` (32)
+=====  ======  ==============================  ===========================================
+
+Pins sit on one track in twelve, so the west group spans about 190 um.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, Metal5 horizontal straps and
+TopMetal1 vertical straps. The TopMetal1 straps carry the block's supply
+pins, and nothing of the block is drawn on TopMetal2. The Metal5 straps run
+over the SRAMs too, where they cross the macros' Metal4 VDD!, VDDARRAY! and
+VSS! pins. The macro's VDD! pins in the periphery are only 47 um high, and
+its VDDARRAY! pins start 53.4 um from the pin edge, so over the macros the
+Metal5 straps must be at most about 40 um apart per net. VDD! and VDDARRAY!
+both join VDD.
+
+The limit is 3% of 1.20 V, 36 mV per rail, at the typical corner with the
+workload's power. From the macro's typical Liberty a write takes 33.4 pJ and
+a read 26.0 pJ, so a macro at full load takes about (33.4 + 26.0) x 137.5
+MHz = 8.2 mW, and the eight about 65 mW. With about 25 mW of standard cells
+the block draws about 75 mA (estimate). The macros draw about 71 nA/um2, and
+a Metal5 strap at 40 um pitch collects about 2.8 uA per um of its length
+over them. The standard cells draw about 12 nA/um2 on average and about 18
+nA/um2 in the middle band.
+
+.. code-block:: text
+
+   Metal5 over a macro, 2 um wide, fed by TopMetal1 at a 150 um pitch:
+       2.8e-6 A/um x (0.103 / 2) ohm/um x 150^2 / 8     = 0.4 mV
+   Metal1 rail between Metal5 straps 40 um apart, its via stack 40 ohm:
+       18 nA/um2 x 7.56 um x 40 um x 40 ohm             = 0.2 mV
+
+These are well inside 36 mV (estimate). The strap spacing over the macros is
+set by their pins rather than by static drop.
+
+Scan
+----
+
+Scan flops replace all flops after synthesis. A chain never mixes clock
+domains, so no lockup latches are needed. There are twelve chains, given in
+*Karpathos-CORR interface*, section "Scan".
+
+.. code-block:: text
+
+   clk_core   about 3,900 flops    8 chains   about 490 each
+   clk_ring   about 1,500 flops    3 chains   about 500 each
+   clk_rd     about 100 flops      1 chain
+
+No chain is longer than about 520 flops, which takes 20.8 us a pattern at 25
+MHz. Chains are stitched by location inside each clock-gate group, so that
+neighbours share a leaf branch and need little hold repair in ``shift``. No
+chain ends on the first stage of a synchronizer. ``test_mode`` bypasses the
+reset synchronizers, so the reset pins drive the register resets directly,
+and ``scan_en`` opens all clock gates. The macros are not on any chain and
+their BIST ports are tied off. The scan ports stand in the RTL with
+``scan_out`` tied low and are listed as inserted. A project script simulates
+a shift through all chains.
+
+First synthesis
+---------------
+
+The first synthesis has not been run yet.
+
