@@ -350,7 +350,8 @@ Registers
      - ``STATUS``
      - read, core snapshot
      - bit 0 settings valid, bit 1 integration open, bit 2 dump active,
-       bit 3 half being written; 31:16 integrations closed since
+       bit 3 SRAM half for the next products (0 after ``rst_core_n``,
+       toggled at every swap); 31:16 integrations closed since
        ``rst_core_n`` (wraps)
    * - 0x43
      - ``FRAMES``
@@ -399,6 +400,10 @@ Where requests meet
        next frame's first beat
    * - commit with no integration open
      - applied at once, within 8 ``clk_core`` cycles of reaching the core
+   * - commit and the first beat of a frame in one cycle, no integration
+       open
+     - the beat is accepted and opens an integration; the commit waits
+       for its close
    * - close while the previous dump runs
      - the swap waits for the dump to end; frames wait behind it
    * - status read while idle

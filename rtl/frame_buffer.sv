@@ -1,0 +1,30 @@
+// Ping-pong buffer of rotated 4-bit samples, two halves of one frame each.
+module frame_buffer (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         write_enable,
+  input  logic         write_half,
+  input  logic [3:0]   write_pair,
+  input  logic [15:0]  write_data,    // sample 2b+1 in 15:8, sample 2b in 7:0
+  output logic [511:0] samples        // 8 bits per sample, half 1 above half 0
+);
+
+  logic [31:0] pair_enable;
+  logic [31:0] pair_clock;
+
+  for (genvar p = 0; p < 32; p++) begin : g_pair
+    assign pair_enable[p] = write_enable & (write_half == 1'(p / 16)) & (write_pair == 4'(p % 16));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pair_enable[p]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clock[p])
+    );
+
+    always_ff @(posedge pair_clock[p]) begin
+      samples[16*p +: 16] <= write_data;
+    end
+  end
+
+endmodule
