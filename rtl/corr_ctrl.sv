@@ -191,14 +191,32 @@ module corr_ctrl
   end
 
   // LATENCY CHECK
-  // The frame that issues its last slot is queue entry read_pointer - 1. With
-  // no dump running, its token must have arrived less than WINDOW cycles
-  // before: 3 cycles after its last beat, 5 cycles before its last write, and
-  // within 16 + SLOTS cycles of the beat in all.
+  // The frame that issues its last slot is queue entry read_pointer - 1. Its
+  // token must have arrived less than WINDOW cycles before: 3 cycles after its
+  // last beat, 5 cycles before its last write, and within 16 + SLOTS cycles of
+  // the beat in all. The bound holds only for a frame that no dump delayed, so
+  // each entry remembers whether a dump ran while it waited, including one cut
+  // short by a readout reset.
   localparam int WINDOW = 9 + SLOTS;
 
+  logic [3:0] delayed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (token_valid && write_pointer[1:0] == 2'(i)) begin
+          delayed[i] <= dump_active;
+        end else if (dump_active) begin
+          delayed[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
-    !last_issue || dump_active || $past(dump_active, WINDOW)
+    !last_issue || dump_active || delayed[2'(read_pointer - 3'd1)]
     || 3'(read_pointer - 3'd1 - $past(write_pointer, WINDOW)) <= 3'd3);
 
 endmodule
