@@ -1,0 +1,24 @@
+include = "signoff/karpathos_corr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/karpathos_corr/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/karpathos_corr/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/karpathos_corr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
