@@ -22,3 +22,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_stream_out.padded_gray"]
+stages = 3
+reason = "Gray-coded FIFO pointers and the padded-word count, one bit changing per update; three flops so that the two-flop foreign reset always arrives first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_xfer.commit_toggle", "u_config_xfer.commit_ack", "u_config_xfer.status_toggle", "u_config_xfer.status_ack"]
+stages = 3
+reason = "request and acknowledge toggles of the commit and status handshakes; three flops so that the two-flop foreign reset always arrives first"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.shadow_phase", "u_config_regs.shadow_rate", "u_config_regs.shadow_length", "u_config_regs.restart"]
+reason = "shadow settings, held stable from the commit request until its acknowledge and copied by the core only while the synchronized request is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_xfer.snapshot_core"]
+reason = "status snapshot, taken in the core on a synchronized request and loaded in the ring domain only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_rd_n", "rst_ring_n"]
+reason = "each reset pin reaches its own reset synchronizer and the two-flop samplers of the far domains"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_rd_n", "rst_ring_n"]
+reason = "in scan shift test_mode routes the reset pins past the synchronizers so that the tester controls every reset directly"
