@@ -6,7 +6,9 @@ design work, by working concrete cases through it step by step: ordinary
 operation, limits, errors and mode changes, and the area, timing and
 clock budgets. Every fault below was shown with a failing case and fixed
 in the plan, and no requirement was eased. Rows R1 to R15 come from the
-first reading and rows C1 to C5 from a second reading of the fixed plan.
+first reading, rows C1 to C5 from a second reading of the fixed plan,
+and row D1 from the first bring-up of the RTL, which changed the dump
+path and was reviewed the same way.
 
 Findings
 --------
@@ -191,6 +193,15 @@ Findings
        ``clk_ring`` cycles, with ``NOCORE`` set and zero data when the
        core is in reset or the snapshot has not arrived.
      - test=ring, test=core_reset
+   * - D1
+     - With an 8-word dump buffer, dump slots came exactly at the FIFO's
+       drain rate of one per 11 cycles, so an integration of 10 frames per
+       channel still held the input for a few cycles, against R6.
+     - minor
+     - A 3-word output queue behind the dump buffer lets dump slots come
+       every 10 cycles and keeps the FIFO full. The column gap still
+       carries one 32-bit word per bank channel.
+     - test=backpressure, test=workload
 
 The ``test=`` entries are runs of the top-level testbench, and their
 results are those of the sign-off bench check. Entries marked planned

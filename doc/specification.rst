@@ -96,7 +96,8 @@ module                 clock  cells  contents
                                      write port, first-frame overwrite, 400 cells a bank
 ``corr_ctrl``          core   800    slot schedule, integration count, half swap, dump
                                      slot insertion
-``dump_ctrl``          core   1,300  dump address sequence, 8-word dump buffer,
+``dump_ctrl``          core   1,300  dump address sequence, 8-word dump buffer and a
+                                     3-word output queue,
                                      per-channel written flags
 ``async_fifo``         both   1,800  16 x 32 flops written on ``clk_core``, Gray pointers
 ``stream_out``         rd     150    ``m_axis`` registers, padding of a cut dump
@@ -132,8 +133,8 @@ of a frame's last beat, is:
 ==============  ===========================================================================
 cycles          stage
 ==============  ===========================================================================
-4               beat register, phase select and phasor lookup, complex multiply, round
-                and saturate, frame buffer write
+5               beat register, phase select, phasor lookup, complex multiply in two
+                halves, round and saturate, frame buffer write
 at most N - 15  wait behind the previous frame in the ping-pong buffer
 3               operand select, lane multiply, transport to the bank channel
 2               SRAM read (port B), read-data register and add, SRAM write (port A)
@@ -143,15 +144,20 @@ N               product slots
 A frame's beats go into the half of the frame buffer that the frame two
 ahead used. That half is free once the previous frame starts its slots, and
 the last beat comes at least 15 cycles after beat 0. Its slots therefore
-start at most N - 15 cycles after its last beat, plus the 4 front-end
-cycles. Adding the stages one after the other gives an upper bound on the
+start at most N - 15 cycles after its last beat, plus the 5 front-end
+cycles. The RTL splits the rotator's multiply over two cycles to meet the
+period, one cycle more than the first estimate of 4. Adding the stages one after the other gives an upper bound on the
 time to the last accumulator write.
 
 .. code-block:: text
 
-   latency <= 4 + (N - 15) + 3 + 2 + N = 2N - 6,   bound 16 + N
-   LANES = 8:  N = 18, latency <= 30 cycles, bound 34, margin 4
-   LANES = 6:  N = 24, latency <= 42 cycles, bound 40, fails by 2
+   latency <= 5 + (N - 15) + 3 + 2 + N = 2N - 5,   bound 16 + N
+   LANES = 8:  N = 18, latency <= 31 cycles, bound 34, margin 3
+   LANES = 6:  N = 24, latency <= 43 cycles, bound 40, fails by 3
+
+The bound is loose: the frame buffer releases a half 7 slots before its
+frame ends, and the longest latency measured in simulation at LANES = 8
+is 28 cycles.
 
 At LANES = 6, ``s_axis_tready`` is therefore held until a frame's first beat
 is at most 26 cycles ahead of its first slot. The last beat follows the
@@ -595,5 +601,48 @@ a shift through all chains.
 First synthesis
 ---------------
 
-The first synthesis has not been run yet.
+We synthesized the complete RTL at LANES = 8 with the flow's settings
+(ABC mapping for area, ABC buffers removed, clock gates kept) and counted
+cells per module with ``scripts/module_cells.py`` on the hierarchical
+statistics, buffers left out. The count is 31,218 cells, of which 8 are
+the SRAM macros and 16 their tie cells, so the design meets the planned
+31,000 standard cells with LANES at its planned value of 8 and no
+padding. LANES = 6 would remove about 900 lane cells but adds about
+1,800 in the operand crossbar and 800 in the result crossbar, and it
+lengthens a frame to 24 cycles, so we keep 8. The flat netlist that the
+flow writes, buffers included, has 33,078 cells and 6,019 flops after
+scan replacement.
+
+======================  =====  ===========  =====================
+module                  count  cells         plan (estimate)
+======================  =====  ===========  =====================
+``phase_bank``          1      5,798        4,500
+``rotator``             2      4,541        3,000
+``operand_xbar``        1      4,141        2,600
+``cmac_lane``           8      3,688        2,000
+``config_regs``         1      3,146        ring side 4,200
+``config_xfer``         1      306
+``ring_node``           1      233
+``async_fifo``          1      2,739        1,800
+``acc_bank``            8      2,696        3,200
+``dump_ctrl``           1      1,751        1,300
+``stream_in``           1      839          300
+``frame_buffer``        1      576          1,300
+``corr_ctrl``           1      258          800
+``stream_out``          1      213          150
+``result_xbar``         1      0 (wiring)   600
+wrappers                       291
+total                          31,218       about 26,000
+======================  =====  ===========  =====================
+
+The phase bank and the crossbars come out larger than planned, because the
+32-way selects of phase and rate and the 16-way operand fan-out synthesize
+to wide multiplexers. The result crossbar is plain wiring at LANES = 8,
+where lane l always serves bank l. The frame buffer is smaller because its
+fine clock gates replace the load multiplexers.
+
+From this synthesis the floorplan script sizes the core at
+2,080.3 x 1,300.3 um (1.6 to 1) for 663,033 um2 of standard cells after
+scan replacement and 770,133 um2 of macros, a starting utilization of
+52.98%.
 
