@@ -8,7 +8,7 @@ clock budgets. Every fault below was shown with a failing case and fixed
 in the plan, and no requirement was eased. Rows R1 to R15 come from the
 first reading, rows C1 to C5 from a second reading of the fixed plan,
 and row D1 from the first bring-up of the RTL, which changed the dump
-path and was reviewed the same way.
+path. Row D1 has not had an independent review.
 
 Findings
 --------
