@@ -1253,9 +1253,18 @@ module karpathos_corr_tb;
   endtask
 
   // CORE RESET
+  // A real word that is zero cannot be told from padding.
+  function automatic void check_cut_dump(int words, bit valid_at_reset);
+    if (int'(valid_at_reset) > last_pad_prefix || int'(valid_at_reset) < last_pad_prefix - last_pad_ambiguous ||
+        last_pad_prefix + last_pad_zeros != WORDS_PER_DUMP - words)
+      fail($sformatf("dump cut at word %0d with tready low: %0d held words and %0d zero words followed",
+                     words, last_pad_prefix, last_pad_zeros));
+  endfunction
+
   task automatic test_core_reset();
     int words;
     bit valid_at_reset;
+    int mark;
 
     // beats wait from the first cycle after the reset until the first commit
     rst_core_n = 1'b0;
@@ -1301,16 +1310,68 @@ module karpathos_corr_tb;
     wait_core(100);
     ready_percent = 100;
     wait_output_done();
-    // A real word that is zero cannot be told from padding.
-    if (int'(valid_at_reset) > last_pad_prefix || int'(valid_at_reset) < last_pad_prefix - last_pad_ambiguous ||
-        last_pad_prefix + last_pad_zeros != WORDS_PER_DUMP - words)
-      fail($sformatf("dump cut at word %0d with tready low: %0d held words and %0d zero words followed",
-                     words, last_pad_prefix, last_pad_zeros));
+    check_cut_dump(words, valid_at_reset);
     settle();
     check_registers();
     commit();
     source.push_frames(8);
     settle();
+    check_registers();
+
+    // next dump queued behind the padding
+    plan_random(1, 4000);
+    load_plan();
+    ready_percent = 60;
+    source.push_frames(8);
+    wait_until_words(random_range(100, 450));
+    ready_percent = 0;
+    wait_core(300);
+    words          = out_position;
+    valid_at_reset = m_axis_tvalid;
+    pulse_resets(1, 0, 0);
+    wait_core(300);
+    commit();
+    source.push_frames(4);
+    wait_stream_done();
+    wait_core(400);
+    if (!pad_mode || model.dumps.size() != 1)
+      fail("stimulus: the new dump did not close while the cut dump was held");
+    mark = dumps_received;
+    ready_percent = 100;
+    wait_output_done();
+    check_cut_dump(words, valid_at_reset);
+    if (dumps_received != mark + 1) fail($sformatf("%0d dumps after the padding, expected 1", dumps_received - mark));
+    settle();
+    check_registers();
+
+    // reset with a close waiting, then a restart
+    // The second close waits for the first dump when the reset hits, and the
+    // restart commit must then be the first close after the release.
+    mark = model.dump_count;
+    source.push_frames(12);
+    for (int guard = 0; model.dump_count < mark + 2; guard++) begin
+      @(posedge clk_core);
+      if (guard == 20000) begin
+        fail("stimulus: the second integration never closed");
+        break;
+      end
+    end
+    wait_core(20);
+    if (model.dumps.size() == 0 || (current_open && out_position > WORDS_PER_DUMP - 40))
+      fail("stimulus: the first dump is not running when the reset hits");
+    pulse_resets(1, 0, 0);
+    wait_core(300);
+    plan_length = 8'd3;
+    load_plan();
+    commit();
+    source.push_frames(3);
+    wait_stream_done();
+    wait_core(150);
+    mark = dumps_received;
+    commit(1);
+    settle();
+    if (dumps_received != mark + 1)
+      fail($sformatf("%0d dumps after a restart commit with 3 frames open, expected 1", dumps_received - mark));
     check_registers();
   endtask
 
@@ -1557,6 +1618,37 @@ module karpathos_corr_tb;
       ring_packet(8'h00, 8'h1f, ADDR_PHASE + 8'd30, 32'h5a12_3456, 7, 1, CHECK_EXACT, packet_id);
     end
     ring_read(ADDR_PHASE + 8'd30);
+    check_registers();
+
+    // status read behind one for another node
+    // A cut-off status read for the next node comes first, one idle byte
+    // ahead, so the two ADDR bytes are only four clk_ring cycles apart. A frame
+    // is dropped between them, and only a snapshot taken for this node's own
+    // packet counts it.
+    commit();
+    settle();
+    begin
+      int          passing_id;
+      int          own_id;
+      int          dropped_before;
+      logic [31:0] expected;
+      dropped_before = model.dropped_frames;
+      while (ring.tx.size() > 0) @(posedge clk_ring);
+      @(posedge clk_ring);
+      #1.0;
+      ring_packet(8'h01, 8'h00, ADDR_STATUS, 32'h0, 3, 0, CHECK_NONE, passing_id, 1, 0);
+      ring_packet(8'h00, 8'h00, ADDR_FRAMES, 32'h0, 7, 1, CHECK_LIVE, own_id, 1, 0);
+      wait_ring(7);
+      source.push_bad_frame(BAD_SHORT, 1, 2'(random32()));
+      ring_wait(own_id);
+      if (model.dropped_frames != dropped_before + 1) fail("stimulus: the short frame was not taken in time");
+      expected = model.read_register(ADDR_FRAMES);
+      if (ring.reply_data[own_id] !== expected)
+        fail($sformatf("FRAMES read behind a status read for another node is %08h, expected %08h",
+                       ring.reply_data[own_id], expected));
+    end
+    commit(1);
+    settle();
     check_registers();
   endtask
 
