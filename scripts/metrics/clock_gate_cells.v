@@ -1,0 +1,27 @@
+// Simulation models of the kit's clock gates, which Liberty-derived models leave out.
+module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+
+  reg enable_latched;
+
+  always @*
+    if (!CLK) enable_latched = GATE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable_latched;
+
+  always @*
+    if (!CLK) enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
