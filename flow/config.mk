@@ -6,7 +6,7 @@ FLOW_DIR := $(PROJECT_DIR)/flow
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # SOURCES AND VIEWS
 DESIGN_FILES := $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json 2>/dev/null)
@@ -58,12 +58,25 @@ export SCAN_CHAINS_RING = 3
 export SCAN_CHAINS_READ = 1
 
 # CLOCK TREE
+# Leaves drive at most 8 sinks, the kit's fanout limit. Buffers every 200 um and clusters of at most
+# 100 um gave 0.35 ns less insertion than 100 um and no diameter limit.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+
+# TIMING ECO
+# Repair on the routed nets' extracted parasitics, before the rows are filled.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+
+# FINISHING
+# Decap cells break M1.b beside some cells, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,8 +1,15 @@
-# Port budgets count from the mean clock arrival, which exists only now: the constraints are read again
-# with the tree in place before timing repair.
+# CONSTRAINTS WITH THE TREE
+# Port budgets count from the mean clock arrival, which exists only now, so the constraints are read
+# again with propagated clocks.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+source $::env(PROJECT_DIR)/flow/sram_clock.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
 repair_timing_helper
 detailed_placement
-global_connect

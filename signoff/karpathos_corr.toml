@@ -1,5 +1,7 @@
 include = "signoff/karpathos_corr.limits.toml"
 design = "design.json"
+# A whole run on this 2.7 mm2 core takes over an hour; the DRC tiles set the pace
+patience = 2
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/karpathos_corr/base/1_2_yosys.v"
@@ -62,3 +64,9 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_core_n", "rst_rd_n", "rst_ring_n"]
 reason = "in scan shift test_mode routes the reset pins past the synchronizers so that the tester controls every reset directly"
+
+# DECKS
+# Over 10,000 cells a release run leaves the kit's extra rules out, and with them in, the deck did not
+# finish two of its parts within the time-out on this core. Every other run follows the release.
+[decks]
+extra_rules = false
