@@ -114,7 +114,9 @@ Findings
      - serious
      - Each bank channel keeps its half of the dump buffer and sends one
        word a cycle, about 40 wires a side.
-     - Planned flow run, global route overflow inside the column gap.
+     - Global route of runs grt-2 and route-3: no overflow anywhere,
+       including the column gap (86 and 90 nets beside the SRAM rows
+       against about 110 usable tracks).
    * - R12
      - The stacked heights came to 1,288 um against a 1,285 um core with
        no halos, and the front end started at 62% density while the
@@ -123,8 +125,9 @@ Findings
      - The phase bank and shadow registers move to the west half of the
        middle band (front end about 32%), and heights are derived from the
        synthesized core with halos.
-     - Floorplan and global placement in CI, with utilization per region
-       and a legal macro check.
+     - CI runs the flow through detailed placement with the floorplan
+       check and a legal macro check; run place-1 gave 36.8% in the front
+       end and 44.9% in the middle band.
    * - R13
      - At LANES = 6 a frame waits 9 slots behind the one before it, so
        its last accumulator write comes 42 cycles after its last beat,
@@ -141,8 +144,9 @@ Findings
      - moderate
      - Every flop sits behind exactly one gate level, with 0.45 ns
        budgeted for a gate and its buffer.
-     - Planned insertion-delay script at the slow corner, after the clock
-       tree.
+     - ``make metric-clocks`` on run route-3b at the slow corner: 2.05 ns
+       at the latest phase accumulator flop, 1.87 ns at the latest stream
+       input flop, 2.19 ns for the whole of ``clk_core``.
    * - R15
      - The unit estimates add up to about 26,000 cells at LANES = 8, so no
        choice of LANES reaches the stated 31,000.
@@ -150,8 +154,8 @@ Findings
      - LANES is set nearest 31,000 within 6 to 8 from the first synthesis,
        and the planned size is corrected to the measured count with no
        padding and no cut in function.
-     - First synthesis cell count per module, recorded in the
-       specification.
+     - First synthesis: 31,218 cells at LANES = 8, recorded per module
+       in the specification.
    * - C1
      - A dropped first frame of an integration took the half swap with
        it, so two integrations merged.

@@ -646,3 +646,10 @@ From this synthesis the floorplan script sizes the core at
 scan replacement and 770,133 um2 of macros, a starting utilization of
 52.98%.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c42bead, the last one that changed it. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
