@@ -39,7 +39,7 @@ final:
 # away everything from fill on.
 eco: $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/6_*
-	$(ORFS) finish
+	$(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl finish
 
 # LAYOUT PICTURES
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -205,6 +205,7 @@ ci:
 # The whole sign-off: the flow to GDS with its ECO, the views, the command and the project's measurements
 signoff:
 	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) views
 	signoff run $(CONFIG) --out build/signoff/full; status=$$?; \
 	$(MAKE) metrics || status=1; exit $$status

@@ -74,8 +74,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 
 # TIMING ECO
-# Repair on the routed nets' extracted parasitics, before the rows are filled.
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+# The ECO is a stage of its own on the routed database (make eco), which passes flow/eco.tcl as
+# PRE_FILLCELL_TCL, so that make final alone rebuilds the database before it.
 
 # FINISHING
 # Decap cells break M1.b beside some cells, so the rows get plain fill only.

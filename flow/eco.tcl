@@ -194,11 +194,6 @@ if {[check_antennas]} {
 }
 global_connect
 
-# FIGURES
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_cap -max_fanout -violators
+# The session ends without another extraction, which would drop the router's patches (Metal2 to Metal4
+# minimum area) from the database that fill and the final report write. Slack after the ECO is read in
+# the final report.

@@ -7,28 +7,33 @@ fast corners unless a sign-off run is named. Area is the standard-cell area
 without fill. A run with a record of its own has its name in bold in the
 notes.
 
-==========  ==============  ==========  =========  ==========  ========  ==========  ==========  ====================================
-run         stage reached   WNS (ns)    TNS (ns)   hold (ns)   overflow  DRC         area (um2)  notes
-==========  ==============  ==========  =========  ==========  ========  ==========  ==========  ====================================
-place-1     placement       -0.28       -2.83      not read    not run   not run     693,358     ideal clocks; ``runs/placed.png``
-pdn-m5      floorplan       not run     not run    not run     not run   not run     not read    **pdn-m5**, PDN-0179 in 5 trials
-cts-stub    clock tree      >= 0        0          +0.050      not run   not run     790,741     **cts-stub**, 1,021 hold buffers
-cts-trials  clock tree      not read    not read   not read    not run   not run     not read    **cts-trials**, insertion 2.30 ns
-cts-1       clock tree      +0.115      0          +0.051      not run   not run     767,673     **cts-1**, 35 hold buffers
-grt-1       global route    not read    not read   not read    1 to 2    not run     not read    **grt-1**, stopped, not converging
-route-1     final, GDS      -1.754      -15.38     -0.150      0         0 (router)  771,539     **route-1**; sign-off: -2.59 setup
-route-2     global route    not read    not read   -0.068      0         not run     not read    stopped, superseded by route-3
-route-3     see below
-==========  ==============  ==========  =========  ==========  ========  ==========  ==========  ====================================
+==========  =============  ==========  ==========  ==========  ========  ==========  ==========  ================================================
+run         stage reached  WNS (ns)    TNS (ns)    hold (ns)   overflow  DRC         area (um2)  notes
+==========  =============  ==========  ==========  ==========  ========  ==========  ==========  ================================================
+place-1     placement      -0.28       -2.83       not read    not run   not run     693,358     ideal clocks, ``runs/placed.png``
+pdn-m5      floorplan      not run     not run     not run     not run   not run     not read    **pdn-m5**, PDN-0179 in 5 trials
+cts-stub    clock tree     met         0           +0.050      not run   not run     790,741     **cts-stub**, 1,021 hold buffers
+cts-trials  clock tree     not read    not read    not read    not run   not run     not read    **cts-trials**, insertion 2.30 ns
+cts-1       clock tree     +0.115      0           +0.051      not run   not run     767,673     **cts-1**, 35 hold buffers
+grt-1       global route   not read    not read    not read    1 to 2    not run     not read    **grt-1**, stopped, not converging
+route-1     final, GDS     -2.592 (s)  -40.1 (s)   -0.130 (s)  0         0 (router)  771,539     **route-1**
+route-2     global route   not read    not read    -0.068      0         not run     not read    stopped, superseded by route-3
+route-3b    final, GDS     -0.220 (s)  -1.726 (s)  +0.036 (s)  0         0 (s)       770,890     **route-3**, without the ECO, ``runs/final.png``
+route-3     final, GDS     -0.209 (s)  -0.419 (s)  met (s)     0         9,742 (s)   771,583     **route-3**, with the ECO, minimum-area markers
+==========  =============  ==========  ==========  ==========  ========  ==========  ==========  ================================================
 
-The DRC column counts the detailed router's markers. The kit's deck runs in
-sign-off.
+The DRC column counts the detailed router's markers, or the kit's deck where
+marked (s). Figures marked (s) come from a sign-off run on that database, with
+extracted parasitics at each corner.
 
 Notes on runs without a record of their own:
 
 - place-1 rebuilt synthesis, floorplan and placement at full size (core
   2,080.32 x 1,300.32 um, 52.98% expected utilization). Its slack is the
   flow's, with the flow's constraints and ideal clocks.
+- route-3b is the database in ``build/flow`` and the one that sign-off judged.
+  Its ECO rerun, with the extraction that dropped the router's patches taken
+  out, had not finished when this table was written.
 - route-2 built the clock tree with Metal4 wire for clock nets (cts-2, the tree
   of route-3) and was stopped in the hold repair after global routing, once
   grt-1 and route-1 had shown that its layer adjustments sent nets around the

@@ -10,7 +10,14 @@ its repair ended at +0.001 ns setup and +0.052 ns hold with 77 hold buffers.
 Detailed routing went from 18,639 markers after the first pass to none.
 
 Route-3b is the same routed database finished without the timing ECO, so that a
-sign-off run could start while the ECO ran. Its figures against route-1:
+sign-off run could start while the ECO ran. That run (``build/signoff/full``)
+passed 26 checks, drc, lvs, routing, antenna, ir, power, equiv, rtl and gatesim
+among them, and failed slack, electrical, clocks and record::
+
+   SIGNOFF FAIL karpathos_corr (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The hold buffers of route-3b take 1,453 um2, 0.19% of the standard-cell area
+(``scripts/metrics/hold_buffers.tcl``). Its figures against route-1:
 
 =========================================  ===================  ===================
 figure                                     route-1              route-3b
@@ -69,3 +76,43 @@ Note that a GDS streamed in a copy of the flow's work folder at another depth
 loses its LEF macros (the LEF paths in ``objects/klayout.lyt`` are relative),
 and the mirrored SRAMs then land one macro height too low. The route-3b GDS was
 streamed again in ``build/flow`` before sign-off.
+
+The ECO run
+-----------
+
+``make eco`` on route-3 (work folder of its own) took 35 minutes, most of it
+in detailed routing. Its repair inserted 17 buffers, resized 49 cells and
+added 2 hold buffers, split the fanout-16 clock buffer, put delay buffers in
+front of the three early registers and of the banks 4 and 6 tap, and moved 10
+leaf buffers of banks 2 to 5 back to their registers. The flow's own
+extraction then read +0.327 ns setup and +0.056 ns hold. The project's clock
+report on it passed:
+
+=========================================  ===================  ===================
+figure (slow corner)                       route-3b             route-3 with ECO
+=========================================  ===================  ===================
+clk_core insertion                         2.185 ns             2.193 ns
+clk_core skew outside the schedule         0.633 ns             0.549 ns
+SRAM offsets against -0.8 ns               -0.82 to -0.96 ns    -0.84 to -0.87 ns
+clk_rd insertion, skew                     1.227, 0.081 ns      1.236, 0.082 ns
+clk_ring insertion, skew                   1.297, 0.145 ns      1.297, 0.148 ns
+hold buffers (share of cell area)          0.19%                0.19%
+setup, func, slow (sign-off)               -0.220 ns, 14 ends   -0.209 ns, 4 ends
+slew misses, slow (sign-off)               79 pins              21 pins
+capacitance misses, slow (sign-off)        26 pins              22 pins
+fanout misses (sign-off)                   1                    0
+=========================================  ===================  ===================
+
+Sign-off on it failed a check that route-3b passed::
+
+   FAIL  routing      5 of 9 items passed
+         fail rules/Min_Area/Metal2: 8202 in .../routing/violations.txt
+
+The ECO script extracted the parasitics once more after its detailed route to
+report slack, and extraction drops the router's minimum-area patches from the
+database that fill and the final report then write. That extraction is gone
+from ``flow/eco.tcl``, and ``make eco`` was started again on route-3. Until it
+has been signed off, ``build/flow`` holds route-3b, and the sign-off of record
+is route-3b's. The ECO's remaining setup miss is on the dump buffer
+(``u_dump_ctrl.land_zero[3]`` to ``buffer_low[67]``, -0.209 ns), which the
+repair's 0.3 ns margin did not cover at sign-off's maximum RC.

@@ -14,13 +14,18 @@ with three asynchronous clocks and an early clock on the SRAMs.
 ![layout](runs/final.png)
 
 **Not signed off.** The whole sign-off (`signoff run`) on the routed
-database of run route-3b gives SIGNOFF FAIL: 26 checks pass, among them
+database of run route-3b gives SIGNOFF OPEN: 26 checks pass, among them
 DRC, LVS, routing, antennas, IR drop, equivalence, gate-level simulation,
-crossings, coverage and mutants, while setup slack, electrical limits and
+crossings, coverage and mutants, and setup slack, electrical limits and
 clock-pin slew miss. Every miss stands in `signoff/pending` with its
-figure. The block is flat, so there is no hierarchy to time flat. The RTL
-is frozen at commit c42bead; later RTL changes need a reason from a
-report, a review or a failing test.
+figure. The timing ECO (`make eco`, run route-3 in `runs/`) brought setup
+to -0.209 ns on 4 endpoints, the clock skew and SRAM offsets within their
+limits and the fanout miss to none, but left 9,742 minimum-area markers
+from a late extraction. The script no longer extracts there, and that
+version has not been run yet, so route-3b is the hand-off database. The
+block is flat, so there is no hierarchy to time flat. The RTL is frozen
+at commit c42bead; later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
@@ -83,7 +88,8 @@ a link to a cache folder.
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage, the flow through detailed placement, the placed-design and floorplan checks, `signoff --early` |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to each stage |
-| `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off and the project's own measurements |
+| `make eco` | the timing ECO on the routed database, a stage of its own |
+| `make signoff` | the whole flow to GDS with the ECO, the hand-off views (`make views`), the whole sign-off and the project's own measurements |
 | `make metrics` | the project's own measurements on the final layout |
 
 `.ci/run` calls `make ci`.
