@@ -575,6 +575,17 @@ nA/um2 in the middle band.
 These are well inside 36 mV (estimate). The strap spacing over the macros is
 set by their pins rather than by static drop.
 
+As built, the grid has Metal5 straps over the SRAMs only. Horizontal Metal5
+straps over the logic area stopped the grid generator in every variant we
+tried (PDN-0179, see the run record pdn-m5), so the Metal1 rails join the
+TopMetal1 straps through stacked vias. Sign-off measures 0.10% of static
+drop on run route-3b, so the rails need no Metal5 to meet the limit, but
+the grid differs from the plan here.
+
+As built, the core chains hold 558 flops each (4,464 core flops over the
+eight chains that the scan ports allow), the ring chains 488 and 489 and
+the readout chain 89.
+
 Scan
 ----
 
