@@ -582,10 +582,6 @@ TopMetal1 straps through stacked vias. Sign-off measures 0.10% of static
 drop on run route-3b, so the rails need no Metal5 to meet the limit, but
 the grid differs from the plan here.
 
-As built, the core chains hold 558 flops each (4,464 core flops over the
-eight chains that the scan ports allow), the ring chains 488 and 489 and
-the readout chain 89.
-
 Scan
 ----
 
@@ -598,6 +594,10 @@ domains, so no lockup latches are needed. There are twelve chains, given in
    clk_core   about 3,900 flops    8 chains   about 490 each
    clk_ring   about 1,500 flops    3 chains   about 500 each
    clk_rd     about 100 flops      1 chain
+
+As built, the core chains hold 558 flops each (4,464 core flops over the
+eight chains that the scan ports allow), the ring chains 488 and 489 and
+the readout chain 89.
 
 No chain is longer than about 520 flops, which takes 20.8 us a pattern at 25
 MHz. Chains are stitched by location inside each clock-gate group, so that
