@@ -91,3 +91,9 @@ max = 18.0
 [[goal]]
 figure = "bench_dump_slots"
 max = 72
+
+# OUTLINE
+# Core sized at RTL freeze for 53% starting utilization at 1.6:1, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 2800000
