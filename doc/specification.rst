@@ -547,11 +547,13 @@ Pins sit on one track in twelve, so the west group spans about 190 um.
 Power grid
 ----------
 
-The grid has Metal1 rails along the rows, Metal5 horizontal straps and
-TopMetal1 vertical straps. The TopMetal1 straps carry the block's supply
-pins, and nothing of the block is drawn on TopMetal2. The Metal5 straps run
-over the SRAMs too, where they cross the macros' Metal4 VDD!, VDDARRAY! and
-VSS! pins. The macro's VDD! pins in the periphery are only 47 um high, and
+The grid has Metal1 rails along the rows, vertical TopMetal1 straps over the
+whole core, and horizontal Metal5 straps over the SRAMs. The TopMetal1 straps
+(2.2 um at a 75.6 um pitch) carry the block's supply pins, and nothing of the
+block is drawn on TopMetal2. Over the logic, the Metal1 rails join the
+TopMetal1 straps through stacked vias. Over the SRAMs, four Metal5 pairs a
+macro cross the macros' Metal4 VDD!, VDDARRAY! and VSS! pins and join them
+to TopMetal1. The macro's VDD! pins in the periphery are only 47 um high, and
 its VDDARRAY! pins start 53.4 um from the pin edge, so over the macros the
 Metal5 straps must be at most about 40 um apart per net. VDD! and VDDARRAY!
 both join VDD.
@@ -561,26 +563,31 @@ workload's power. From the macro's typical Liberty a write takes 33.4 pJ and
 a read 26.0 pJ, so a macro at full load takes about (33.4 + 26.0) x 137.5
 MHz = 8.2 mW, and the eight about 65 mW. With about 25 mW of standard cells
 the block draws about 75 mA (estimate). The macros draw about 71 nA/um2, and
-a Metal5 strap at 40 um pitch collects about 2.8 uA per um of its length
-over them. The standard cells draw about 12 nA/um2 on average and about 18
-nA/um2 in the middle band.
+a Metal5 strap 34 um from the next collects about 2.4 uA per um of its
+length over them. The standard cells draw about 12 nA/um2 on average and
+about 18 nA/um2 in the middle band.
 
 .. code-block:: text
 
-   Metal5 over a macro, 2 um wide, fed by TopMetal1 at a 150 um pitch:
-       2.8e-6 A/um x (0.103 / 2) ohm/um x 150^2 / 8     = 0.4 mV
-   Metal1 rail between Metal5 straps 40 um apart, its via stack 40 ohm:
-       18 nA/um2 x 7.56 um x 40 um x 40 ohm             = 0.2 mV
+   Metal5 over a macro, 2 um wide, fed by TopMetal1 at a 75.6 um pitch:
+       2.4e-6 A/um x (0.103 / 2) ohm/um x 75.6^2 / 8    = 0.1 mV
+   Metal1 rail between TopMetal1 straps 75.6 um apart (0.44 um, 0.135 ohm/sq):
+       18 nA/um2 x 3.78 um x (0.135 / 0.44) ohm/um x 75.6^2 / 8  = 0.02 mV
+   stacked via from Metal1 to TopMetal1, about 100 ohm, per 75.6 um of rail:
+       18 nA/um2 x 3.78 um x 75.6 um x 100 ohm          = 0.5 mV
 
 These are well inside 36 mV (estimate). The strap spacing over the macros is
-set by their pins rather than by static drop.
+set by their pins rather than by static drop. Sign-off measures 0.10% of
+static drop (1.2 mV) on run route-3b.
 
-As built, the grid has Metal5 straps over the SRAMs only. Horizontal Metal5
-straps over the logic area stopped the grid generator in every variant we
-tried (PDN-0179, see the run record pdn-m5), so the Metal1 rails join the
-TopMetal1 straps through stacked vias. Sign-off measures 0.10% of static
-drop on run route-3b, so the rails need no Metal5 to meet the limit, but
-the grid differs from the plan here.
+We first planned Metal5 straps over the logic area as well. pdngen drops
+the stacked vias from the rails to TopMetal1 in a band of about 15.6 um
+around each Metal5 strap and then stops (PDN-0179), in five variants of
+strap placement and connection (run record pdn-m5). The rails need no Metal5
+to meet the limit, since the drop above is under 1 mV, and Metal5 over the
+logic would also take horizontal routing tracks from the signals. The grid
+above is therefore the design, and the plan's Metal5 straps over the logic
+area are withdrawn.
 
 Scan
 ----
