@@ -474,7 +474,7 @@ synthesis, and the measured size is recorded in the section "First
 synthesis" once it has been run. Data flows west to east.
 
 The bank array is two columns by four rows of SRAMs at the east edge, with a
-40 um gap between the columns. Row r holds beam r, with half 0 in the west
+100 um gap between the columns. Row r holds beam r, with half 0 in the west
 column. Rows 0 and 1 face each other across channel A and rows 2 and 3
 across channel B. Row 0 is mirrored (MX) at the south edge, row 1 is R0, row
 2 MX and row 3 R0 at the north edge, so all pin edges face a logic channel.
@@ -495,8 +495,8 @@ channel B    150          as channel A, for banks 4 to 7
 row 3        136.97       banks 6 and 7, pins facing south
 ===========  ===========  ==============================================================
 
-The bank array is 2 x 702.83 + 40 = 1,445.7 um wide. The front end takes the
-rest of the width, 2,056 - 1,445.7 - 10 = 600 um, at full height. It holds
+The bank array is 2 x 702.83 + 100 = 1,505.7 um wide. The front end takes the
+rest of the width, 2,056 - 1,505.7 - 10 = 540 um, at full height. It holds
 the stream input at the west pins, the rotators, the frame buffer, the
 operand crossbar, the lanes on its east side and the result crossbar. The
 ring node sits in its north part under the ring pins. Products enter both
@@ -511,26 +511,34 @@ quarters of the band's west half, so the shadow registers take the middle.
 ================  =============  ======  =====  ========  =======
 region            placeable um2  cells   flops  cell um2  density
 ================  =============  ======  =====  ========  =======
-front end         772,000        11,200  1,300  196,400   25%
-middle band       607,000        10,650  3,370  297,700   49%
+front end         695,000        11,200  1,300  196,400   28%
+middle band       632,000        10,650  3,370  297,700   47%
 channels A and B  378,500        3,900   810    87,000    23%
-total             1,757,500      25,750  5,480  581,100   33%
+total             1,705,500      25,750  5,480  581,100   34%
 ================  =============  ======  =====  ========  =======
 
 These densities are estimates at 26,000 cells. At 31,000 cells, grown in
-proportion, the front end comes to about 30% (finding R12 in *Design
+proportion, the front end comes to about 34% (finding R12 in *Design
 review*). The middle band is the densest region, so its height is checked
-first. At 60% density it needs about 300,000 / 0.6 / 1,456 = 340 um of
+first. At 60% density it needs about 300,000 / 0.6 / 1,516 = 330 um of
 placeable height, which the 417 um cover.
 
-The column gap joins the middle band to both channels. It carries one 32-bit
-dump word per channel from the dump buffer halves to the FIFO, the clock
-branches and some control, about 40 wires on each side (finding R11 in
-*Design review*). The vertical layers Metal2 and Metal4 offer 40 / 0.48 = 83
-tracks each in the gap, and about 100 of the 166 remain after pin access and
-the macro edges. Keeping the dump buffer in the channels is what keeps this
-low. Eight words per dump slot into the middle band would need about 140
-wires a side.
+The column gap joins the middle band to both channels. We planned for it to
+carry one 32-bit dump word per channel from the dump buffer halves to the
+FIFO, the clock branches and some control, about 40 wires on each side
+(finding R11 in *Design review*), in a 40 um gap. The placer does not keep
+the dump buffer halves in the channels, though. On the first full-size
+placement about 215 nets a channel joined a channel to the middle band east
+of the front end, mostly bank read-data registers to the dump buffer and
+its multiplexer. A 40 um gap offers 40 / 0.48 = 83 tracks on each of Metal2
+and Metal4, about 100 of them usable after pin access and the macro edges,
+so the rest went round the west end of the array (1.6 mm and more each).
+Fencing the dump buffer halves into the channels moved the crossing to the
+buffer outputs and made placement worse (run record gap-1). The gap is
+therefore 100 um: 208 tracks a layer, about 250 usable on the two vertical
+layers, enough for all 215. With it, global routing of the same netlist
+had 55 nets over 1.5 mm against 111, and its slack rose from -1.30 to
+-0.50 ns before repair (gap-1). The front end gives up 60 um of width.
 
 =====  ======  ==============================  ===========================================
 edge   layer   place                           ports

@@ -22,6 +22,11 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
+# WIRE ESTIMATES
+# Per-layer and per-net figures fitted to the extraction of a routed run (runs/rc-fit.rst), with the
+# capacitance scaled for each corner as sign-off scales its extraction.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_estimates.tcl
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
@@ -45,12 +50,18 @@ export TARGET_UTILIZATION = 0.53
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 10
 export CHANNEL_HEIGHT = 150
-export COLUMN_GAP = 40
+# About 215 nets a channel join the middle band to a channel east of the front end, and a 40 um gap
+# carries about 100 of them, so the rest went round the west end of the array. A 100 um gap cut the
+# nets routed over 1.5 mm from 111 to 55 and the global-route slack from -1.30 to -0.50 ns.
+export COLUMN_GAP = 100
 export MACRO_HALO = 10
 export MACRO_PIN_HALO = 5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Placement estimates still read long nets about 30% short of their extraction (runs/rc-fit.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export SCAN_CHAINS_CORE = 8
@@ -59,7 +70,10 @@ export SCAN_CHAINS_READ = 1
 
 # CLOCK TREE
 # Leaves drive at most 8 sinks, the kit's fanout limit. Buffers every 200 um and clusters of at most
-# 100 um gave 0.35 ns less insertion than 100 um and no diameter limit.
+# 100 um gave 0.35 ns less insertion than 100 um and no diameter limit. A tree of sg13g2_buf_8 takes
+# 14.4 mW against 22.7 mW for sg13g2_buf_16 (default activity, placement estimates); sg13g2_buf_4 takes
+# 10.2 mW but brings clk_core insertion to 2.4 ns before routing, too close to the 2.7 ns limit.
+export CTS_BUF_LIST = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 200

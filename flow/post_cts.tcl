@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# CLOCK LEAVES AND FANOUT
+source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 detailed_placement

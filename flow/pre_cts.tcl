@@ -1,8 +1,3 @@
-# CLOCK WIRES
-# Clock nets are routed on Metal4 and Metal5 (pre_grt.tcl), which have a quarter of the resistance of
-# Metal2. The tree is built and the SRAM taps are chosen with that wire.
-set_wire_rc -clock -layer Metal4
-
 # SRAM CLOCK PINS
 # The tree builder would balance the macros' clock pins with the registers, and it ignores a
 # set_clock_latency on a pin. The pins are taken off clk_core here and hung on the built tree in

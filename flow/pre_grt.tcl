@@ -13,8 +13,3 @@ set_global_routing_layer_adjustment Metal5 0.15
 # 0.67 ns a stage, which spread the register arrivals to 0.96 ns. Clock nets take Metal4 and Metal5.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
-# METAL5 CAPACITANCE
-# The platform's figure for Metal5 is half that of Metal4, and a 1.6 mm Metal5 detour extracted at 0.37 pF
-# against 0.14 pF estimated, so repair after global routing left its slew at 4.8 ns. Metal5 is estimated
-# with Metal4's capacitance.
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.66454E-04

@@ -19,7 +19,7 @@ close $channel
 foreach {name expected} {
   TARGET_UTILIZATION 0.53
   CORE_ASPECT 1.6
-  COLUMN_GAP 40
+  COLUMN_GAP 100
   MAX_ROUTING_LAYER Metal5
   SCAN_CHAINS_CORE 8
   SCAN_CHAINS_RING 3
@@ -96,7 +96,7 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
     if {[$west yMin] != [$east yMin]} { fail "banks [expr {2 * $row}] and [expr {2 * $row + 1}] are not on one row" }
     if {[$east xMax] != [$core xMax]} { fail "bank [expr {2 * $row + 1}] is not flush with the east core edge" }
     set gap [expr {double([$east xMin] - [$west xMax]) / $dbu}]
-    if {![near $gap 40 0.01]} { fail [format "column gap on row %d is %.2f um, not 40" $row $gap] }
+    if {![near $gap 100 0.01]} { fail [format "column gap on row %d is %.2f um, not 100" $row $gap] }
     set expected [expr {$row % 2 ? "R0" : "MX"}]
     foreach index [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
       set orient [[dict get $banks $index] getOrient]

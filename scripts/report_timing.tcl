@@ -1,10 +1,13 @@
 # Usage: PLACED_ODB=... CHECK_SDC=... REPORT_FILE=... openroad -exit scripts/report_timing.tcl
 set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_libs/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+define_corners slow fast
+read_liberty -corner slow $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_libs/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_libs/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 read_db $::env(PLACED_ODB)
 read_sdc $::env(CHECK_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file dirname [info script]]/../flow/rc_estimates.tcl
 estimate_parasitics -placement
 
 set report $::env(REPORT_FILE)
