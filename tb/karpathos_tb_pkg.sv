@@ -511,11 +511,12 @@ package karpathos_tb_pkg;
 
   localparam int CHECK_EXACT  = 0;    // flags and data as the model says
   localparam int CHECK_NOCORE = 1;    // NOCORE and zero data
-  localparam int CHECK_EITHER = 2;    // NOCORE with zero data, or an unchecked snapshot
-  localparam int CHECK_LIVE   = 3;    // snapshot taken, data not checked
+  localparam int CHECK_EITHER = 2;    // NOCORE with zero data, or a snapshot as for CHECK_LIVE
+  localparam int CHECK_LIVE   = 3;    // snapshot from some cycle of the read, against the model's history
   localparam int CHECK_WORDS  = 4;    // WORDS within the ranges
   localparam int CHECK_NONE   = 5;    // DONE only, for polls
   localparam int CHECK_AUTO   = 6;
+  localparam int CHECK_WORDS_LIVE = 7; // WORDS within the ranges while padding or resets go on
 
   typedef struct {
     int          packet_id;
@@ -530,6 +531,8 @@ package karpathos_tb_pkg;
     int          dropped_high;
     int          padded_low;
     int          padded_high;
+    int          core_resets;         // resets seen when the packet was queued
+    int          rd_resets;
   } ring_expect_t;
 
   // Bytes for the ring driver and the replies that the node owes.
@@ -552,7 +555,8 @@ package karpathos_tb_pkg;
                          logic [7:0] hop, logic [7:0] cmd, logic [7:0] address, logic [31:0] data,
                          int length, bit executed, int mode, bit lead_idle,
                          bit core_unsure, bit quiet, longint core_cycle,
-                         int dropped_low, int dropped_high, int padded_low, int padded_high);
+                         int dropped_low, int dropped_high, int padded_low, int padded_high,
+                         int core_resets, int rd_resets);
       int         packet_id;
       logic [7:0] bytes [16];
       packet_id = count++;
@@ -570,6 +574,8 @@ package karpathos_tb_pkg;
         entry.dropped_high = dropped_high;
         entry.padded_low   = padded_low;
         entry.padded_high  = padded_high;
+        entry.core_resets  = core_resets;
+        entry.rd_resets    = rd_resets;
         if (cmd[0]) begin
           if (address == ADDR_CONTROL && data[0]) commit_executed_by = $realtime + 50.0 * (tx.size() + 12);
           entry.refused  = model.write_register(address, data);
@@ -583,7 +589,7 @@ package karpathos_tb_pkg;
             if (mode == CHECK_AUTO) begin
               if (core_unsure) mode = CHECK_EITHER;
               else if (quiet) mode = (address == ADDR_WORDS) ? CHECK_WORDS : CHECK_EXACT;
-              else mode = CHECK_LIVE;
+              else mode = (address == ADDR_WORDS) ? CHECK_WORDS_LIVE : CHECK_LIVE;
             end
             entry.mode = mode;
           end else if (mode == CHECK_NONE) begin
