@@ -13,7 +13,10 @@ Testbench
 ---------
 
 The bench has twelve runs, selected by plusargs. Each ends with
-``BENCH PASS`` only if all of its checks passed.
+``BENCH PASS`` only if all of its checks passed. While ``ring_in_valid``
+is low the bench drives random bytes on ``ring_in_data``, except in
+``test=workload`` and ``test=idle``, whose activity the power ratio is
+taken from. There the ring is quiet and its data lines hold.
 
 ==============================  ================================================================
 run                             what it covers
@@ -36,16 +39,19 @@ run                             what it covers
 ``test=rd_reset``               rst_rd_n in mid-dump, DROPPED_WORDS range, first cycle after
 ``test=ring_reset``             rst_ring_n in mid-traffic and with a commit pending, first and
                                 third cycle after
-``test=reset_sweep``            each reset at its minimum length, alone and together, from a
-                                random state, stepped across commit, status and dump crossings
-                                (R9, C4)
+``test=reset_sweep``            the reset requirements in seven parts (see below): minimum
+                                length from a random state, commit latency, assertion at clock
+                                edges, and every cycle of the commit, status, FIFO and
+                                padded-word crossings (R9, C4), prints ``FIGURE commit_cycles``
 ``test=ring``                   every register, refused writes (R10), status reads while idle
-                                and in core reset (C5), truncated packets, other nodes
+                                and in core reset (C5), truncated packets, other nodes, a status
+                                read behind one for another node at three clock phases
 ``test=backpressure``           random m_axis_tready, three integrations after a long idle
                                 spell (R3), L = 10 against L = 9 (R6)
 ``test=limits``                 L = 1 and 256, phase wrap both ways, full-scale samples, a
                                 channel with no frames
-``test=random,seed=1``          random frames, channels, errors, gaps, back-pressure, commits
+``test=random,seed=1``          random frames, channels, errors, gaps, back-pressure, commits,
+                                status reads in traffic
 ==============================  ================================================================
 
 Two concurrent assertions in the RTL run in every bench run: no bank read
@@ -53,26 +59,284 @@ meets a pending write of the same word, and each frame's last accumulator
 write comes at most 16 + N cycles after its last beat unless a dump
 delayed the frame.
 
+Status reads in traffic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of ``STATUS`` or ``FRAMES`` is checked in every run, quiet or not.
+The bench keeps every state that its model's ``STATUS`` and ``FRAMES``
+took over the last 4000 ``clk_core`` cycles. The snapshot is taken in some
+cycle between the arrival of the ``ADDR`` byte and the reply, and the
+model counts a frame's end up to 24 cycles before the core does, so the
+reply must equal one of the states from 24 cycles before the ``ADDR``
+byte to the reply. Three fields are judged more loosely:
+
+- Bit 2 (dump active) is held to 1 only while a dump is surely running,
+  from 60 cycles after its close until 40 words before its end on
+  ``m_axis``, and to 0 only while none is. At most 17 words sit between
+  the core and the port, and the core queues a few more.
+- Bit 3 (SRAM half) is not checked while a close waits for its swap,
+  because the half toggles at the swap and a swap waits for the previous
+  dump.
+- No state is checked while a commit is in flight or a reset has left
+  two candidate outcomes open.
+
+``WORDS`` read in traffic is held to the ``DROPPED_WORDS`` and
+``PADDED_WORDS`` ranges of the bench, widened by a reset or by padding
+between the request and the reply. A reply without ``NOCORE`` fails when
+``rst_core_n`` fell four ``clk_ring`` cycles or more before the reply's
+CMD byte left and was still low, because the ring sees the pin through
+two flops.
+
+Reset tests
+-----------
+
+Each reset is tested at its minimum length, alone and together, from a
+random start state, in each cycle of every transfer between clocks, with
+an access in the first cycle after it ends. ``test=reset_sweep`` does this
+in seven parts. ``+sweep=NAME`` runs one of them alone (all by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 54 12
+
+   * - part
+     - resets
+     - span
+     - steps
+   * - ``minimum``
+     - each alone, all three
+     - after 400 cycles of random traffic, ring reads and back-pressure
+     - 4
+   * - ``latency``
+     - ``rst_core_n``
+     - a commit with a beat waiting, at eight phases of ``clk_ring`` against
+       ``clk_core``
+     - 8
+   * - ``edges``
+     - each alone
+     - 50 ps before, at and 50 ps after a rising edge of each of the three
+       clocks, with the reset's own output busy
+     - 27
+   * - ``commit``
+     - ``rst_ring_n``, ``rst_core_n``
+     - 260 ns from one ``clk_ring`` cycle before the node executes a
+       ``COMMIT`` write until its acknowledge is back in the ring
+     - 42 + 42
+   * - ``status``
+     - ``rst_core_n``, ``rst_ring_n``
+     - 650 ns from one ``clk_ring`` cycle before the ``ADDR`` byte of a
+       ``STATUS`` read until its last data byte leaves
+     - 103 + 103
+   * - ``fifo``
+     - ``rst_rd_n``, ``rst_core_n``
+     - 100 ns from the ``m_axis`` handshake of dump word 60
+     - 25 + 25
+   * - ``padded``
+     - ``rst_rd_n``, ``rst_core_n``
+     - 120 ns from one ``clk_ring`` cycle before the ``ADDR`` byte of a
+       ``WORDS`` read made while a cut dump is padded
+     - 29 + 29
+
+In the four crossing parts the reset is asserted 13 ps after every rising
+edge of the two clocks of the crossing, taken together, from the start of
+the span to its end, so every cycle of the source and the destination
+clock receives one step. Words leave ``m_axis`` at one per ``clk_rd``
+cycle, so the 100 ns of the ``fifo`` span hold the whole way of a word
+into the FIFO, out on ``m_axis`` and its read pointer back. The step
+counts come from ``test=reset_sweep`` in the sign-off run given under
+results.
+
+Each reset is held for its minimum length. After ``rst_ring_n`` the bench
+starts a ``CONTROL`` read whose first byte meets the third ``clk_ring``
+edge after the release, the first edge that the node takes. After
+``rst_core_n`` it starts a ``STATUS`` read at once, and in the ``edges``,
+``fifo`` and ``padded`` parts a beat waits at ``s_axis`` from the first
+``clk_core`` cycle and must not be taken before the next commit.
+``m_axis_tready`` is high in the first ``clk_rd`` cycle after ``rst_rd_n``.
+
+The checks after each step are those of the other runs: every dump word
+against the model, padding of a cut dump, ``DROPPED_WORDS`` and
+``PADDED_WORDS`` ranges, quiet register reads, and the protocol checkers.
+After ``rst_ring_n`` in the ``commit`` part the bench keeps the settings
+with and without the commit until a dump tells them apart, and fails if
+the dump matches neither (a split commit). After ``rst_core_n`` in the
+same part, ``s_axis_tready`` tells whether the commit survived, and every
+fourth step a dump checks the settings. These dumps carry one integration
+of channel 0, whose words are the first 144, and a minimum-length
+``rst_rd_n`` ends each of them after word 160. In the ``fifo`` part a
+``rst_rd_n`` likewise ends the padding after ``rst_core_n`` once 20 zero
+words have passed. The ``padded`` part follows padding to its end.
+
+Assertion at a clock edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ``edges`` part each reset falls 50 ps before, exactly at, or 50 ps
+after a rising edge of ``clk_core``, ``clk_rd`` or ``clk_ring``. One ps
+after the assertion the own output of the domain (``s_axis_tready``,
+``m_axis_tvalid``, ``ring_out_valid``) must be low. At the next edges the
+checkers require no transfer. A reset that falls exactly at an edge shares
+the time step of that edge, and the simulator may run the bench's
+monitors before or after it. The monitors are therefore masked for that
+one step, so that the edge counts as one before the reset, and the
+release is moved 13 ps off the edge. All 27 assertions met their output
+high.
+
+Commit latency
+~~~~~~~~~~~~~~
+
+A commit with no integration open must apply within 8 ``clk_core`` cycles
+of reaching the core. The bench counts from the ``clk_ring`` edge that
+drives the reply's CMD byte, 8 cycles after the CMD byte arrived, which is
+the latest moment the node can have executed the write. After
+``rst_core_n`` with a beat waiting, the count runs to the rise of
+``s_axis_tready``, and so includes the crossing and the register of
+``s_axis_tready``. It must be 8 or less. At all eight phases (the first
+``clk_core`` edge came 0.4 to 5.9 ns after the executing edge) it took 5
+cycles (``FIGURE commit_cycles 5``, ``test=reset_sweep``).
+
+Status read behind another node's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=ring`` sends a cut-off status read for the next node one idle byte
+ahead of one for this node, drops a frame between the two ``ADDR`` bytes,
+and expects ``FRAMES`` to count it. The check runs three times: at the
+bench's starting phase, and after one high phase of ``clk_ring`` is
+stretched by 2.43 ns and then by 4.87 ns, which moves its edges by about a
+third and two thirds of a ``clk_core`` period.
+
+Gate-level reset race
+---------------------
+
+The race that C4 fixes needs real delays. ``scripts/reset_race`` makes a
+timed run of the final netlist of run route-3b:
+
+- OpenROAD writes SDF from ``6_final.odb`` and ``6_final.spef`` with the
+  typical Liberty (1.20 V, 25 C) of the cells and the SRAM.
+- Icarus Verilog simulates ``6_final.v`` with the kit's cell models, which
+  have specify blocks, and the kit's SRAM model, with the SDF annotated.
+- A small bench of its own, ``tb/reset_race_tb.v``, drives the ports.
+
+Icarus cannot find escaped instance names that hold dots in an SDF, so the
+script gives both files plain names. It keeps the cells' IOPATH delays
+and drops the interconnect delays (a few ps each) and the timing checks,
+which Icarus does not support. The bench also checks that
+``s_axis_tready`` follows ``clk_core`` with a delay, so a run in which the
+SDF did not take effect fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - case
+     - steps
+     - check
+   * - ``rst_core_n`` moved across one ``clk_ring`` period, 150 to 105 ns
+       before a write executes
+     - 10
+     - a ``PHASE`` write that the node executes after the assertion is
+       done and not refused, reads back, and ``CONTROL`` shows neither
+       ``PENDING`` nor ``REFUSED``
+   * - ``rst_ring_n`` moved across one ``clk_core`` period in steps of
+       0.91 ns
+     - 8
+     - an uncommitted ``LENGTH`` of 6 is not taken, so four frames at
+       L = 1 close the integration
+
+The run passes (``RACE PASS``, 4.2 minutes, 78 us simulated), with
+``s_axis_tready`` 1.46 ns after its ``clk_core`` edge. Both checks fail on
+an RTL copy without the mask in question (see below). The run is not part
+of ``signoff``.
+
+Planted faults
+--------------
+
+Each new check was run once against a copy of the RTL with one small
+fault, outside the repository. The copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - fault in the copy
+     - run
+     - first failing line
+   * - commit request synchronizer of 7 flops instead of 3 (commit 4 cycles
+       later)
+     - ``reset_sweep +sweep=latency``
+     - ``a commit with no integration open took 9 clk_core cycles to apply,
+       the limit is 8``
+   * - reset synchronizer asserted on the clock edge instead of at once
+     - ``reset_sweep +sweep=edges``
+     - ``s_axis_tready still high after rst_core_n was asserted``
+   * - ``STATUS`` bit 2 (dump active) tied to 0
+     - ``random +seed=1``
+     - ``ring packet (HOP 00 CMD 00 ADDR 42, 7 bytes): snapshot 00020003
+       matches no state of the model between clk_core cycles 5355 and 5444``
+   * - status request decoded without the HOP check
+     - ``ring``
+     - ``FRAMES read behind a status read for another node is 00000000,
+       expected 00000001 (clk_ring phase 0)``, and the same at phases 1
+       and 2
+   * - commit acknowledge not following the request while the ring is in reset
+     - ``reset_sweep +sweep=commit``
+     - ``dump 0 word 0 (channel 0, beam 0, baseline 0) is 0000008c, expected
+       00000084``
+   * - ``NOCORE`` tied to 0
+     - ``reset_sweep +sweep=status``
+     - ``ring packet (HOP 00 CMD 00 ADDR 42, 7 bytes): no NOCORE with
+       rst_core_n asserted 350.0 ns before the reply``
+   * - FIFO write pointer not cleared while the readout is in reset
+     - ``reset_sweep +sweep=fifo``
+     - ``m_axis word 0000004e with no dump expected``
+   * - ``PADDED_WORDS`` cleared by ``rst_core_n``
+     - ``reset_sweep +sweep=padded``
+     - ``ring packet (HOP 00 CMD 00 ADDR 44, 7 bytes): PADDED_WORDS is 193,
+       expected 224 to 251``
+   * - ring ``PENDING`` without the ``core_up`` mask
+     - gate-level bench on the RTL in Icarus
+     - ``RACE FAIL 2542.83 ns: write refused or not done after rst_core_n
+       against clk_ring``
+   * - core ``cfg_pending`` without the ``ring_up`` mask and the acknowledge
+       not following
+     - gate-level bench on the RTL in Icarus
+     - ``RACE FAIL 41792.83 ns: integration of L = 1 not closed after
+       rst_ring_n against clk_core``
+
+Four faults were not caught by the sweeps: ``PADDED_WORDS`` read without
+the ``read_up`` mask, the FIFO write pointer synchronizer with 2 flops
+instead of 3, ``cfg_pending`` without the ``ring_up`` mask alone, and
+``snapshot_arrived`` without the ``core_up`` mask. At zero delay the
+cleared value and the foreign reset arrive in order, and ``cfg_pending``
+must hold for two cycles before the core takes it. A fifth, ``STATUS``
+data not qualified by ``snapshot_ready``, passes the ``status`` part,
+whose stale snapshots are zero by then, and fails ``test=ring`` (``data
+00040001 with NOCORE``).
+
 Results
 -------
 
-These come from ``signoff run signoff/karpathos_corr.toml --only
-lock,design,bench`` and ``--only mutants,coverage`` on the committed RTL.
+The bench figures come from ``signoff run signoff/karpathos_corr.toml
+--only lock,design,bench`` with this bench. Coverage and mutants come from
+the earlier ``--only mutants,coverage`` run on the committed RTL with the
+previous bench, and were not repeated.
 
 =====================  ==================================================
 item                   result
 =====================  ==================================================
-bench                  12 of 12 runs pass, about 12 s in all
+bench                  11 of 12 runs pass, ``test=random,seed=1`` fails
+                       (see the miss below), 28.9 s of simulation in all
+                       (``test=reset_sweep`` 1.85 ms simulated)
 ``frame_cycles``       18.0 (limit 18)
 ``dump_slots``         72 (limit 72)
-line coverage          99.6%
-branch coverage        99.1%
-mutants, all modules   27 of 30 caught (bar 26)
-mutants, control       20 of 20 caught (bar 14)
+``commit_cycles``      5 (limit 8)
+line coverage          99.6% (previous bench)
+branch coverage        99.1% (previous bench)
+mutants, all modules   27 of 30 caught (bar 26), previous bench
+mutants, control       20 of 20 caught (bar 14), previous bench
 =====================  ==================================================
 
-Three mutants survive. We found no port-visible difference for any of
-them:
+Three mutants survived the previous bench. We found no port-visible
+difference for any of them:
 
 - ``corr_ctrl`` ``slot_valid`` without its reset. Its next value comes
   only from registers held in reset, so it clears at the first clock edge
@@ -86,29 +350,59 @@ them:
   cuts the index to the 9 bits that the 512-bit vector needs, so the
   mutant simulates exactly like the design.
 
+Misses
+------
+
+The status check in traffic failed on the RTL of commit c42bead in
+``test=random,seed=1``:
+
+.. code-block:: text
+
+   BENCH FAIL 124092.8 ns: ring packet (HOP 00 CMD 00 ADDR 42, 7 bytes): snapshot 000d0007
+   matches no state of the model between clk_core cycles 16975 and 17064
+
+A restart commit reached the core with no frame in progress while the
+close before it still waited for its swap, because the dump before that
+was slowed by back-pressure. The interface says that the open integration
+then closes at once. The core held the restart until the waiting close had
+swapped, because only one close could wait at a time, so for about 8 us
+``STATUS`` showed the integration open and one close fewer (``000d0007``
+where the model has closed integration 13). The dumps were unchanged.
+
+The RTL now lets two closes wait (finding D2 in *Karpathos-CORR design
+review*), and the run passes. A restart that would make a third close wait
+is still held, which the interface now states. The bench's model does not
+hold such a restart, and no run reaches that case, so it is not tested.
+
 Known weaknesses
 ----------------
 
-- The reset sweep steps each reset over a sample of offsets (10 ring-reset
-  and 6 core-reset steps across a commit, 24 across a status read, 7
-  across a dump word), not over every cycle of each transfer.
-- Status reads taken while traffic runs are checked for ``DONE`` and
-  ``NOCORE`` only, not for their data.
-- The rule that a commit with no integration open applies within 8
-  ``clk_core`` cycles is not measured.
-- The first-cycle checks after a reset skip the edge where a reset is
-  asserted, because the bench asserts resets just after a clock edge.
-- The check on a status read behind one for another node depends on the
-  bench's fixed clock phases; another relation of ``clk_ring`` to
-  ``clk_core`` could hide the fault that it catches.
+- At zero delay a cleared toggle or Gray pointer and the two-flop copy of
+  the foreign reset always arrive in order. The sweeps therefore cannot
+  catch a synchronizer with one flop fewer or a missing ``read_up`` or
+  ``core_up`` mask. The gate-level run covers two of these races at the
+  typical corner only, without timing checks, so a flop that samples a
+  changing input takes the old or the new value and never goes
+  metastable. The FIFO pointers and ``PADDED_WORDS`` have no gate-level
+  case, because a stray FIFO read after ``rst_core_n`` falls inside the
+  up to four held words that the padding check allows.
+- The commit latency is measured only after ``rst_core_n``, where
+  ``s_axis_tready`` shows the apply. Between integrations the core may
+  hold ``s_axis_tready`` low while a commit is pending, and this one does,
+  so a slow apply there changes no data and is not seen.
+- The status check in traffic accepts any state from 24 cycles before the
+  ``ADDR`` byte to the reply, and leaves bits 2 and 3 open near dumps and
+  swaps, so a snapshot a few cycles off is not caught. ``WORDS`` in
+  traffic is held only to ranges.
+- To keep the run within the bench's time budget, the ``commit`` part
+  checks the settings after ``rst_core_n`` with a dump only at every
+  fourth step, and its dumps and the padding in the ``fifo`` part are cut
+  short by ``rst_rd_n``.
 - The latency assertion is switched off for any frame that a dump delayed,
   including a dump cut short by ``rst_rd_n``, so it covers only frames
   with no dump in their window.
-- The races that C4 fixes (a foreign reset arriving one cycle after the
-  cleared toggle or pointer) cannot occur in zero-delay simulation. The
-  fix rests on the three-flop synchronizers, whose structure signoff's
-  crossings check holds, and a gate-level run with the reset edge moved
-  across one core period (R9) has not been made.
 - The Python model leaves out resets, timing and single shadow writes, so
   the reset runs take their expected values from the bench's own model
   only.
+- The gate-level run is a script of its own and not part of ``signoff``,
+  which simulates netlists without delays.

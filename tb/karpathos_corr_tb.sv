@@ -21,9 +21,20 @@ module karpathos_corr_tb;
     forever #5.0 clk_rd = ~clk_rd;
   end
 
+  // A stretch holds one high phase of clk_ring longer, which moves its
+  // edges against clk_core for the rest of the run.
+  real ring_stretch_ns = 0.0;
+
   initial begin
     #17.83;
-    forever #25.0 clk_ring = ~clk_ring;
+    forever begin
+      #25.0;
+      clk_ring = ~clk_ring;
+      if (clk_ring && ring_stretch_ns > 0.0) begin
+        #(ring_stretch_ns);
+        ring_stretch_ns = 0.0;
+      end
+    end
   end
 
   longint core_cycle = 0;
@@ -76,6 +87,14 @@ module karpathos_corr_tb;
     .scan_out       (scan_out)
   );
 
+  // RESETS AS THE MONITORS SEE THEM
+  bit  core_mask = 0;
+  bit  ring_mask = 0;
+  bit  rd_mask   = 0;
+  wire core_seen_n = rst_core_n | core_mask;
+  wire ring_seen_n = rst_ring_n | ring_mask;
+  wire rd_seen_n   = rst_rd_n | rd_mask;
+
   // PROTOCOL CHECKERS
   int     input_checker_errors;
   int     output_checker_errors;
@@ -84,7 +103,7 @@ module karpathos_corr_tb;
 
   axis_checker #(.NAME("s_axis"), .WIDTH(34), .PACKET_WORDS(0), .DUT_IS_MASTER(1'b0)) input_checker (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .rst_n     (core_seen_n),
     .tvalid    (s_axis_tvalid),
     .tready    (s_axis_tready),
     .tdata     ({s_axis_tuser, s_axis_tdata}),
@@ -95,7 +114,7 @@ module karpathos_corr_tb;
 
   axis_checker #(.NAME("m_axis"), .WIDTH(32), .PACKET_WORDS(WORDS_PER_DUMP), .DUT_IS_MASTER(1'b1)) output_checker (
     .clk       (clk_rd),
-    .rst_n     (rst_rd_n),
+    .rst_n     (rd_seen_n),
     .tvalid    (m_axis_tvalid),
     .tready    (m_axis_tready),
     .tdata     (m_axis_tdata),
@@ -161,7 +180,7 @@ module karpathos_corr_tb;
   initial begin : stream_driver
     forever begin
       @(posedge clk_core);
-      if (s_axis_tready === 1'b1 && (!rst_core_n || (!model.valid && !model.in_flight)))
+      if (s_axis_tready === 1'b1 && (!(rst_core_n | core_mask) || (!model.valid && !model.in_flight)))
         fail("s_axis_tready high while the core is in reset or before the first commit");
       if (s_axis_tvalid && s_axis_tready === 1'b1) begin
         on_stream_handshake(s_axis_tdata, s_axis_tuser, s_axis_tlast);
@@ -175,6 +194,7 @@ module karpathos_corr_tb;
         else presenting = 1;
       end
       #1.0;
+      record_snapshot();
       s_axis_tvalid = presenting;
       if (presenting) begin
         s_axis_tdata = source.beats[0].data;
@@ -186,7 +206,7 @@ module karpathos_corr_tb;
 
   function automatic void on_stream_handshake(logic [31:0] data, logic [1:0] user, logic last);
     int dumps_before;
-    if (!rst_core_n) fail("s_axis transfer while rst_core_n is asserted");
+    if (!(rst_core_n | core_mask)) fail("s_axis transfer while rst_core_n is asserted");
     model.now_cycle = core_cycle;
     if (model.beat_count == 0) begin
       frame_start_cycle.push_back(core_cycle);
@@ -255,6 +275,10 @@ module karpathos_corr_tb;
   int         padded_low         = 0;
   int         padded_high        = 0;
   longint     rd_risk_until      = -1;
+  int         core_resets        = 0;
+  int         rd_resets          = 0;
+  int         padded_at_rd_reset = 0;
+  bit         busy_resets        = 0;    // the domain's output was high when its reset fell
 
   // padding of a dump cut by rst_core_n
   bit         pad_mode           = 0;
@@ -282,7 +306,7 @@ module karpathos_corr_tb;
   logic [31:0] workload_info [2];
 
   always @(posedge clk_rd) begin
-    if (rst_rd_n && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) on_output_word(m_axis_tdata, m_axis_tlast);
+    if ((rst_rd_n | rd_mask) && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) on_output_word(m_axis_tdata, m_axis_tlast);
     if (pad_watch) begin
       if (m_axis_tvalid === 1'b1) begin
         pad_watch = 0;
@@ -417,6 +441,7 @@ module karpathos_corr_tb;
   longint core_release_ring_cycle = 0;
 
   function automatic void on_core_reset();
+    core_resets++;
     model.now_cycle = core_cycle;
     if (pad_mode) begin
       // padding goes on
@@ -452,6 +477,8 @@ module karpathos_corr_tb;
   endfunction
 
   function automatic void on_rd_reset();
+    rd_resets++;
+    padded_at_rd_reset = padded_high_now();
     if (current_open && out_position > 0 && rst_core_n) begin
       dropped_low  += (WORDS_PER_DUMP - out_position > 17) ? WORDS_PER_DUMP - out_position - 17 : 0;
       dropped_high += WORDS_PER_DUMP - out_position;
@@ -466,15 +493,127 @@ module karpathos_corr_tb;
     rd_risk_until = 64'h7fff_ffff_ffff_ffff;
   endfunction
 
-  // Each reset is held for its own minimum length. The assertion is kept
-  // off the clock edges, where the checkers could not tell its order.
+  // SNAPSHOT HISTORY
+  // Every state of the model's STATUS and FRAMES over the last few thousand
+  // clk_core cycles. A snapshot is taken in some cycle between the arrival
+  // of the ADDR byte and the reply, so a read must match one of the states
+  // in that span. The model takes a frame's end up to 24 cycles before the
+  // core counts it. Bit 2 is judged apart, from the dumps seen on m_axis,
+  // and bit 3 only while no close waits for its swap, because the half
+  // toggles at the swap and a swap waits for the previous dump to end.
+  localparam int SNAPSHOT_LAG = 24;
+  localparam int DUMP_IDLE    = 0;
+  localparam int DUMP_EITHER  = 1;
+  localparam int DUMP_ACTIVE  = 2;
+
+  typedef struct {
+    longint      cycle;
+    logic [31:0] status;          // bit 2 cleared
+    logic [31:0] frames;
+    int          dump_state;
+    bit          half_sure;       // no close waits for its swap
+    bit          sure;
+  } snapshot_state_t;
+
+  snapshot_state_t snapshot_history [$];
+
+  // A dump is surely active from 60 cycles after its close until 40 words
+  // before its end on m_axis, because at most 17 words sit between the core
+  // and the port and the core holds a few more in its own queue.
+  function automatic int dump_state_now();
+    if (!rst_core_n || pad_mode || core_cycle - rd_risk_until < 1500 || core_cycle - core_release_cycle < 60)
+      return DUMP_EITHER;
+    if (current_open) return (out_position < WORDS_PER_DUMP - 40) ? DUMP_ACTIVE : DUMP_EITHER;
+    if (model.dumps.size() > 0) return (core_cycle - model.dumps[0].close_cycle > 60) ? DUMP_ACTIVE : DUMP_EITHER;
+    if (tlast_cycle_log.size() > 0 && core_cycle - tlast_cycle_log[tlast_cycle_log.size() - 1] < 4) return DUMP_EITHER;
+    return DUMP_IDLE;
+  endfunction
+
+  // called by the stream driver 1 ns after every clk_core edge
+  function automatic void record_snapshot();
+    snapshot_state_t state;
+    state.cycle      = core_cycle;
+    state.status     = model.status_word(0);
+    state.frames     = model.read_register(ADDR_FRAMES);
+    state.dump_state = dump_state_now();
+    state.half_sure  = model.dumps.size() == 0 &&
+                       (close_cycle_log.size() == 0 || core_cycle - close_cycle_log[close_cycle_log.size() - 1] > 60);
+    state.sure       = !model.in_flight && !alternate_open;
+    if (snapshot_history.size() == 0 || snapshot_history[snapshot_history.size() - 1].status != state.status ||
+        snapshot_history[snapshot_history.size() - 1].frames != state.frames ||
+        snapshot_history[snapshot_history.size() - 1].dump_state != state.dump_state ||
+        snapshot_history[snapshot_history.size() - 1].half_sure != state.half_sure ||
+        snapshot_history[snapshot_history.size() - 1].sure != state.sure)
+      snapshot_history.push_back(state);
+    while (snapshot_history.size() > 1 && snapshot_history[1].cycle < core_cycle - 4000) void'(snapshot_history.pop_front());
+  endfunction
+
+  // Returns 1 when the data matches a state of the span, or when the span
+  // holds a state that the model cannot tell exactly.
+  function automatic bit snapshot_in_history(logic [7:0] address, logic [31:0] data, longint first, longint last);
+    for (int i = 0; i < snapshot_history.size(); i++) begin
+      longint ends;
+      snapshot_state_t state;
+      state = snapshot_history[i];
+      ends = (i + 1 < snapshot_history.size()) ? snapshot_history[i + 1].cycle : core_cycle + 1;
+      if (ends <= first || state.cycle > last) continue;
+      if (!state.sure) return 1;
+      if (address == ADDR_FRAMES) begin
+        if (data === state.frames) return 1;
+      end else if ((data & (state.half_sure ? 32'hffff_fffb : 32'hffff_fff3)) ===
+                   (state.status & (state.half_sure ? 32'hffff_ffff : 32'hffff_fff7))) begin
+        if (state.dump_state == DUMP_EITHER || data[2] === (state.dump_state == DUMP_ACTIVE)) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Each reset is held for its own minimum length. By default the assertion
+  // falls 13 ps after the call, off the clock edges. With edge_domain set it
+  // falls offset_ns from the next rising edge of that clock (0 core, 1 rd,
+  // 2 ring). At offset 0 it shares the edge's time step, and the monitors
+  // are masked for that step so that they take the edge as one before the
+  // reset, whichever order the simulator runs them in. The release is then
+  // moved 13 ps off the edge, where the node's first edge is known.
   task automatic do_pulse_resets(bit core, bit ring, bit rd, real core_ns = 400.0, real ring_ns = 400.0,
-                                 real rd_ns = 80.0, bit flush = 1);
+                                 real rd_ns = 80.0, bit flush = 1, int edge_domain = -1, real offset_ns = 0.0,
+                                 int first = 0);
     real elapsed;
     real longest;
-    #0.013;
+    bit  on_edge;
+    on_edge = 0;
+    if (edge_domain < 0) begin
+      #0.013;
+    end else begin
+      case (edge_domain)
+        0:       @(posedge clk_core);
+        1:       @(posedge clk_rd);
+        default: @(posedge clk_ring);
+      endcase
+      if (offset_ns < 0.0) #((edge_domain == 0 ? core_period_ns : edge_domain == 1 ? 10.0 : 50.0) + offset_ns);
+      else if (offset_ns > 0.0) #(offset_ns);
+      else on_edge = 1;
+    end
+    busy_resets = (core && s_axis_tready === 1'b1) || (rd && m_axis_tvalid === 1'b1) || (ring && ring_out_valid === 1'b1);
+    if (on_edge) begin
+      core_mask = core;
+      ring_mask = ring;
+      rd_mask   = rd;
+    end
+    if (core) rst_core_n = 1'b0;
+    if (ring) rst_ring_n = 1'b0;
+    if (rd) rst_rd_n = 1'b0;
+    #0.001;
+    core_mask = 0;
+    ring_mask = 0;
+    rd_mask   = 0;
+
+    // outputs of a domain drop with the assertion of its reset
+    if (core && s_axis_tready !== 1'b0) fail("s_axis_tready still high after rst_core_n was asserted");
+    if (rd && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid still high after rst_rd_n was asserted");
+    if (ring && ring_out_valid !== 1'b0) fail("ring_out_valid still high after rst_ring_n was asserted");
+
     if (core) begin
-      rst_core_n = 1'b0;
       on_core_reset();
       // the master drops its beats, as it would for a reset of its own
       if (flush) begin
@@ -484,19 +623,13 @@ module karpathos_corr_tb;
         s_axis_tvalid = 1'b0;
       end
     end
-    if (ring) begin
-      rst_ring_n = 1'b0;
-      on_ring_reset();
-    end
-    if (rd) begin
-      rst_rd_n = 1'b0;
-      on_rd_reset();
-    end
+    if (ring) on_ring_reset();
+    if (rd) on_rd_reset();
     longest = 0.0;
     if (core && core_ns > longest) longest = core_ns;
     if (ring && ring_ns > longest) longest = ring_ns;
     if (rd && rd_ns > longest) longest = rd_ns;
-    elapsed = 0.0;
+    elapsed = on_edge ? -0.012 : 0.001;
     while (elapsed < longest) begin
       real step;
       real next;
@@ -517,6 +650,22 @@ module karpathos_corr_tb;
         rst_rd_n      = 1'b1;
         rd_risk_until = core_cycle + 5;
       end
+    end
+
+    // FIRST ACCESSES
+    // A status read meets the core in its first cycles after the release, and
+    // a beat waits at s_axis from the first cycle. The ring takes a packet
+    // from its third edge, the first one allowed.
+    if (first[1] && core) source.push_frame(2'(random32()));
+    if (first[0] && ring) begin
+      int packet_id;
+      @(posedge clk_ring);
+      #1.0;
+      ring_packet(8'h00, 8'h00, ADDR_CONTROL, random32(), 7, 1, CHECK_AUTO, packet_id, 0, 0);
+    end
+    if (first[0] && core) begin
+      int packet_id;
+      ring_packet(8'h00, 8'h00, ADDR_STATUS, random32(), 7, 1, CHECK_AUTO, packet_id, 1, 0);
     end
   endtask
 
@@ -540,16 +689,23 @@ module karpathos_corr_tb;
 
   always @(posedge clk_ring) ring_cycle <= ring_cycle + 1;
 
+  // The power runs measure the block with the ring quiet, so there the data lines hold while
+  // ring_in_valid is low. Every other test puts random bytes on them.
+  bit ring_quiet = 0;
+
   initial begin : ring_driver
     forever begin
       ring_slot_t slot;
       bit         driven;
+      logic [7:0] noise;
       @(posedge clk_ring);
       driven = ring.tx.size() > 0;
       if (driven) slot = ring.tx.pop_front();
+      noise = 8'(random32());
       #1.0;
       ring_in_valid = driven && slot.valid;
-      ring_in_data  = (driven && slot.valid) ? slot.data : 8'(random32());
+      if (driven && slot.valid) ring_in_data = slot.data;
+      else if (!ring_quiet) ring_in_data = noise;
     end
   end
 
@@ -565,7 +721,8 @@ module karpathos_corr_tb;
                              output int packet_id, input bit lead_idle = 1, input bit blocking = 1);
     packet_id = ring.prepare(model, alternate, source, hop, cmd, address, data, length, executed, mode, lead_idle,
                              !rst_core_n || ring_cycle - core_release_ring_cycle < 8, bench_quiet(), core_cycle,
-                             dropped_low, dropped_high, padded_low, padded_high);
+                             dropped_low, dropped_high, padded_low + (pad_mode ? pad_zeros : 0), padded_high,
+                             core_resets, rd_resets);
     if (blocking) while (ring.tx.size() > 0) @(posedge clk_ring);
   endtask
 
@@ -600,7 +757,7 @@ module karpathos_corr_tb;
     value = ring.reply_data[packet_id];
   endtask
 
-  task automatic do_ring_idle();
+  task automatic do_ring_idle(int tail = 10);
     int guard;
     guard = 0;
     while (ring.waiting.size() > 0 || ring.tx.size() > 0) begin
@@ -612,7 +769,7 @@ module karpathos_corr_tb;
         break;
       end
     end
-    wait_ring(10);
+    wait_ring(tail);
   endtask
 
   // RING MONITOR
@@ -622,6 +779,7 @@ module karpathos_corr_tb;
     int           length;
     logic [7:0]   bytes [16];
     bit           executed;
+    longint       addr_cycle;     // clk_core cycle when the ADDR byte arrived
     ring_expect_t expect_entry;
   } ring_record_t;
 
@@ -632,6 +790,20 @@ module karpathos_corr_tb;
   ring_record_t in_packets [$];
   int           out_length = 0;
   logic [7:0]   out_bytes [16];
+  realtime      out_cmd_time;     // edge that drove the CMD byte of the packet leaving
+  realtime      core_fall_time = 0;
+  realtime      core_rise_time = 0;
+
+  always @(negedge rst_core_n) core_fall_time = $realtime;
+  always @(posedge rst_core_n) core_rise_time = $realtime;
+
+  // The core is surely in reset for a reply when rst_core_n fell four
+  // clk_ring cycles or more before the CMD byte left and had not risen by
+  // then: the ring samples the pin through two flops.
+  function automatic bit core_surely_down(realtime cmd_time);
+    return core_fall_time > 0 && core_fall_time <= cmd_time - 200.0 &&
+           (core_rise_time < core_fall_time || core_rise_time > cmd_time);
+  endfunction
 
   function automatic void in_flight_packet_lost();
     in_packets.delete();
@@ -643,7 +815,7 @@ module karpathos_corr_tb;
   always @(posedge clk_ring) begin : ring_monitor
     bit taken;
     bit expected_valid;
-    if (!rst_ring_n) begin
+    if (!(rst_ring_n | ring_mask)) begin
       ring_edges = 0;
       if (ring_out_valid !== 1'b0) fail("ring_out_valid high while rst_ring_n is asserted");
       for (int i = 0; i < 16; i++) ring_taken_history[i] = 0;
@@ -664,6 +836,7 @@ module karpathos_corr_tb;
         end
         if (in_packet.length < 16) in_packet.bytes[in_packet.length] = ring_in_data;
         in_packet.length++;
+        if (in_packet.length == 3) in_packet.addr_cycle = core_cycle;
         if (in_packet.length == 7 && in_packet.bytes[0] == 8'h00) begin
           in_packet.executed = 1;
           if (ring.waiting.size() == 0) begin
@@ -681,6 +854,7 @@ module karpathos_corr_tb;
       // output packets
       if (ring_out_valid === 1'b1) begin
         if (out_length < 16) out_bytes[out_length] = ring_out_data;
+        if (out_length == 1) out_cmd_time = $realtime - 50.0;
         out_length++;
       end else if (out_length > 0) begin
         if (in_packets.size() == 0) fail("ring packet out with none in");
@@ -735,28 +909,25 @@ module karpathos_corr_tb;
         if (flags[5] !== 1'b1) fail($sformatf("%s: NOCORE not set while the core is in reset", where));
         if (data_out !== 32'h0) fail($sformatf("%s: data %08h with NOCORE", where, data_out));
       end
-      CHECK_EITHER: begin
-        if (flags[5] === 1'b1 && data_out !== 32'h0) fail($sformatf("%s: data %08h with NOCORE", where, data_out));
-      end
-      CHECK_LIVE: begin
-        if (flags[5] !== 1'b0) fail($sformatf("%s: NOCORE set while the core runs", where));
+      CHECK_EITHER, CHECK_LIVE: begin
+        if (entry.mode == CHECK_LIVE && flags[5] !== 1'b0) fail($sformatf("%s: NOCORE set while the core runs", where));
+        if (flags[5] !== 1'b1 && core_surely_down(out_cmd_time))
+          fail($sformatf("%s: no NOCORE with rst_core_n asserted %0.1f ns before the reply", where,
+                         out_cmd_time - core_fall_time));
+        if (flags[5] === 1'b1) begin
+          if (data_out !== 32'h0) fail($sformatf("%s: data %08h with NOCORE", where, data_out));
+        end else if (entry.address == ADDR_WORDS) begin
+          check_words(where, data_out, entry, 0);
+        end else if (!snapshot_in_history(entry.address, data_out, in_record.addr_cycle - SNAPSHOT_LAG, core_cycle)) begin
+          fail($sformatf("%s: snapshot %08h matches no state of the model between clk_core cycles %0d and %0d",
+                         where, data_out, in_record.addr_cycle, core_cycle));
+        end
       end
       CHECK_NONE: begin
       end
-      CHECK_WORDS: begin
-        int dropped;
-        int padded_low16;
-        int padded_high16;
+      CHECK_WORDS, CHECK_WORDS_LIVE: begin
         if (flags[5] !== 1'b0) fail($sformatf("%s: NOCORE set while the core runs", where));
-        dropped = int'(data_out[15:0]);
-        if (dropped < ((entry.dropped_low > 65535) ? 65535 : entry.dropped_low) ||
-            dropped > ((entry.dropped_high > 65535) ? 65535 : entry.dropped_high))
-          fail($sformatf("DROPPED_WORDS is %0d, expected %0d to %0d", dropped, entry.dropped_low, entry.dropped_high));
-        padded_low16  = entry.padded_low % 65536;
-        padded_high16 = padded_low16 + (entry.padded_high - entry.padded_low);
-        if (!((int'(data_out[31:16]) >= padded_low16 && int'(data_out[31:16]) <= padded_high16) ||
-              (int'(data_out[31:16]) + 65536 <= padded_high16)))
-          fail($sformatf("PADDED_WORDS is %0d, expected %0d to %0d", data_out[31:16], entry.padded_low, entry.padded_high));
+        check_words(where, data_out, entry, entry.mode == CHECK_WORDS);
       end
       default: begin
         if (flags[5] !== 1'b0) fail($sformatf("%s: NOCORE set", where));
@@ -764,6 +935,47 @@ module karpathos_corr_tb;
           fail($sformatf("%s: read %08h, expected %08h", where, data_out, entry.data_out));
       end
     endcase
+  endfunction
+
+  // DROPPED_WORDS and PADDED_WORDS against the ranges of the bench. Outside
+  // a quiet spell the ranges widen: rst_core_n clears DROPPED_WORDS, a dump
+  // caught by rst_rd_n is counted before the bench can tell, rst_rd_n clears
+  // PADDED_WORDS, and padding in progress counts on.
+  function automatic int padded_high_now();
+    return padded_high + (pad_mode ? pad_zeros + pad_prefix_zero + 1 : 0);
+  endfunction
+
+  function automatic void check_words(string where, logic [31:0] data_out, ring_expect_t entry, bit quiet);
+    int dropped;
+    int padded;
+    int dropped_from;
+    int dropped_to;
+    int padded_from;
+    int padded_to;
+    dropped_from = entry.dropped_low;
+    dropped_to   = entry.dropped_high;
+    padded_from  = entry.padded_low;
+    padded_to    = entry.padded_high;
+    if (!quiet) begin
+      if (core_resets != entry.core_resets) dropped_from = 0;
+      if (dropped_high > dropped_to) dropped_to = dropped_high;
+      if (core_cycle - rd_risk_until < 3000) dropped_to += WORDS_PER_DUMP * (model.dumps.size() + 1);
+      if (padded_high_now() > padded_to) padded_to = padded_high_now();
+      if (rd_resets != entry.rd_resets) begin
+        padded_from = 0;
+        if (padded_at_rd_reset > padded_to) padded_to = padded_at_rd_reset;
+      end
+    end
+    if (dropped_from > 65535) dropped_from = 65535;
+    if (dropped_to > 65535) dropped_to = 65535;
+    dropped = int'(data_out[15:0]);
+    if (dropped < dropped_from || dropped > dropped_to)
+      fail($sformatf("%s: DROPPED_WORDS is %0d, expected %0d to %0d", where, dropped, dropped_from, dropped_to));
+    // PADDED_WORDS wraps
+    padded = int'(data_out[31:16]) + 65536 * (padded_from / 65536);
+    if (padded < padded_from) padded += 65536;
+    if (padded < padded_from || padded > padded_to)
+      fail($sformatf("%s: PADDED_WORDS is %0d, expected %0d to %0d", where, data_out[31:16], padded_from, padded_to));
   endfunction
 
   function automatic void on_ring_reset();
@@ -924,6 +1136,7 @@ module karpathos_corr_tb;
   localparam int OP_WAIT_FRAMES   = 9;
   localparam int OP_WAIT_WORDS    = 10;
   localparam int OP_RING_IDLE     = 11;
+  localparam int OP_PULSE_AT      = 12;
 
   typedef struct {
     int op;
@@ -968,7 +1181,9 @@ module karpathos_corr_tb;
         OP_SETTLE:        do_settle();
         OP_WAIT_FRAMES:   do_wait_until_frames(command.a);
         OP_WAIT_WORDS:    do_wait_until_words(command.a);
-        default:          do_ring_idle();
+        OP_PULSE_AT:      do_pulse_resets(command.a[0], command.a[1], command.a[2], 400.0, 400.0, 80.0, command.d[0],
+                                          command.b, real'(command.c) / 1000.0, command.d >> 1);
+        default:          do_ring_idle(command.a);
       endcase
       commands_done++;
     end
@@ -984,6 +1199,12 @@ module karpathos_corr_tb;
 
   task automatic pulse_resets(bit core, bit ring, bit rd, bit flush = 1);
     serve(OP_PULSE_RESETS, core, ring, rd, flush);
+  endtask
+
+  // first: bit 0 a status or CONTROL read right after the release, bit 1 a
+  // beat offered from the first core cycle
+  task automatic pulse_at(bit core, bit ring, bit rd, int edge_domain = -1, real offset_ns = 0.0, int first = 3);
+    serve(OP_PULSE_AT, {29'b0, rd, ring, core}, edge_domain, int'(offset_ns * 1000.0), 1 + 2 * first);
   endtask
 
   task automatic start_up();
@@ -1018,8 +1239,8 @@ module karpathos_corr_tb;
     serve(OP_WAIT_WORDS, words);
   endtask
 
-  task automatic ring_idle();
-    serve(OP_RING_IDLE);
+  task automatic ring_idle(int tail = 10);
+    serve(OP_RING_IDLE, tail);
   endtask
 
   // WORKLOAD
@@ -1624,14 +1845,21 @@ module karpathos_corr_tb;
     // A cut-off status read for the next node comes first, one idle byte
     // ahead, so the two ADDR bytes are only four clk_ring cycles apart. A frame
     // is dropped between them, and only a snapshot taken for this node's own
-    // packet counts it.
-    commit();
-    settle();
-    begin
+    // packet counts it. The check runs at three phases of clk_ring against
+    // clk_core: as the bench starts, and moved by about a third and two
+    // thirds of a clk_core period.
+    for (int relation = 0; relation < 3; relation++) begin
       int          passing_id;
       int          own_id;
       int          dropped_before;
       logic [31:0] expected;
+      commit();
+      settle();
+      if (relation > 0) begin
+        ring_stretch_ns = (relation == 1) ? 2.43 : 4.87;
+        wait_ring(2);
+      end
+      trace_note($sformatf("status read behind another node's, clk_ring phase %0d", relation));
       dropped_before = model.dropped_frames;
       while (ring.tx.size() > 0) @(posedge clk_ring);
       @(posedge clk_ring);
@@ -1644,8 +1872,8 @@ module karpathos_corr_tb;
       if (model.dropped_frames != dropped_before + 1) fail("stimulus: the short frame was not taken in time");
       expected = model.read_register(ADDR_FRAMES);
       if (ring.reply_data[own_id] !== expected)
-        fail($sformatf("FRAMES read behind a status read for another node is %08h, expected %08h",
-                       ring.reply_data[own_id], expected));
+        fail($sformatf("FRAMES read behind a status read for another node is %08h, expected %08h (clk_ring phase %0d)",
+                       ring.reply_data[own_id], expected, relation));
     end
     commit(1);
     settle();
@@ -1837,88 +2065,217 @@ module karpathos_corr_tb;
     check_registers();
   endtask
 
-  task automatic test_reset_sweep();
-    realtime launch;
-    real     apply_ns;
-    int      beats_before;
-    start_up();
-    plan_random(1, 3000);
-    load_plan(1);
-    commit();
+  // Rising edges of clk_core merged with those of clk_ring (pair 0) or
+  // clk_rd (pair 1). Stepping a reset from one merged edge to the next puts
+  // it once into every cycle of both clocks.
+  task automatic wait_sweep_edge(int pair);
+    if (pair == 0) @(posedge clk_core or posedge clk_ring);
+    else @(posedge clk_core or posedge clk_rd);
+  endtask
 
-    // each reset at its minimum length, alone and together, from a random state
+  string  sweep_name  = "all";
+  realtime tready_rise = 0;
+
+  always @(posedge s_axis_tready) tready_rise = $realtime;
+
+  function automatic bit sweep_on(string name);
+    return sweep_name == "all" || sweep_name == name;
+  endfunction
+
+  task automatic sweep_minimum();
     for (int which = 0; which < 4; which++) begin
-      random_activity(1200);
+      random_activity(400);
       trace_note($sformatf("minimum-length reset %0d from a random state", which));
       case (which)
-        0: pulse_resets(1, 0, 0);
-        1: pulse_resets(0, 1, 0);
-        2: pulse_resets(0, 0, 1);
-        default: pulse_resets(1, 1, 1);
+        0: pulse_at(1, 0, 0, -1, 0.0, 1);
+        1: pulse_at(0, 1, 0, -1, 0.0, 1);
+        2: pulse_at(0, 0, 1, -1, 0.0, 1);
+        default: pulse_at(1, 1, 1, -1, 0.0, 1);
       endcase
       recover(which == 1 || which == 3);
     end
+  endtask
 
-    // time from a commit packet to the core taking it, with settings invalid
-    trace_note("commit timing");
-    pulse_resets(1, 0, 0);
-    wait_core(100);
-    source.push_frame(0);
-    beats_before = model.beats;
-    ring_launch(CMD_WRITE, ADDR_CONTROL, 32'h1, launch);
-    while (model.beats == beats_before && $realtime - launch < 3000.0) @(posedge clk_core);
-    apply_ns = $realtime - launch;
-    note($sformatf("a commit reaches the core %0.1f ns after its first byte", apply_ns));
-    if (apply_ns > 2000.0) fail("a commit with no integration open was not applied");
-    source.push_frames(3);
-    settle();
-
-    // rst_ring_n across the commit handshake
-    for (int step = 0; step < 10; step++) begin
-      real offset;
-      offset = (step < 5) ? 50.0 * (6 + 2 * step) + 13.0 : apply_ns - core_period_ns * (9 - step) + 1.1;
-      plan_phase[0]  = plan_phase[0] + 24'h55_0000;
-      plan_phase[31] = plan_phase[31] + 24'h2a_0000;
-      plan_rate[16]  = plan_rate[16] + 16'h0777;
-      plan_length    = 8'd0;
-      load_plan();
+  // Commit with no integration open, from the edge that drives the reply's
+  // CMD byte (8 clk_ring cycles after the CMD byte arrived, the latest
+  // moment the node can have executed it) to the rise of s_axis_tready with
+  // a beat waiting after rst_core_n. The count includes the crossing and
+  // the register of s_axis_tready.
+  task automatic sweep_latency();
+    int worst;
+    worst = 0;
+    plan_random(2, 3000);
+    load_plan();
+    ring_idle();
+    for (int phase = 0; phase < 8; phase++) begin
+      realtime launch;
+      realtime executed;
+      realtime first_edge;
+      int      cycles;
+      pulse_resets(1, 0, 0);
+      wait_core(20);
+      wait_ring(phase);
+      source.push_frame(0);
+      tready_rise = 0;
+      ring_launch(CMD_WRITE, ADDR_CONTROL, 32'h1, launch);
+      wait_ring(9);
+      executed = $realtime;
+      if (tready_rise > 0) fail("s_axis_tready rose before the node executed the commit");
+      @(posedge clk_core);
+      first_edge = $realtime;
+      for (int guard = 0; guard < 40 && tready_rise == 0; guard++) @(posedge clk_core);
+      if (tready_rise == 0) begin
+        fail("a commit with no integration open was not applied within 40 clk_core cycles");
+        cycles = 40;
+      end else begin
+        cycles = int'((tready_rise - first_edge) / core_period_ns + 0.5) + 1;
+      end
+      note($sformatf("commit applied on the %0d. clk_core edge after the node executed it (%0.2f ns after its edge)",
+                     cycles, first_edge - executed));
+      if (cycles > worst) worst = cycles;
+      if (cycles > 8)
+        fail($sformatf("a commit with no integration open took %0d clk_core cycles to apply, the limit is 8", cycles));
       ring_idle();
-      // Before its seventh byte the packet dies with the node. After that
-      // the commit may have been applied or cancelled, never split.
-      if (offset > 300.0) begin
+    end
+    $display("FIGURE commit_cycles %0d", worst);
+    source.push_frames(7);
+    settle();
+  endtask
+
+  // Each reset asserted 50 ps before, exactly at and 50 ps after a rising edge
+  // of each clock, while its own domain's output is busy.
+  task automatic sweep_edges();
+    int busy;
+    busy = 0;
+    plan_random(1, 3000);
+    load_plan();
+    commit();
+    for (int which = 0; which < 3; which++)
+      for (int domain = 0; domain < 3; domain++)
+        for (int place = 0; place < 3; place++) begin
+          real offset;
+          int  guard;
+          offset = (place == 0) ? -0.05 : (place == 1) ? 0.0 : 0.05;
+          case (which)
+            0: begin
+              source.push_frames(3);
+              for (guard = 0; guard < 2000 && !(s_axis_tready === 1'b1 && presenting); guard++) @(posedge clk_core);
+            end
+            1: begin
+              source.push_frames(4);
+              for (guard = 0; guard < 4000 && m_axis_tvalid !== 1'b1; guard++) @(posedge clk_core);
+            end
+            default: begin
+              for (int i = 0; i < 3; i++) begin
+                int packet_id;
+                ring_packet(8'h00, 8'h00, 8'(random_range(0, 8'h41)), random32(), 7, 1, CHECK_AUTO, packet_id, 1, 0);
+              end
+              for (guard = 0; guard < 100 && ring_out_valid !== 1'b1; guard++) @(posedge clk_ring);
+            end
+          endcase
+          trace_note($sformatf("reset %0d at %0.2f ns from an edge of domain %0d", which, offset, domain));
+          busy_resets = 0;
+          pulse_at(which == 0, which == 2, which == 1, domain, offset, 1);
+          busy += int'(busy_resets);
+          if (which == 0) begin
+            wait_core(300);
+            commit();
+          end
+          settle();
+        end
+    note($sformatf("%0d of 27 edge-aligned resets met their domain's output high", busy));
+    if (busy < 18) fail($sformatf("stimulus: only %0d of 27 edge-aligned resets met a busy output", busy));
+    check_registers();
+  endtask
+
+  // One integration of channel 0 and the first 160 words of its dump, which
+  // hold every word of that channel. A minimum-length rst_rd_n then ends the
+  // dump, so the settings are judged in a quarter of a dump's time.
+  task automatic check_dump_head();
+    source.push_frames(4, 0);
+    wait_until_words(160);
+    if (other_open) begin
+      if (!match_primary && match_other) begin
+        note("the dump matches the second candidate settings");
+        model = alternate;
+      end
+      alternate      = null;
+      alternate_open = 0;
+      other_open     = 0;
+    end
+    pulse_resets(0, 0, 1);
+    settle();
+  endtask
+
+  // rst_ring_n, then rst_core_n, over every cycle of the commit handshake:
+  // from one clk_ring cycle before the node executes the packet until the
+  // acknowledge is back in the ring, 260 ns in all. After a ring reset a
+  // dump tells which settings the core holds. After a core reset
+  // s_axis_tready tells whether the commit survived, and every fourth step
+  // a dump checks the settings.
+  task automatic sweep_commit();
+    realtime launch;
+    realtime anchor;
+    int      ring_steps;
+    int      core_steps;
+    ring_steps = 0;
+    core_steps = 0;
+    for (int step = 0; ; step++) begin
+      plan_phase[0] = plan_phase[0] + 24'h55_0000;
+      plan_length   = 8'd0;
+      load_plan();
+      ring_launch(CMD_WRITE, ADDR_CONTROL, 32'h1, launch);
+      wait_ring(8);
+      anchor = $realtime;
+      repeat (step) wait_sweep_edge(0);
+      if ($realtime - anchor > 260.0) begin
+        ring_idle(2);
+        wait_core(20);
+        commit_reached_core();
+        source.push_frames(4);
+        settle();
+        break;
+      end
+      // Before the executing edge the packet dies with the node. After it the
+      // commit may have been applied or cancelled, never split, and once the
+      // core has surely taken it (8 clk_core cycles) it stands.
+      if ($realtime >= launch + 450.0) begin
         alternate      = model.clone();
         alternate_open = 1;
         alternate.apply();
+        if ($realtime > launch + 450.0 + 9.0 * core_period_ns) begin
+          model          = alternate;
+          alternate      = null;
+          alternate_open = 0;
+        end
       end
-      ring_launch(CMD_WRITE, ADDR_CONTROL, 32'h1, launch);
-      if (offset > $realtime - launch) #(offset - ($realtime - launch));
-      if (alternate_open && offset > apply_ns + 3.0 * core_period_ns) begin
-        model          = alternate;
-        alternate      = null;
-        alternate_open = 0;
-      end
-      trace_note($sformatf("rst_ring_n %0.1f ns after a commit packet, %s", offset,
+      trace_note($sformatf("rst_ring_n %0.2f ns after a commit packet, %s", $realtime - launch,
                            alternate_open ? "either settings" : "one outcome"));
-      pulse_resets(0, 1, 0);
-      if (alternate_open) alternate.reset_ring();
-      wait_ring(4);
-      source.push_frames(4);
-      settle();
+      pulse_at(0, 1, 0, -1, 0.0, 1);
+      check_dump_head();
       for (int i = 0; i < 32; i++) begin
         plan_phase[i] = 24'h0;
         plan_rate[i]  = 16'h0;
       end
+      ring_steps++;
     end
     check_registers();
 
-    // rst_core_n across the commit handshake
-    trace_note("rst_core_n across a commit");
-    for (int step = 0; step < 6; step++) begin
-      real offset;
-      offset = (step == 0) ? 813.0 : apply_ns - core_period_ns * (step - 1) + 1.1;
+    for (int step = 0; ; step++) begin
       ring_launch(CMD_WRITE, ADDR_CONTROL, 32'h1, launch);
-      if (offset > $realtime - launch) #(offset - ($realtime - launch));
-      pulse_resets(1, 0, 0);
+      wait_ring(8);
+      anchor = $realtime;
+      repeat (step) wait_sweep_edge(0);
+      if ($realtime - anchor > 260.0) begin
+        ring_idle(2);
+        wait_core(20);
+        commit_reached_core();
+        source.push_frames(4);
+        settle();
+        break;
+      end
+      trace_note($sformatf("rst_core_n %0.2f ns after a commit packet", $realtime - launch));
+      pulse_at(1, 0, 0, -1, 0.0, 1);
       wait_core(200);
       model.now_cycle = core_cycle;
       if (s_axis_tready === 1'b1) begin
@@ -1927,50 +2284,148 @@ module karpathos_corr_tb;
       end else begin
         model.cancel_commit();
       end
-      ring_idle();
+      ring_idle(2);
       ring_read(ADDR_CONTROL);
       commit();
-      source.push_frames(4);
-      settle();
+      if (step % 4 == 3) check_dump_head();
+      core_steps++;
     end
+    note($sformatf("%0d rst_ring_n and %0d rst_core_n steps across the commit handshake", ring_steps, core_steps));
     check_registers();
+  endtask
 
-    // STATUS read across rst_core_n and rst_ring_n
-    trace_note("resets across a STATUS read");
-    for (int step = 0; step < 24; step++) begin
-      int shift;
-      shift = (step < 14) ? step - 2 : step - 14;
-      ring_launch(8'h00, ADDR_STATUS, 32'h0, launch);
-      ring.waiting[ring.waiting.size() - 1].mode = CHECK_EITHER;
-      #(50.0 * (shift + 2) + 13.0);
-      if (step < 14) pulse_resets(1, 0, 0);
-      else pulse_resets(0, 1, 0);
-      wait_ring(14);
-      ring_read(ADDR_STATUS);
-      ring_idle();
-    end
+  // rst_core_n, then rst_ring_n, over every cycle of a STATUS read: from one
+  // clk_ring cycle before its ADDR byte arrives until its last data byte
+  // leaves, 650 ns.
+  task automatic sweep_status();
+    realtime launch;
+    realtime anchor;
+    int      steps [2];
+    steps = '{0, 0};
+    for (int which = 0; which < 2; which++)
+      for (int step = 0; ; step++) begin
+        ring_launch(8'h00, ADDR_STATUS, 32'h0, launch);
+        ring.waiting[ring.waiting.size() - 1].mode = CHECK_EITHER;
+        wait_ring(2);
+        anchor = $realtime;
+        repeat (step) wait_sweep_edge(0);
+        if ($realtime - anchor > 650.0) begin
+          ring_idle(2);
+          break;
+        end
+        pulse_at(which == 0, which == 1, 0, -1, 0.0, 1);
+        ring_idle(2);
+        steps[which]++;
+      end
+    note($sformatf("%0d rst_core_n and %0d rst_ring_n steps across a STATUS read", steps[0], steps[1]));
     commit();
     settle();
-
-    // dump word crossing: rst_rd_n and rst_core_n stepped over a word
-    trace_note("resets across a dump word");
-    for (int step = 0; step < 7; step++) begin
-      source.push_frames(4);
-      wait_until_words(120 + 61 * step);
-      if (step < 4) begin
-        #(10.0 * step + 1.3);
-        pulse_resets(0, 0, 1);
-      end else begin
-        #(core_period_ns * (step - 4) + 0.9);
-        pulse_resets(1, 0, 0);
-      end
-      settle();
-      check_registers();
-      if (step >= 4) commit();
-      source.push_frames(4);
-      settle();
-    end
     check_registers();
+  endtask
+
+  // rst_rd_n, then rst_core_n, over every cycle of the dump words' crossing,
+  // 100 ns from the handshake of word 60. Words leave at one per clk_rd
+  // cycle, so the span holds the whole way of a word into the FIFO, out on
+  // m_axis and its read pointer back.
+  task automatic sweep_fifo();
+    realtime anchor;
+    int      steps [2];
+    steps = '{0, 0};
+    plan_random(1, 3000);
+    load_plan();
+    commit();
+    for (int which = 0; which < 2; which++)
+      for (int step = 0; ; step++) begin
+        int guard;
+        source.push_frames(4);
+        for (guard = 0; guard < 4000 && out_position < 60; guard++) begin
+          @(posedge clk_rd);
+          #0.001;
+        end
+        if (guard == 4000) fail("stimulus: no dump reached word 60");
+        anchor = $realtime - 0.001;
+        repeat (step) wait_sweep_edge(1);
+        if ($realtime - anchor > 100.0) begin
+          settle();
+          break;
+        end
+        pulse_at(which == 1, 0, which == 0, -1, 0.0, 3);
+        // after 20 zero words rst_rd_n ends the padding, which the padded
+        // part follows to its end
+        if (which == 1) begin
+          wait_core(100);
+          commit();
+          for (guard = 0; guard < 4000 && pad_mode && pad_zeros < 20; guard++) @(posedge clk_core);
+          if (pad_mode) pulse_resets(0, 0, 1);
+        end
+        settle();
+        if (which == 0) begin
+          ring_read(ADDR_WORDS);
+          ring_idle(2);
+        end
+        steps[which]++;
+      end
+    note($sformatf("%0d rst_rd_n and %0d rst_core_n steps across the dump word crossing", steps[0], steps[1]));
+    check_registers();
+  endtask
+
+  // rst_rd_n, then rst_core_n, over every cycle of a WORDS read made while a
+  // cut dump is padded, from one clk_ring cycle before its ADDR byte arrives
+  // to 70 ns after, which holds the snapshot and the PADDED_WORDS count
+  // that it takes from the readout clock.
+  task automatic sweep_padded();
+    realtime launch;
+    realtime anchor;
+    int      steps [2];
+    steps = '{0, 0};
+    for (int which = 0; which < 2; which++)
+      for (int step = 0; ; step++) begin
+        if (!pad_mode || pad_base + pad_prefix + pad_zeros > 400) begin
+          ready_percent = 100;
+          settle();
+          source.push_frames(4);
+          wait_until_words(40);
+          pulse_at(1, 0, 0, -1, 0.0, 0);
+          wait_core(100);
+          commit();
+          if (!pad_mode) fail("stimulus: no padding after rst_core_n in mid-dump");
+        end
+        ready_percent = 30;
+        ring_launch(8'h00, ADDR_WORDS, 32'h0, launch);
+        ring.waiting[ring.waiting.size() - 1].mode = CHECK_EITHER;
+        wait_ring(2);
+        anchor = $realtime;
+        repeat (step) wait_sweep_edge(1);
+        if ($realtime - anchor > 120.0) begin
+          ring_idle(2);
+          break;
+        end
+        pulse_at(which == 1, 0, which == 0, -1, 0.0, 3);
+        ring_idle(2);
+        ring_read(ADDR_WORDS);
+        ring_idle(2);
+        if (which == 1) commit();
+        steps[which]++;
+      end
+    note($sformatf("%0d rst_rd_n and %0d rst_core_n steps across a PADDED_WORDS read", steps[0], steps[1]));
+    ready_percent = 100;
+    settle();
+    check_registers();
+  endtask
+
+  task automatic test_reset_sweep();
+    void'($value$plusargs("sweep=%s", sweep_name));
+    start_up();
+    plan_random(1, 3000);
+    load_plan(1);
+    commit();
+    if (sweep_on("minimum")) sweep_minimum();
+    if (sweep_on("latency")) sweep_latency();
+    if (sweep_on("edges")) sweep_edges();
+    if (sweep_on("commit")) sweep_commit();
+    if (sweep_on("status")) sweep_status();
+    if (sweep_on("fifo")) sweep_fifo();
+    if (sweep_on("padded")) sweep_padded();
   endtask
 
   // MAIN
@@ -1980,6 +2435,7 @@ module karpathos_corr_tb;
     source = new;
     ring   = new;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    ring_quiet = test_name inside {"workload", "idle"};
     trace = $test$plusargs("trace");
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) source.seed(seed);
