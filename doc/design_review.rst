@@ -8,7 +8,8 @@ clock budgets. Every fault below was shown with a failing case and fixed
 in the plan, and no requirement was eased. Rows R1 to R15 come from the
 first reading, rows C1 to C5 from a second reading of the fixed plan,
 and row D1 from the first bring-up of the RTL, which changed the dump
-path. Row D1 has not had an independent review.
+path, and row D2 from a status check that the bench added later. Rows D1
+and D2 have not had an independent review.
 
 Findings
 --------
@@ -97,8 +98,9 @@ Findings
        it as a synchronous clear. Shadow data flops have no asynchronous
        reset, hold while ``rst_ring_n`` is asserted and are cleared after
        its release.
-     - test=ring_reset, test=reset_sweep. A gate-level run with the reset
-       edge moved across one core period is planned and has not been run.
+     - test=ring_reset, test=reset_sweep, and ``scripts/reset_race``, a
+       timed gate-level run of the final netlist of run route-3b with the
+       reset edges moved across a clock period (doc/verification.rst).
    * - R10
      - A shadow write made while a commit was pending, which can last
        134 us or indefinitely, let the boundary load a mix of two sets of
@@ -206,6 +208,17 @@ Findings
        every 10 cycles and keeps the FIFO full. The column gap still
        carries one 32-bit word per bank channel.
      - test=backpressure, test=workload
+   * - D2
+     - A restart taken while the close before it still waited for its swap
+       was held until that swap, because only one close could wait. For
+       up to a dump's length ``STATUS`` showed the integration open and the
+       commit pending, against the interface's close at once.
+     - moderate
+     - Two closes may wait. A restart that would make a third wait is held,
+       which keeps the token queue at four entries, and the interface
+       states that bound.
+     - test=random +seed=1 (status data checked against the model in
+       traffic)
 
 The ``test=`` entries are runs of the top-level testbench, and their
 results are those of the sign-off bench check. Entries marked planned

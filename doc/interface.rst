@@ -231,6 +231,11 @@ closes:
 - when a commit with restart is taken: at the end of the frame in
   progress, or at once if no frame is in progress.
 
+Closed integrations wait for their dumps in order. A restart that would
+make a third closed integration wait is held until the earliest of them
+has started its dump. This needs two restarts within one dump, of
+integrations that kept at most one frame each.
+
 When an integration closes, its sums are dumped once its last frame's
 products are written. No further frame is needed for that. If the dump
 of the previous integration is still running, the next integration's

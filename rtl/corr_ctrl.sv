@@ -43,7 +43,9 @@ module corr_ctrl
   localparam int RELEASE = release_slot(LANES);
 
   // TOKEN QUEUE
-  // At most two frames (one per frame-buffer half) and one close wait here
+  // At most four tokens wait here: two frames, one per frame-buffer half, and
+  // two closes, since a restart may close an integration behind a close that
+  // waits for its swap
   logic [3:0][4:0] queue;
   logic [2:0]      write_pointer;   // the top bit tells a full queue from an empty one
   logic [2:0]      read_pointer;

@@ -86,7 +86,7 @@ module stream_in
   logic        close_at_end;
   logic        close_at_once;
   logic        close;
-  logic        close_outstanding;
+  logic [1:0]  closes_waiting;         // closes not yet swapped
   logic        count_clock;
   logic        half;
   logic [1:0]  busy;
@@ -185,8 +185,9 @@ module stream_in
   assign kept           = end_good & !channel_full;
   assign discard        = end_good & channel_full;
   assign commit_valid   = cfg_pending & pending_seen;
-  // Only one close waits for its swap at a time, which bounds the token queue
-  assign restart_ready  = commit_valid & cfg_restart & !close_outstanding;
+  // A restart may add a second close behind one that waits for its swap, but not a third. Restarts of
+  // integrations that drop every frame would otherwise fill the token queue faster than dumps drain it.
+  assign restart_ready  = commit_valid & cfg_restart & (closes_waiting < 2'd2);
   assign close_at_end   = integration_open & end_event & ((end_good & last_frame) | restart_ready);
   assign close_at_once  = integration_open & restart_ready & (beat_count == 5'd0) & !end_event;
   assign close          = close_at_end | close_at_once;
@@ -201,7 +202,7 @@ module stream_in
       settings_valid    <= 1'b0;
       length            <= '0;
       integration_open  <= 1'b0;
-      close_outstanding <= 1'b0;
+      closes_waiting    <= '0;
     end else begin
       pending_seen <= cfg_pending;
       if (take) begin
@@ -209,7 +210,7 @@ module stream_in
         length         <= cfg_length;
       end
       integration_open <= open_after | (handshake && beat_count == 5'd0);
-      close_outstanding <= close | (close_outstanding & !close_taken);
+      closes_waiting    <= closes_waiting + 2'(close) - 2'(close_taken);
     end
   end
 
