@@ -401,7 +401,9 @@ root of their branch:
 
 - the rotators, the lanes and the bank registers,
 - the dump buffer and the FIFO write side,
-- the FIFO read data.
+- the FIFO read data,
+- the output registers of ``stream_out``, closed while the FIFO is empty, no
+  word waits on the port and no cut dump is being padded.
 
 Registers that update rarely get fine gates, which are also closed at idle:
 
@@ -421,7 +423,17 @@ of switched capacitance there, against about 40 pF for the whole core tree
 at full load, where the data paths add roughly as much again. This puts the
 idle ratio near 10% (estimate). Idle and full-load power come from two bench
 runs on the final netlist with extracted parasitics at the typical corner,
-compared by a project script.
+compared by a project script. In both runs the ring is quiet: no packets, and
+the data lines hold while ``ring_in_valid`` is low.
+
+The estimate was low. On run route-3b the ratio came to 18.9% (run record
+power-1). The switched capacitance was about right, but the internal power
+of the cells was left out (a sg13g2_buf_16 takes about 20 uW at 137.5 MHz
+whatever it drives), the always-on tree was larger than assumed (77 buffers
+above the core gates, 66 behind the ungated flops), the readout and ring
+domains took a quarter of idle power, and the bench drove random bytes on an
+idle ring. The trees are therefore built of sg13g2_buf_8, the readout output
+registers got their gate, and the power runs keep the ring quiet.
 
 Clock tree insertion delay
 --------------------------
@@ -676,6 +688,12 @@ scan replacement and 770,133 um2 of macros, a starting utilization of
 RTL freeze
 ----------
 
-The RTL is frozen at commit c42bead, the last one that changed it. From
-there on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+The RTL was frozen at commit c42bead. From there on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+Two changes followed:
+
+- a restart may close an integration behind a close that still waits for
+  its swap (finding D2 in *Design review*, from the status check of
+  ``test=random``), and
+- the output registers of ``stream_out`` are gated while the FIFO is empty
+  (run record power-1, idle ratio 18.9% against 15%).

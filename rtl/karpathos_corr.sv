@@ -182,6 +182,7 @@ module karpathos_corr #(
   stream_out u_stream_out (
     .clk            (clk_rd),
     .rst_n          (read_rst_n),
+    .scan_en        (scan_en),
     .core_up        (core_up_at_read),
     .read_available (read_available),
     .read_pop       (read_pop),

@@ -2,6 +2,7 @@
 module stream_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_up,            // rst_core_n sampled on clk
 
   input  logic        read_available,
@@ -23,6 +24,8 @@ module stream_out (
   logic        last_word;
   logic [15:0] padded_binary;
   logic [15:0] padded_binary_next;
+  logic        awake;
+  logic        output_clock;
 
   // LOAD
   assign output_free = !m_axis_tvalid | m_axis_tready;
@@ -39,8 +42,21 @@ module stream_out (
 
   assign padded_binary_next = padded_binary + 16'd1;
 
+  // OUTPUT GATE
+  // The output registers only change with a word to send, a word on the port or a cut dump to pad, so
+  // the gate is closed while the FIFO is empty. read_available and core_up come from synchronizers on
+  // the free-running clock, so a closed gate always sees its own wake-up.
+  assign awake = read_available | padding | m_axis_tvalid | (!core_up & (word_count != '0));
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (awake),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
   // OUTPUT REGISTERS AND COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
