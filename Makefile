@@ -10,7 +10,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 OPENROAD := openroad -exit -no_splash -no_init
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power
-.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views metrics bench mutants early timing-placed check-placed check-placed-fails \
+.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench mutants early timing-placed check-placed check-placed-fails \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -36,17 +36,21 @@ final:
 	$(ORFS) finish
 
 # The timing ECO runs on the routed database ahead of fill (flow/eco.tcl), so it is repeated by taking
-# away everything from fill on.
+# away everything from fill on. The steps are named one by one because the finish target would start
+# again from synthesis whenever a source is newer than the results. The layer map is written again, since
+# it finds the LEFs relative to the work folder and a copied folder would stream a GDS without them.
+ECO_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/karpathos_corr/base
+
 eco: $(RESULTS)/5_2_route.odb
-	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/6_*
-	$(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl finish
+	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/6_* $(ECO_OBJECTS)/klayout.lyt $(ECO_OBJECTS)/klayout_tech.lef
+	$(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # LAYOUT PICTURES
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-images: runs/placed.png runs/final.png
+images: runs/placed.png runs/final.png runs/units.png
 
 runs/placed.png: $(RESULTS)/3_place.odb flow/layout_image.py
 	@mkdir -p $(FLOW_WORK)/images
@@ -56,40 +60,94 @@ runs/placed.png: $(RESULTS)/3_place.odb flow/layout_image.py
 runs/final.png: $(RESULTS)/6_final.gds flow/layout_image.py
 	klayout -zz -rd input=$(RESULTS)/6_final.gds -rd output=$@ -r flow/layout_image.py
 
+# Placed cells coloured by unit, with routing and fill left out. RUN names the run in the picture.
+RUN ?= this checkout
+runs/units.png: $(RESULTS)/6_final.odb scripts/unit_picture.py
+	$(OPENROAD) -python scripts/unit_picture.py $(RESULTS)/6_final.odb $@ --title "karpathos_corr units, run $(RUN) (6_final.odb)"
+
 # CLOCK TREE FIGURES
 # Insertion delay, skew and the achieved SRAM clock offsets at each corner, from the final layout with
 # the flow's extracted parasitics. The slow corner also writes the schedule with its achieved column.
 clock-report: $(RESULTS)/6_final.odb
 	@mkdir -p build/metrics
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > build/metrics/6_final_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > build/metrics/6_final_fast.spef
 	for corner in slow fast; do \
-	  METRICS_ODB=$(RESULTS)/6_final.odb METRICS_SPEF=$(RESULTS)/6_final.spef METRICS_CORNER=$$corner $(OPENROAD) scripts/metrics/clock_report.tcl \
+	  METRICS_ODB=$(RESULTS)/6_final.odb METRICS_SPEF=build/metrics/6_final_$$corner.spef METRICS_CORNER=$$corner $(OPENROAD) scripts/metrics/clock_report.tcl \
 	    > build/metrics/clock_report.$$corner.log 2>&1; \
 	  grep -v '^\[WARNING' build/metrics/clock_report.$$corner.log; \
 	done
 
 # HAND-OFF VIEWS
-VIEWS := build/views
+# Every view comes from the 6_final database that is there. Parasitics are extracted once and scaled to
+# each corner by C_UNIT, as sign-off does, and each Liberty view is written in a session with only its own
+# corner loaded. VIEWS can point elsewhere, e.g. make views VIEWS=/tmp/views.
+VIEWS ?= build/views
+VIEWS_CHECK ?= $(CHECKS)/views
 STD_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+# corner, capacitance scale, SRAM corner
+VIEW_CORNERS := slow_1p08V_125C:1.12:slow_1p08V_125C typ_1p20V_25C:1:typ_1p20V_25C fast_1p32V_m40C:0.88:fast_1p32V_m55C
+VIEW_RUN := $(OPENROAD) -threads 2 flow/views.tcl
 
-views: $(RESULTS)/6_final.odb
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/func_views.sdc
-	VIEW_LIBS="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" VIEW_CORNER=slow \
-	  VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/func_views.sdc \
-	  VIEW_LIB=$(VIEWS)/karpathos_corr_slow_1p08V_125C.lib VIEW_LEF=$(VIEWS)/karpathos_corr.lef \
-	  $(OPENROAD) flow/views.tcl > $(VIEWS)/views_slow.log 2>&1
-	VIEW_LIBS="$(STD_LIB)_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib" \
-	  VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/func_views.sdc \
-	  VIEW_LIB=$(VIEWS)/karpathos_corr_typ_1p20V_25C.lib $(OPENROAD) flow/views.tcl > $(VIEWS)/views_typ.log 2>&1
-	VIEW_LIBS="$(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib" \
-	  VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/func_views.sdc \
-	  VIEW_LIB=$(VIEWS)/karpathos_corr_fast_1p32V_m40C.lib $(OPENROAD) flow/views.tcl > $(VIEWS)/views_fast.log 2>&1
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+	@mkdir -p $(VIEWS)/logs
+	rm -f $(VIEWS)/karpathos_corr* $(VIEWS)/*.sdc $(VIEWS)/*.csv $(VIEWS)/*.log $(VIEWS)/logs/*
+	VIEW_STEP=abstract VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS)/logs/extracted.spef VIEW_LEF=$(VIEWS)/karpathos_corr.lef \
+	  $(VIEW_RUN) > $(VIEWS)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
+	grep -q '^\*C_UNIT 1 PF$$' $(VIEWS)/logs/extracted.spef
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/logs/func_model.sdc
+	for view in $(VIEW_CORNERS); do \
+	  corner=$${view%%:*}; rest=$${view#*:}; scale=$${rest%%:*}; sram=$${rest#*:}; \
+	  sed "1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(VIEWS)/logs/extracted.spef > $(VIEWS)/karpathos_corr_$$corner.spef; \
+	  grep -q "^\*C_UNIT $$scale PF$$" $(VIEWS)/karpathos_corr_$$corner.spef || exit 1; \
+	  sdc_out=""; [ $$corner = slow_1p08V_125C ] && sdc_out=$(VIEWS)/karpathos_corr_func.sdc; \
+	  VIEW_STEP=corner VIEW_CORNER=$$corner VIEW_LIBS="$(STD_LIB)_$$corner.lib $(SRAM_LIB)_$$sram.lib" \
+	    VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS)/karpathos_corr_$$corner.spef \
+	    VIEW_SDC=$(VIEWS)/logs/func_model.sdc VIEW_DRIVERS=constraints/func.sdc VIEW_WRITE_SDC=$$sdc_out \
+	    VIEW_LIB=$(VIEWS)/karpathos_corr_$$corner.lib VIEW_REFERENCE=$(VIEWS)/karpathos_corr_$$corner.slack \
+	    $(VIEW_RUN) > $(VIEWS)/logs/$$corner.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/$$corner.log | tail -20; exit 1; }; \
+	done
+	rm $(VIEWS)/logs/extracted.spef
+	VIEW_STEP=shift VIEW_LIBS="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" VIEW_ODB=$(RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(VIEWS)/karpathos_corr_slow_1p08V_125C.spef VIEW_SDC=constraints/shift.sdc VIEW_WRITE_SDC=$(VIEWS)/karpathos_corr_shift.sdc \
+	  $(VIEW_RUN) > $(VIEWS)/logs/shift.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/shift.log | tail -20; exit 1; }
+	@# The clock report also judges skew and offsets against their limits and fails on a miss, which
+	@# make metric-clocks reports. Here only the schedule it writes is needed, so that must exist.
+	-METRICS_ODB=$(RESULTS)/6_final.odb METRICS_SPEF=$(VIEWS)/karpathos_corr_slow_1p08V_125C.spef METRICS_CORNER=slow \
+	  METRICS_SCHEDULE_OUT=$(VIEWS)/skew_schedule.csv $(OPENROAD) -threads 2 scripts/metrics/clock_report.tcl > $(VIEWS)/logs/clock_report.log 2>&1
+	grep '^FAIL\|^PASS' $(VIEWS)/logs/clock_report.log || true
+	test -s $(VIEWS)/skew_schedule.csv
+	PIN_ODB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/pin_table.tcl > $(VIEWS)/logs/pin_table.log 2>&1
+	grep -v '^\[' $(VIEWS)/logs/pin_table.log > $(VIEWS)/karpathos_corr_pins.rst
 	cp $(RESULTS)/6_final.gds $(VIEWS)/karpathos_corr.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/karpathos_corr.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/karpathos_corr.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.csv $(VIEWS)/
 	ls -l $(VIEWS)
+
+# The macro model in a one-instance top against the block's own timing, at the slow and fast corners, and
+# once more with a Liberty that lacks a pin, which must fail.
+check-views:
+	@mkdir -p $(VIEWS_CHECK)/bad
+	@status=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CHECK_VIEWS=$(VIEWS) CHECK_CORNER=$$corner CHECK_WORK=$(VIEWS_CHECK) $(OPENROAD) -threads 2 scripts/check_views.tcl \
+	    > $(VIEWS_CHECK)/$$corner.log 2>&1 || status=1; \
+	  grep -v '^\[\|^Warning' $(VIEWS_CHECK)/$$corner.log | tail -25; \
+	done; \
+	awk '/pin\("m_axis_tlast"\)/ { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth <= 0 && /[}]/) skip = 0; next } { print }' \
+	  $(VIEWS)/karpathos_corr_slow_1p08V_125C.lib > $(VIEWS_CHECK)/bad/without_pin.lib; \
+	if grep -q 'pin("m_axis_tlast")' $(VIEWS_CHECK)/bad/without_pin.lib || ! grep -q 'pin("m_axis_tvalid")' $(VIEWS_CHECK)/bad/without_pin.lib; then \
+	  echo "FAIL: the Liberty without m_axis_tlast was not made"; status=1; \
+	elif CHECK_VIEWS=$(VIEWS) CHECK_CORNER=slow_1p08V_125C CHECK_WORK=$(VIEWS_CHECK)/bad CHECK_LIB=$(VIEWS_CHECK)/bad/without_pin.lib \
+	  $(OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/bad/without_pin.log 2>&1; then \
+	  echo "FAIL: check_views passed a Liberty without m_axis_tlast"; status=1; \
+	elif ! grep -q 'pin m_axis_tlast of the LEF is missing from the Liberty' $(VIEWS_CHECK)/bad/without_pin.log; then \
+	  echo "FAIL: check_views failed on the Liberty without m_axis_tlast for another reason"; status=1; \
+	else \
+	  echo "check_views rejects a Liberty without m_axis_tlast, as it must"; \
+	fi; \
+	exit $$status
 
 # PROJECT MEASUREMENTS
 # Each runs on the final layout and fails on a miss; all run, and the misses are listed at the end.
@@ -101,9 +159,13 @@ metric-utilization: $(RESULTS)/2_1_floorplan.odb
 	METRICS_ODB=$(RESULTS)/2_1_floorplan.odb $(OPENROAD) scripts/metrics/utilization.tcl > $(METRICS)/utilization.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(METRICS)/utilization.log | tail -5; exit $$status
 
+# The flow's extraction is sign-off's typical one, and the slow corner scales its capacitance by 1.12 as
+# sign-off does.
 metric-clocks: $(RESULTS)/6_final.odb
 	@mkdir -p $(METRICS)
-	METRICS_ODB=$(RESULTS)/6_final.odb METRICS_SPEF=$(RESULTS)/6_final.spef METRICS_CORNER=slow \
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(METRICS)/6_final_slow.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(METRICS)/6_final_slow.spef
+	METRICS_ODB=$(RESULTS)/6_final.odb METRICS_SPEF=$(METRICS)/6_final_slow.spef METRICS_CORNER=slow \
 	  METRICS_SCHEDULE_OUT=$(METRICS)/skew_schedule.csv $(OPENROAD) scripts/metrics/clock_report.tcl > $(METRICS)/clocks_slow.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(METRICS)/clocks_slow.log | tail -40; exit $$status
 
@@ -135,6 +197,10 @@ metrics:
 	done; \
 	if [ -n "$$failed" ]; then echo "Measurements missed:$$failed"; exit 1; fi; \
 	echo "Measurements met: $(METRIC_STEPS)"
+
+# A timed gate-level run of the final netlist, with the reset edges moved across a clock period
+reset-race: $(RESULTS)/6_final.odb
+	scripts/reset_race build/reset_race
 
 # CHECKS
 bench:

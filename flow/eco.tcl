@@ -1,18 +1,163 @@
 set block [ord::get_db_block]
 set max_fanout 8
 
-# PARASITICS
-# The routed nets are extracted with the kit's rules, the same set for both corners. Sign-off scales the
-# capacitance by 1.12 at the slow corner, which the margins of the repair below stand in for. Where this
-# extraction read +0.16 ns, sign-off read the phase bank's clock gate enables 0.22 ns short.
-set spef $::env(RESULTS_DIR)/5_2_route.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+proc report_figures {label stage} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_eco_$stage.rpt
+  puts [format "eco: %s: setup %.3f ns (%d ends), hold %.3f ns (%d ends), slew %d, capacitance %d, fanout %d" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
 
+# PARASITICS
+# OpenRCX rewrites the wires of every net that it extracts. It drops the router's minimum-area patches
+# and joins each net's paths into one tree, which the detailed router then reads back as non-orthogonal
+# wires at the off-grid SRAM and port pins (DRT-1010). A routed database is therefore extracted in a
+# session of its own, as sign-off does it: the kit's rules, with its cut resistances on the technology
+# layers. Sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one through
+# the SPEF's C_UNIT, so each corner gets its own copy.
+proc extract_routed {odb name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set script $::env(OBJECTS_DIR)/$name.extraction.tcl
+  set channel [open $script w]
+  puts $channel [string map [list @odb@ $odb @rules@ $::env(RCX_RULES) @spef@ $spef] {
+read_db @odb@
+foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file @rules@
+write_spef @spef@
+}]
+  close $channel
+  exec $::env(OPENROAD_EXE) -no_splash -no_init -exit $script > $::env(LOG_DIR)/$name.extraction.log 2>@1
+
+  set channel [open $spef]
+  set nominal [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set channel [open $::env(RESULTS_DIR)/$name.$corner.spef w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT .*$} $nominal "*C_UNIT $scale PF"]
+    close $channel
+  }
+}
+
+proc read_corners {name} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.$corner.spef
+  }
+}
+
+extract_routed $::env(RESULTS_DIR)/5_2_route.odb 5_2_route
+
+# CLOCK ARRIVALS
+# Late arrivals at the slow corner, against the mean of the clk_core registers. The SRAM pairs and the few
+# registers whose arrival landed too early on the routed tree get a buffer in front, placed beside them.
+# They are read with sign-off's slow parasitics, as the clock report reads them, before any edit. The
+# constraints derate late arrivals by 5%, which the offsets are divided by.
+read_corners 5_2_route
+set late_derate 1.05
+set skew_target 0.55
+set offset_plan -0.8
+set offset_margin 0.1
+
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in {sg13g2_slgcp_1 RM_IHPSG13_2P_256x32_c2_bm_bist}} continue
+  set value [get_property $pin arrival_max_rise]
+  if {[string is double -strict $value]} { lappend arrivals [list $pin $value] }
+}
+set values [lmap item $arrivals { lindex $item 1 }]
+set register_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set latest [tcl::mathfunc::max {*}$values]
+puts [format "eco: clk_core registers, mean late arrival %.3f ns, latest %.3f ns" $register_mean $latest]
+
+set early {}
+foreach item $arrivals {
+  lassign $item pin value
+  if {$latest - $value > $late_derate * $skew_target} { lappend early $pin }
+}
+
+set early_taps {}
+foreach buffer [$block getInsts] {
+  if {![string match sram_clock_buffer_* [$buffer getName]]} continue
+  set loads {}
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set probe "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"
+  set offset [expr {([get_property [get_pins $probe] arrival_max_rise] - $register_mean) / $late_derate}]
+  puts [format "eco: %s drives the SRAM clock pins at %+.3f ns" [$buffer getName] $offset]
+  if {$offset < $offset_plan - $offset_margin} { lappend early_taps $buffer }
+}
+
+# FIGURES BEFORE
+report_figures "before" before
+
+# ROUTING LAYERS
+# The route stage's layer settings, clock layers among them, so that the ECO's global route gives the
+# same layers to new and changed nets.
+source $::env(PROJECT_DIR)/flow/pre_grt.tcl
+
+# CHANGED NETS
+# A net is routed again when it is new, when its connections changed, or when one of its cells is new,
+# moved or resized, since the router must reach those pins afresh. The wires of every other net stay.
+proc net_connections {net} {
+  set terms {}
+  foreach iterm [$net getITerms] { lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend terms [$bterm getName] }
+  return [lsort $terms]
+}
+
+proc inst_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc layout_state {} {
+  set block [ord::get_db_block]
+  set placed [dict create]
+  foreach inst [$block getInsts] { dict set placed [$inst getName] [inst_state $inst] }
+  set connected [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set connected [$net getName] [net_connections $net] }
+  }
+  return [list $placed $connected]
+}
+
+proc route_changed {state round} {
+  lassign $state placed connected
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [inst_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_connections $net]} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: round $round, [dict size $changed] of [llength [$block getNets]] nets to route again"
+  global_route -end_incremental
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt -verbose 1
+  }
+}
+
+set state [layout_state]
 global_route -start_incremental
 
 # CLOCK FANOUT
@@ -50,26 +195,8 @@ foreach net [$block getNets] {
   incr twin_index
 }
 
-# CLOCK ARRIVALS
-# Late arrivals at the slow corner, against the mean of the clk_core registers. The SRAM pairs and the few
-# registers whose arrival landed too early on the routed tree get a buffer in front, placed beside them.
-set late_derate 1.05
-set skew_target 0.55
-set offset_plan -0.8
-set offset_margin 0.1
+# CLOCK DELAYS
 set ::delay_cell [[ord::get_db] findMaster sg13g2_buf_2]
-
-set arrivals {}
-foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell ref_name] in {sg13g2_slgcp_1 RM_IHPSG13_2P_256x32_c2_bm_bist}} continue
-  set value [get_property $pin arrival_max_rise]
-  if {[string is double -strict $value]} { lappend arrivals [list $pin $value] }
-}
-set values [lmap item $arrivals { lindex $item 1 }]
-set register_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-set latest [tcl::mathfunc::max {*}$values]
-puts [format "eco: clk_core registers, mean late arrival %.3f ns, latest %.3f ns" $register_mean $latest]
 
 proc delay_in_front {iterms name} {
   set block [ord::get_db_block]
@@ -89,11 +216,6 @@ proc delay_in_front {iterms name} {
   }
 }
 
-set early {}
-foreach item $arrivals {
-  lassign $item pin value
-  if {$latest - $value > $late_derate * $skew_target} { lappend early $pin }
-}
 if {[llength $early] > 20} {
   puts "eco: [llength $early] registers more than $skew_target ns ahead of the latest, left as they are"
 } else {
@@ -105,19 +227,9 @@ if {[llength $early] > 20} {
   }
 }
 
-foreach buffer [$block getInsts] {
-  if {![string match sram_clock_buffer_* [$buffer getName]]} continue
-  set loads {}
-  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  set probe "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"
-  set offset [expr {([get_property [get_pins $probe] arrival_max_rise] - $register_mean) / $late_derate}]
-  puts [format "eco: %s drives the SRAM clock pins at %+.3f ns" [$buffer getName] $offset]
-  if {$offset < $offset_plan - $offset_margin} {
-    delay_in_front [list [$buffer findITerm A]] "[$buffer getName]_delay"
-    puts "eco: delay buffer in front of [$buffer getName]"
-  }
+foreach buffer $early_taps {
+  delay_in_front [list [$buffer findITerm A]] "[$buffer getName]_delay"
+  puts "eco: delay buffer in front of [$buffer getName]"
 }
 
 # CLOCK LEAVES
@@ -163,37 +275,40 @@ foreach net [$block getNets] {
   puts [format "eco: %s moved to its registers' centre, %.0f um from the farthest" [$buffer getName] [expr {double($reach) / $dbu}]]
 }
 
+# LEAVES ACROSS AN SRAM ROW
+source $::env(PROJECT_DIR)/flow/clock_split.tcl
+
 # REPAIR
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+# The extraction carries sign-off's corner scaling, so the margins cover only what it cannot see. The
+# nets that the repair makes are timed without wire until they are routed, and the second round below
+# then sees them extracted. 10% on slew and capacitance and 50 ps on setup cover what the second round
+# changes again. The hold margin is the flow's HOLD_SLACK_MARGIN.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
+report_figures "round 1 repaired, new nets without wire" repaired_1
+route_changed $state 1
 
-# CHANGED NETS
-# The router cannot read back its own wires to the SRAM pins and the ports, which lie off the track grid
-# (DRT-1010, non-orthogonal wire). With those nets alone torn up, it read the remaining wires back with
-# 470,000 markers. Every signal net is therefore routed again on its guides, which takes about as long as
-# the first detailed route.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
+# SECOND ROUND
+set routed $::env(RESULTS_DIR)/5_eco_round_1.odb
+write_db $routed
+extract_routed $routed 5_eco_round_1
+read_corners 5_eco_round_1
+report_figures "round 1 routed" routed_1
 
-global_route -end_incremental
-
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-}
+set state [layout_state]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+check_placement
+report_figures "round 2 repaired, new nets without wire" repaired_2
+route_changed $state 2
 global_connect
 
 # The session ends without another extraction, which would drop the router's patches (Metal2 to Metal4
-# minimum area) from the database that fill and the final report write. Slack after the ECO is read in
-# the final report.
+# minimum area) from the database that fill and the final report write. The figures after the ECO come
+# from the same extraction of the finished database in a session of its own.

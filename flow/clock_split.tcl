@@ -1,0 +1,68 @@
+set block [ord::get_db_block]
+
+# LEAVES ACROSS AN SRAM ROW
+# A leaf whose registers lie on both sides of an SRAM row reaches the far ones through the column gap
+# (0.2 pF, 180 ps of clock slew at the typical corner on bank 5). The far registers get a buffer of
+# their own, of the leaf's size and on the leaf's input, placed at their centre.
+set split_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend split_rows [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
+}
+
+proc split_side {y rows} {
+  set side 0
+  foreach {bottom top} $rows {
+    if {$y > $top} { incr side }
+  }
+  return $side
+}
+
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] < 2} continue
+  set leaf [$driver getInst]
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+  set input [[$leaf findITerm A] getNet]
+  if {$input eq "NULL"} continue
+  set siblings 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm isInputSignal]} { incr siblings }
+  }
+  lassign [$leaf getLocation] lx ly
+  set home [split_side $ly $split_rows]
+  set far {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set far {}; break }
+    lassign [$iterm getAvgXY] found x y
+    if {[split_side $y $split_rows] != $home} { lappend far [list $iterm $x $y] }
+  }
+  if {![llength $far] || [llength $far] == [llength $loads]} continue
+  if {$siblings >= 8} {
+    puts "clock_split: [$net getName] crosses an SRAM row, but its input net already drives 8 loads"
+    continue
+  }
+  set xs [lmap item $far { lindex $item 1 }]
+  set ys [lmap item $far { lindex $item 2 }]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "clock_split_$splits"]
+  set output [odb::dbNet_create $block "clock_split_net_$splits"]
+  $output setSigType CLOCK
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  foreach item $far {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "clock_split: [$net getName], [llength $far] of [llength $loads] loads across an SRAM row moved to [$buffer getName]"
+  incr splits
+}
+puts "clock_split: $splits leaves split at an SRAM row"
