@@ -1,12 +1,16 @@
 set block [ord::get_db_block]
 
 # LEAVES ACROSS AN SRAM ROW
-# A leaf whose registers lie on both sides of an SRAM row reaches the far ones through the column gap
+# Only leaves are split, nets that end on register and gate clock pins, so the balance of the tree above
+# stays as built. A leaf whose registers lie on both sides of an SRAM row reaches the far ones through the column gap
 # (0.2 pF, 180 ps of clock slew at the typical corner on bank 5). The far registers get a buffer of
 # their own, of the leaf's size and on the leaf's input, placed at their centre.
 set split_rows {}
+set array_west ""
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend split_rows [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
+  if {![[$inst getMaster] isBlock]} continue
+  lappend split_rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+  if {$array_west eq "" || [[$inst getBBox] xMin] < $array_west} { set array_west [[$inst getBBox] xMin] }
 }
 
 proc split_side {y rows} {
@@ -38,13 +42,20 @@ foreach net [$block getNets] {
   set home [split_side $ly $split_rows]
   set far {}
   foreach iterm $loads {
-    if {[[[$iterm getInst] getMaster] isBlock]} { set far {}; break }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      set far {}
+      break
+    }
     lassign [$iterm getAvgXY] found x y
     if {[split_side $y $split_rows] != $home} { lappend far [list $iterm $x $y] }
   }
   if {![llength $far] || [llength $far] == [llength $loads]} continue
+  if {min($lx, [tcl::mathfunc::min {*}[lmap item $far { lindex $item 1 }]]) < $array_west} continue
   if {$siblings >= 8} {
-    puts "clock_split: [$net getName] crosses an SRAM row, but its input net already drives 8 loads"
+    # No room for a twin on the input, so the leaf takes the strongest buffer instead.
+    $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts "clock_split: [$net getName] crosses an SRAM row with its input net full, [$leaf getName] made sg13g2_buf_16"
     continue
   }
   set xs [lmap item $far { lindex $item 1 }]

@@ -20,21 +20,31 @@ route-1     final, GDS     -2.592 (s)  -40.1 (s)   -0.130 (s)  0         0 (rout
 route-2     global route   not read    not read    -0.068      0         not run     not read    stopped, superseded by route-3
 route-3b    final, GDS     -0.220 (s)  -1.726 (s)  +0.036 (s)  0         0 (s)       770,890     **route-3**, without the ECO, ``runs/final.png``
 route-3     final, GDS     -0.209 (s)  -0.419 (s)  met (s)     0         9,742 (s)   771,583     **route-3**, with the ECO, minimum-area markers
+gap-1       global route   -0.502      -8.57       not read    0         not run     not read    **gap-1**, 100 um column gap, probe before repair
+gap-1f      global route   -2.102      -76.8       not read    0         not run     not read    **gap-1**, fenced bank channels, dropped
+route-4     final, GDS     met (s)     0 (s)       -0.0007 (s) 0         0 (router)  740,108     **route-4**, RTL of c42bead, no ECO
+eco-1       final, GDS     -0.459      -0.478      +0.055      0         0 (router)  not read    **eco-1**, incremental ECO on route-3b
+route-5     final, GDS     +0.406      0           +0.052      0         0 (router)  not read    RTL with D2 and the readout gate, with the ECO
+route-6     final, GDS     see below   see below   see below   0         see below   see below   **route-6**, the hand-off database
 ==========  =============  ==========  ==========  ==========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
 marked (s). Figures marked (s) come from a sign-off run on that database, with
 extracted parasitics at each corner.
 
+Figures without a mark are the flow's own or, for eco-1 and route-5, the
+ECO's extraction with sign-off's corner scaling. Records rc-fit, cts-buffers
+and power-1 are studies on existing databases and have no row.
+
 Notes on runs without a record of their own:
 
 - place-1 rebuilt synthesis, floorplan and placement at full size (core
   2,080.32 x 1,300.32 um, 52.98% expected utilization). Its slack is the
   flow's, with the flow's constraints and ideal clocks.
-- route-3b is the database in ``build/flow`` and the one that sign-off judged.
-  Its ECO rerun, with the extraction that dropped the router's patches taken
-  out, had not finished when this table was written.
 - route-2 built the clock tree with Metal4 wire for clock nets (cts-2, the tree
   of route-3) and was stopped in the hold repair after global routing, once
   grt-1 and route-1 had shown that its layer adjustments sent nets around the
   array.
+- route-5 is route-4's flow on the RTL with finding D2 fixed and the readout
+  gate, with the ECO of that time. It stands in case route-6's steps after
+  global routing had failed, and was not signed off.
