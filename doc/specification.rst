@@ -684,6 +684,13 @@ From this synthesis the floorplan script sizes the core at
 scan replacement and 770,133 um2 of macros, a starting utilization of
 52.98%.
 
+The two RTL changes after the freeze (section "RTL freeze") added a clock
+gate, a two-bit count and their logic, 1,276 um2 after scan replacement. The
+floorplan script derives the core from each synthesis, so from run route-5
+on it is one row and two sites larger, 2,081.3 x 1,304.1 um for 664,312 um2
+of standard cells, 52.85% starting utilization. The die is then
+2,101.4 x 1,326.8 um, 2,788,150 um2 against the outline goal of 2,800,000.
+
 
 RTL freeze
 ----------

@@ -53,10 +53,24 @@ foreach net [$block getNets] {
   if {![llength $far] || [llength $far] == [llength $loads]} continue
   if {min($lx, [tcl::mathfunc::min {*}[lmap item $far { lindex $item 1 }]]) < $array_west} continue
   if {$siblings >= 8} {
-    # No room for a twin on the input, so the leaf takes the strongest buffer instead.
-    $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-    puts "clock_split: [$net getName] crosses an SRAM row with its input net full, [$leaf getName] made sg13g2_buf_16"
-    continue
+    # With no room for a twin on the leaf's input, the far registers' buffer hangs one level higher, on
+    # the input of the leaf's parent. It saves that stage, which the longer wire to it partly takes back,
+    # so those registers move a little earlier rather than later.
+    set parent ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+    }
+    if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
+    set input [[$parent findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set siblings 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal]} { incr siblings }
+    }
+    if {$siblings >= 8} {
+      puts "clock_split: [$net getName] crosses an SRAM row, but the nets above it already drive 8 loads"
+      continue
+    }
   }
   set xs [lmap item $far { lindex $item 1 }]
   set ys [lmap item $far { lindex $item 2 }]
