@@ -116,9 +116,12 @@ Findings
      - serious
      - Each bank channel keeps its half of the dump buffer and sends one
        word a cycle, about 40 wires a side.
-     - Global route of runs grt-2 and route-3: no overflow anywhere,
-       including the column gap (86 and 90 nets beside the SRAM rows
-       against about 110 usable tracks).
+     - Global route of runs grt-2 and route-3: no overflow, but the
+       placer drew the dump buffer into the middle band and about 215
+       nets a channel crossed, so the rest went round the west end of
+       the array. Run record gap-1 widened the gap to 100 um (nets over
+       1.5 mm from 111 to 55), and route-4 and route-6 routed with no
+       slew or capacitance miss at sign-off.
    * - R12
      - The stacked heights came to 1,288 um against a 1,285 um core with
        no halos, and the front end started at 62% density while the
@@ -129,7 +132,9 @@ Findings
        synthesized core with halos.
      - CI runs the flow through detailed placement with the floorplan
        check and a legal macro check; run place-1 gave 36.8% in the front
-       end and 44.9% in the middle band.
+       end and 44.9% in the middle band. Route-6, with the 100 um column
+       gap, placed and routed with no overflow and met setup and hold at
+       sign-off.
    * - R13
      - At LANES = 6 a frame waits 9 slots behind the one before it, so
        its last accumulator write comes 42 cycles after its last beat,
