@@ -11,58 +11,60 @@ byte-wide register ring loads phases, rates and the integration length.
 The block is one flat level of about 31,000 cells plus the eight SRAMs,
 with three asynchronous clocks and an early clock on the SRAMs.
 
-![layout](runs/final.png)
+![placed cells of run route-6, coloured by unit](runs/units.png)
 
-**Not signed off.** The whole sign-off (`signoff run`) on the routed
-database of run route-3b gives SIGNOFF OPEN: 26 checks pass, among them
-DRC, LVS, routing, antennas, IR drop, equivalence, gate-level simulation,
-crossings, coverage and mutants, and setup slack, electrical limits and
-clock-pin slew miss. Every miss stands in `signoff/pending` with its
-figure. The timing ECO (`make eco`, run route-3 in `runs/`) brought setup
-to -0.209 ns on 4 endpoints, the clock skew and SRAM offsets within their
-limits and the fanout miss to none, but left 9,742 minimum-area markers
-from a late extraction. The script no longer extracts there, and that
-version has not been run yet, so route-3b is the hand-off database. The
-block is flat, so there is no hierarchy to time flat. The RTL is frozen
-at commit c42bead; later RTL changes need a reason from a report, a review
-or a failing test.
+The picture shows the placed cells of run route-6 coloured by unit: the
+four SRAM rows at the east with the two bank channels between them, the
+middle band with the phase bank, crossbars, lanes and FIFO, and the front
+end at the west.
+
+**Status.** Signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-6 gives SIGNOFF PASS with 29 checks passed, and the release run (`--release`) gives SIGNOFF PASS with 30, the record among them. Every project measurement (`make metrics`) passes, and nothing stands open in `signoff/pending`. Release 1.0 is commit @RELEASE@ with the database of run route-6.
 
 ## Targets and results
 
-Figures are from run route-3b, made with the flow of this commit, unless named
-otherwise: sign-off figures from `signoff run signoff/karpathos_corr.toml`,
-project figures from `make metrics`.
+Figures are from run route-6, the hand-off database, made with the flow of
+commit 9b83a52: sign-off figures from `signoff run
+signoff/karpathos_corr.toml` (`build/signoff/full`, recorded in
+`runs/signoff.csv`), project figures from `make metrics`.
 
 | target | limit | measured | source | met |
 |---|---|---|---|---|
-| clk_core setup, slow corner, func | WNS >= 0 | -0.220 ns (14 endpoints) | sign-off slack | no |
-| hold, all corners and modes | >= 0 | +0.036 ns (fast) | sign-off slack | yes |
-| shift mode setup | >= 0 | met | sign-off slack | yes |
-| slew, capacitance, fanout | Liberty and SDC | 79, 26 and 1 pins over | sign-off electrical | no |
-| clock-pin slew at typical | 150 ps | 285 ps (21 pins) | sign-off clocks | no |
+| setup, all modes and corners | WNS >= 0 | +0.379 ns (func, slow) | sign-off slack | yes |
+| hold, all modes and corners | >= 0 | +0.054 ns (fast) | sign-off slack | yes |
+| slew, capacitance, fanout | Liberty and SDC | no pin over | sign-off electrical | yes |
+| clock-pin slew at typical | 150 ps | 125.6 ps | sign-off clocks | yes |
 | port registers near the mean arrival | sign-off window | met | sign-off clocks | yes |
-| insertion delay per clock, slow | 2.7 ns | core 2.19, rd 1.23, ring 1.30 ns | `make metric-clocks` | yes |
-| skew outside the schedule | 0.6 ns | 0.633 ns (clk_core) | `make metric-clocks` | no |
-| scheduled SRAM offsets | within 150 ps of -0.8 ns, none over 1.5 ns | -0.82 to -0.96 ns, banks 4 and 6 162 ps off | `make metric-clocks` | no |
-| hold buffers | under 8% of cell area | 0.19% (89 cells) | `make metric-hold` | yes |
-| idle over full-load cell power | 15% | 18.89% | `make metric-power` | no |
-| starting utilization | 53% | 52.98% | `make metric-utilization` | yes |
-| outline | 1.6:1, wide east-west | 2,080.3 x 1,300.3 um core | sign-off placement | yes |
-| static IR drop per rail | 3% | 0.10% | sign-off ir | yes |
+| insertion delay per clock, slow | 2.7 ns | core 2.27, rd 1.32, ring 1.54 ns | `make metric-clocks` | yes |
+| skew outside the schedule, slow | 0.6 ns | 0.568 ns (clk_core) | `make metric-clocks` | yes |
+| SRAM clock offsets (hand-off) | within 150 ps of -0.8 ns, none over 1.5 ns | -0.797 to -0.902 ns, at most 102 ps from plan | `make metric-clocks` | yes |
+| hold buffers (hand-off) | under 8% of cell area | 0.30% (136 cells) | `make metric-hold` | yes |
+| idle over full-load cell power (hand-off) | 15% | 14.81% (5.97 of 40.30 mW) | `make metric-power` | yes |
+| starting utilization | 53% | 52.85% | `make metric-utilization` | yes |
+| outline | 1.6:1, die at most 2,800,000 um2 | 2,081.3 x 1,304.1 um core, 2,788,150 um2 die | sign-off placement, goals | yes |
+| static IR drop per rail | 3% | 0.068% (0.82 mV) | sign-off ir | yes |
 | signal layers | Metal1 to Metal5 | met | sign-off routing | yes |
 | DRC (kit deck, main rules) and LVS | clean | 0 markers, clean | sign-off drc, lvs | yes |
-| frame cycles | 18 | 18.0 | bench workload | yes |
+| frame cycles | 18 | 18 | bench workload | yes |
 | dump slots | 72 | 72 | bench workload | yes |
+| commit with no integration open | within 8 clk_core cycles | 5 | bench reset_sweep | yes |
 | line and branch coverage | 90% | 99.6%, 99.1% | sign-off coverage | yes |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants | yes |
-| scan shift through all 12 chains | pass | pass (8 x 558, 488, 489, 489, 89 flops) | `make metric-scan` | yes |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | sign-off mutants | yes |
+| scan shift through all 12 chains | pass | pass (7 x 558 and 559, 488, 489, 489, 89 flops) | `make metric-scan` | yes |
 | control outputs known after reset | pass | pass (RTL, synthesized and final netlists) | `make metric-reset` | yes |
-| cells | about 31,000 | 31,218 at synthesis, 44,714 placed with tree, repair and fill | first synthesis, sign-off | yes |
-| standard-cell power, workload | | 46.7 mW total (typical) | sign-off power | |
+| cells | about 31,000 | 31,207 logic cells at synthesis, 45,271 placed with tree, repair and fill | sign-off size, layout | yes |
 
 Sign-off leaves the kit's extra DRC rules out, as a release of over
 10,000 cells does: with them in, two parts of the deck outran the
-time-out on this core. Density rules were not checked.
+time-out on this core. Density rules were not checked. The limits give
+62,000 cells where the requirements estimate about 31,000, so the size
+check allows twice the design. No check fails on it.
+
+Two RTL changes followed the freeze at commit c42bead, each with its
+reason: a restart may close an integration behind a close that waits for
+its swap (finding D2, found by the status check of `test=random`), and the
+readout output registers are clock gated while the FIFO is empty (run
+record power-1). The power runs hold the ring quiet, as the requirements'
+idle condition says.
 
 ## Documents
 
@@ -82,14 +84,17 @@ The tools are those of the machine: `signoff` (the sign-off command, which
 this project needs and does not contain), OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout, with
 the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and may be
-a link to a cache folder.
+a link to a cache folder. The flow runs on 8 threads (`NUM_CORES`), and a
+run repeats exactly only at that count.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage, the flow through detailed placement, the placed-design and floorplan checks, `signoff --early` |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to each stage |
-| `make eco` | the timing ECO on the routed database, a stage of its own |
+| `make eco` | the timing and clock ECO on the routed database, a stage of its own |
 | `make signoff` | the whole flow to GDS with the ECO, the hand-off views (`make views`), the whole sign-off and the project's own measurements |
+| `make views`, `make check-views` | the hand-off views, and the macro model timed against the block |
 | `make metrics` | the project's own measurements on the final layout |
+| `make reset-race` | a timed gate-level run of the final netlist with the reset edges swept |
 
 `.ci/run` calls `make ci`.
