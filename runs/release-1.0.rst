@@ -41,7 +41,7 @@ it, after the whole sign-off had passed, and gave::
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS karpathos_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release bars leave nothing open, and ``signoff/pending`` holds no row.
+The release bars leave nothing open, and the project has no pending list.
 The project's own measurements (``make metrics``) passed on the same
 database. The kit's extra DRC rules and the density rules were left out, as
 a release of over 10,000 cells does, and were not checked.

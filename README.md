@@ -18,7 +18,7 @@ four SRAM rows at the east with the two bank channels between them, the
 middle band with the phase bank, crossbars, lanes and FIFO, and the front
 end at the west.
 
-**Status.** Signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-6 gives SIGNOFF PASS with 29 checks passed, and the release run (`--release`) gives SIGNOFF PASS with 30, the record among them. Every project measurement (`make metrics`) passes, and nothing stands open in `signoff/pending`. Release 1.0 is commit 064087d with the database of run route-6 (run record release-1.0).
+**Status.** Signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-6 gives SIGNOFF PASS with 29 checks passed, and the release run (`--release`) gives SIGNOFF PASS with 30, the record among them. Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). Release 1.0 is commit 064087d with the database of run route-6 (run record release-1.0).
 
 ## Targets and results
 
