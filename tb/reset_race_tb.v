@@ -92,6 +92,14 @@ module reset_race_tb;
     end
   endtask
 
+  // INPUT TIMING
+  // The port budgets count from each clock's mean arrival at its registers,
+  // which is up to 2.3 ns after the clock port at the slow corner. Inputs
+  // therefore change this long after the port edge, inside the budget at
+  // every corner, and not 1 ns after it, which is a hold miss at slow.
+  realtime core_drive = 3.5;
+  realtime ring_drive = 5.0;
+
   // RING
   // The reply of the last packet: CMD byte and data.
   reg [7:0]  reply_cmd;
@@ -132,12 +140,12 @@ module reset_race_tb;
       @(posedge clk_ring);
       launch = $realtime;
       for (i = 0; i < 7; i = i + 1) begin
-        #1.0;
+        #ring_drive;
         ring_in_valid = 1'b1;
         ring_in_data  = bytes[i];
         @(posedge clk_ring);
       end
-      #1.0;
+      #ring_drive;
       ring_in_valid = 1'b0;
     end
   endtask
@@ -161,7 +169,7 @@ module reset_race_tb;
     begin
       beat = 0;
       @(posedge clk_core);
-      #1.0;
+      #core_drive;
       s_axis_tvalid = 1'b1;
       s_axis_tdata  = $random;
       s_axis_tlast  = 1'b0;
@@ -169,7 +177,7 @@ module reset_race_tb;
         @(posedge clk_core);
         if (s_axis_tready === 1'b1) begin
           beat = beat + 1;
-          #1.0;
+          #core_drive;
           s_axis_tdata = $random;
           s_axis_tlast = (beat % 16) == 15;
           if (beat == 16 * count) s_axis_tvalid = 1'b0;
