@@ -207,11 +207,12 @@ third and two thirds of a ``clk_core`` period.
 Gate-level reset race
 ---------------------
 
-The race that C4 fixes needs real delays. ``scripts/reset_race`` makes a
-timed run of the final netlist of run route-3b:
+The race that C4 fixes needs real delays. ``scripts/reset_race`` (``make
+reset-race``) makes a timed run of the final netlist at each corner:
 
-- OpenROAD writes SDF from ``6_final.odb`` and ``6_final.spef`` with the
-  typical Liberty (1.20 V, 25 C) of the cells and the SRAM.
+- OpenROAD writes SDF from ``6_final.odb`` and the flow's extraction, with
+  the cells' and the SRAM's Liberty of the corner and the capacitance
+  scaled as sign-off scales it (1.12 at slow, 1 at typical, 0.88 at fast).
 - Icarus Verilog simulates ``6_final.v`` with the kit's cell models, which
   have specify blocks, and the kit's SRAM model, with the SDF annotated.
 - A small bench of its own, ``tb/reset_race_tb.v``, drives the ports.
@@ -222,6 +223,13 @@ and drops the interconnect delays (a few ps each) and the timing checks,
 which Icarus does not support. The bench also checks that
 ``s_axis_tready`` follows ``clk_core`` with a delay, so a run in which the
 SDF did not take effect fails.
+
+The bench drives its inputs 3.5 ns after a ``clk_core`` edge and 5 ns after
+a ``clk_ring`` edge. The port budgets count from each clock's mean arrival
+at its registers, which is 2.3 ns after the port at slow, so an input that
+changes earlier is a hold miss of the bench, not of the block. The first
+slow-corner run drove them 1 ns after the edge and lost every ring write
+that way.
 
 .. list-table::
    :header-rows: 1
@@ -242,10 +250,22 @@ SDF did not take effect fails.
      - an uncommitted ``LENGTH`` of 6 is not taken, so four frames at
        L = 1 close the integration
 
-The run passes (``RACE PASS``, 4.2 minutes, 78 us simulated), with
-``s_axis_tready`` 1.46 ns after its ``clk_core`` edge. Both checks fail on
-an RTL copy without the mask in question (see below). The run is not part
-of ``signoff``.
+On the netlist of run route-6 all three corners pass (``RACE PASS``, 9.5
+minutes in all, 78 us simulated at each corner):
+
+======  =========================  =========
+corner  ``s_axis_tready`` delay    result
+======  =========================  =========
+slow    2.450 ns                   pass
+typ     1.490 ns                   pass
+fast    0.950 ns                   pass
+======  =========================  =========
+
+The delay is that of ``s_axis_tready`` after its ``clk_core`` edge.
+
+Both checks fail on an RTL copy without the mask in question, with the
+bench's present input timing (see below). The run is not part of
+``signoff``.
 
 Planted faults
 --------------
@@ -381,7 +401,7 @@ Known weaknesses
   the foreign reset always arrive in order. The sweeps therefore cannot
   catch a synchronizer with one flop fewer or a missing ``read_up`` or
   ``core_up`` mask. The gate-level run covers two of these races at the
-  typical corner only, without timing checks, so a flop that samples a
+  three corners, without timing checks, so a flop that samples a
   changing input takes the old or the new value and never goes
   metastable. The FIFO pointers and ``PADDED_WORDS`` have no gate-level
   case, because a stray FIFO read after ``rst_core_n`` falls inside the

@@ -18,7 +18,7 @@ four SRAM rows at the east with the two bank channels between them, the
 middle band with the phase bank, crossbars, lanes and FIFO, and the front
 end at the west.
 
-**Status.** Signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-6 gives SIGNOFF PASS with 29 checks passed, and the release run (`--release`) gives SIGNOFF PASS with 30, the record among them. Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). Release 1.0 is commit 064087d with the database of run route-6 (run record release-1.0).
+**Status.** Signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-6 gives SIGNOFF PASS with 29 checks passed, and the release run (`--release`) gives SIGNOFF PASS with 30, the record among them. `make signoff` from a clean clone of commit fe3b329 rebuilds the same database, byte for byte, and gives SIGNOFF PASS with every measurement met (run record clean-1, 87 minutes on 8 threads). Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). Release 1.0 is commit 064087d with the database of run route-6 (run record release-1.0).
 
 ## Targets and results
 
@@ -95,6 +95,6 @@ run repeats exactly only at that count.
 | `make signoff` | the whole flow to GDS with the ECO, the hand-off views (`make views`), the whole sign-off and the project's own measurements |
 | `make views`, `make check-views` | the hand-off views, and the macro model timed against the block |
 | `make metrics` | the project's own measurements on the final layout |
-| `make reset-race` | a timed gate-level run of the final netlist with the reset edges swept |
+| `make reset-race` | a timed gate-level run of the final netlist at the slow, typical and fast corners, with the reset edges swept |
 
 `.ci/run` calls `make ci`.
