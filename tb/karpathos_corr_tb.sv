@@ -213,6 +213,7 @@ module karpathos_corr_tb;
       frame_start_dump.push_back(model.dump_count);
     end
     dumps_before = model.dump_count;
+    model.head_dump_state = head_dump_now();
     model.on_beat(data, user, last);
     if (alternate_open) begin
       alternate.now_cycle = core_cycle;
@@ -356,6 +357,14 @@ module karpathos_corr_tb;
       current_other     = null;
       other_open        = 0;
       trace_note($sformatf("dump %0d starts on m_axis", current_dump.number));
+      if (model.restart_held) begin
+        model.now_cycle = core_cycle;
+        model.dump_started(current_dump.number);
+        if (!model.restart_held) begin
+          close_cycle_log.push_back(core_cycle);
+          trace_note($sformatf("integration %0d closed by a held restart", model.dump_count - 1));
+        end
+      end
       if (alternate_open && alternate.dumps.size() > 0) begin
         current_other = alternate.dumps.pop_front();
         other_open    = 1;
@@ -374,20 +383,25 @@ module karpathos_corr_tb;
       fail($sformatf("m_axis_tlast is %0d on dump word %0d", last, out_position));
     out_position++;
     if (out_position == WORDS_PER_DUMP) begin
-      if (other_open) begin
-        if (!match_primary && match_other) begin
-          note("the dump matches the second candidate settings");
-          model = alternate;
-        end
-        alternate      = null;
-        alternate_open = 0;
-      end
+      resolve_candidates();
       dumps_received++;
       out_position = 0;
       current_dump = null;
       current_open = 0;
       tlast_cycle_log.push_back(core_cycle);
     end
+  endfunction
+
+  // The dump so far decides between the two candidate settings.
+  function automatic void resolve_candidates();
+    if (!other_open) return;
+    if (!match_primary && match_other) begin
+      note("the dump matches the second candidate settings");
+      model = alternate;
+    end
+    alternate      = null;
+    alternate_open = 0;
+    other_open     = 0;
   endfunction
 
   function automatic void on_pad_word(logic [31:0] word, logic last);
@@ -493,6 +507,25 @@ module karpathos_corr_tb;
     rd_risk_until = 64'h7fff_ffff_ffff_ffff;
   endfunction
 
+  // Whether the core has started the first dump that the model still queues.
+  // It surely has not while an earlier dump is far from its end on m_axis.
+  function automatic int head_dump_now();
+    if (model.dumps.size() == 0) return HEAD_WAITING;
+    if (pad_mode || !rst_rd_n || core_cycle - rd_risk_until < 1500) return HEAD_UNSURE;
+    if (current_open) return (out_position < WORDS_PER_DUMP - 40) ? HEAD_WAITING : HEAD_UNSURE;
+    if (m_axis_tvalid === 1'b1) return HEAD_STARTED;
+    return HEAD_UNSURE;
+  endfunction
+
+  // A held restart closes when the core starts the dump that it waits for,
+  // and the bench sees that only at the dump's first word.
+  function automatic bit held_close_unsure();
+    if (!model.restart_held) return 0;
+    if (!current_open || pad_mode) return 1;
+    if (current_dump.number < model.held_dump - 1) return 0;
+    return out_position >= WORDS_PER_DUMP - 40;
+  endfunction
+
   // SNAPSHOT HISTORY
   // Every state of the model's STATUS and FRAMES over the last few thousand
   // clk_core cycles. A snapshot is taken in some cycle between the arrival
@@ -538,7 +571,7 @@ module karpathos_corr_tb;
     state.dump_state = dump_state_now();
     state.half_sure  = model.dumps.size() == 0 &&
                        (close_cycle_log.size() == 0 || core_cycle - close_cycle_log[close_cycle_log.size() - 1] > 60);
-    state.sure       = !model.in_flight && !alternate_open;
+    state.sure       = !model.in_flight && !alternate_open && !held_close_unsure();
     if (snapshot_history.size() == 0 || snapshot_history[snapshot_history.size() - 1].status != state.status ||
         snapshot_history[snapshot_history.size() - 1].frames != state.frames ||
         snapshot_history[snapshot_history.size() - 1].dump_state != state.dump_state ||
@@ -1000,6 +1033,13 @@ module karpathos_corr_tb;
     plan_length = 8'(length - 1);
   endfunction
 
+  function automatic void plan_from_shadows();
+    for (int i = 0; i < 32; i++) begin
+      plan_phase[i] = model.shadow_phase[i];
+      plan_rate[i]  = model.shadow_rate[i];
+    end
+  endfunction
+
   // Writes the shadow registers that differ from the plan, with noise in
   // the unused upper bits.
   task automatic do_load_plan(bit everything = 0);
@@ -1018,8 +1058,9 @@ module karpathos_corr_tb;
   // has seen the reply, so the first word of a dump also marks the arrival.
   function automatic void commit_reached_core();
     int dumps_before;
-    model.now_cycle = core_cycle;
-    dumps_before    = model.dump_count;
+    model.now_cycle       = core_cycle;
+    model.head_dump_state = head_dump_now();
+    dumps_before          = model.dump_count;
     model.commit_arrived();
     if (model.dump_count != dumps_before) begin
       close_cycle_log.push_back(core_cycle);
@@ -1359,6 +1400,8 @@ module karpathos_corr_tb;
 
   // SCANS
   task automatic test_scans();
+    int          mark;
+    logic [31:0] value;
     start_up();
 
     // two scans with an idle gap, restart commit in the gap
@@ -1424,6 +1467,59 @@ module karpathos_corr_tb;
     commit();
     settle();
     check_registers();
+
+    // restart held behind two closed integrations
+    // m_axis_tready stops the first dump, so the next two restarts leave two
+    // closes waiting for their dumps, the second with its frame still in the
+    // frame buffer. The third restart must wait until the second dump starts.
+    plan_random(64, 3000);
+    load_plan();
+    commit(1);
+    settle();
+    mark = model.closes;
+    ready_percent = 60;
+    source.push_frames(4);
+    wait_stream_done();
+    commit(1);
+    wait_until_words(100);
+    ready_percent = 0;
+    wait_core(300);
+    for (int integration = 0; integration < 3; integration++) begin
+      plan_phase[integration] = plan_phase[integration] + 24'h40_0000;
+      load_plan();
+      source.push_frames(integration == 0 ? 2 : 1);
+      wait_stream_done();
+      commit(1);
+    end
+    if (!model.restart_held) fail("stimulus: the third restart is not held");
+    for (int read = 0; read < 2; read++) begin
+      wait_core(read == 0 ? 300 : 1500);
+      ring_read_value(ADDR_STATUS, CHECK_AUTO, value);
+      if (value[31:16] !== 16'(mark + 3) || value[1] !== 1'b1)
+        fail($sformatf("STATUS is %08h with a restart held, expected %0d closes and an integration open",
+                       value, mark + 3));
+      ring_read_value(ADDR_CONTROL, CHECK_EXACT, value);
+      if (value[1:0] !== 2'b11) fail($sformatf("CONTROL is %08h with a restart held, expected it pending", value));
+    end
+    ready_percent = 100;
+    for (int guard = 0; model.restart_held; guard++) begin
+      @(posedge clk_core);
+      if (guard == 20000) begin
+        fail("the second dump never started after m_axis_tready rose");
+        break;
+      end
+    end
+    wait_core(100);
+    ring_read_value(ADDR_STATUS, CHECK_AUTO, value);
+    if (value[31:16] !== 16'(mark + 4) || value[1] !== 1'b0)
+      fail($sformatf("STATUS is %08h after the second dump started, expected %0d closes and none open",
+                     value, mark + 4));
+    settle();
+    source.push_frames(2);
+    wait_stream_done();
+    commit(1);
+    settle();
+    check_registers();
   endtask
 
   // ERRORS
@@ -1482,6 +1578,18 @@ module karpathos_corr_tb;
                      words, last_pad_prefix, last_pad_zeros));
   endfunction
 
+  // rst_core_n in the middle of a dump that m_axis_tready holds up
+  task automatic cut_dump(output int words, output bit valid_at_reset);
+    ready_percent = 60;
+    source.push_frames(8);
+    wait_until_words(random_range(100, 450));
+    ready_percent = 0;
+    wait_core(300);
+    words          = out_position;
+    valid_at_reset = m_axis_tvalid;
+    pulse_resets(1, 0, 0);
+  endtask
+
   task automatic test_core_reset();
     int words;
     bit valid_at_reset;
@@ -1520,14 +1628,7 @@ module karpathos_corr_tb;
     check_registers();
 
     // reset in mid-dump with m_axis_tready low
-    ready_percent = 60;
-    source.push_frames(8);
-    wait_until_words(random_range(100, 450));
-    ready_percent = 0;
-    wait_core(300);
-    words          = out_position;
-    valid_at_reset = m_axis_tvalid;
-    pulse_resets(1, 0, 0);
+    cut_dump(words, valid_at_reset);
     wait_core(100);
     ready_percent = 100;
     wait_output_done();
@@ -1542,14 +1643,7 @@ module karpathos_corr_tb;
     // next dump queued behind the padding
     plan_random(1, 4000);
     load_plan();
-    ready_percent = 60;
-    source.push_frames(8);
-    wait_until_words(random_range(100, 450));
-    ready_percent = 0;
-    wait_core(300);
-    words          = out_position;
-    valid_at_reset = m_axis_tvalid;
-    pulse_resets(1, 0, 0);
+    cut_dump(words, valid_at_reset);
     wait_core(300);
     commit();
     source.push_frames(4);
@@ -1710,10 +1804,7 @@ module karpathos_corr_tb;
     ring_idle();
 
     // the ring works on after both resets
-    for (int i = 0; i < 32; i++) begin
-      plan_phase[i] = model.shadow_phase[i];
-      plan_rate[i]  = model.shadow_rate[i];
-    end
+    plan_from_shadows();
     plan_phase[0] = 24'h12_3456;
     plan_rate[0]  = 16'h0421;
     plan_length   = 8'd15;
@@ -1756,10 +1847,7 @@ module karpathos_corr_tb;
     check_registers();
 
     // commit applies at once with no integration open
-    for (int i = 0; i < 32; i++) begin
-      plan_phase[i] = model.shadow_phase[i];
-      plan_rate[i]  = model.shadow_rate[i];
-    end
+    plan_from_shadows();
     plan_length = 8'd3;
     load_plan();
     commit();
@@ -1881,6 +1969,20 @@ module karpathos_corr_tb;
   endtask
 
   // BACK-PRESSURE
+  // Mean clk_core cycles per integration over six integrations of the given
+  // length at full rate, leaving out the first and the last.
+  task automatic measure_integration(input int length, output real mean);
+    int mark;
+    plan_random(length, 3000);
+    load_plan();
+    commit();
+    mark = close_cycle_log.size();
+    source.push_frames(4 * length * 6);
+    settle();
+    mean = real'(close_cycle_log[mark + 5] - close_cycle_log[mark + 1]) / 4.0;
+    note($sformatf("L = %0d: %0.1f clk_core cycles per integration", length, mean));
+  endtask
+
   task automatic test_backpressure();
     int mark;
     real mean;
@@ -1907,25 +2009,11 @@ module karpathos_corr_tb;
     if (dumps_received != mark + 3) fail($sformatf("%0d dumps after the idle spell, expected 3", dumps_received - mark));
 
     // L = 10 runs at full rate with no hold from the dumps
-    plan_random(10, 3000);
-    load_plan();
-    commit();
-    mark = close_cycle_log.size();
-    source.push_frames(40 * 6);
-    settle();
-    mean = real'(close_cycle_log[mark + 5] - close_cycle_log[mark + 1]) / 4.0;
-    note($sformatf("L = 10: %0.1f clk_core cycles per integration", mean));
+    measure_integration(10, mean);
     if (mean > 793.0) fail($sformatf("L = 10 takes %0.1f cycles per integration, 792 expected with no hold", mean));
 
     // L = 9 is held by the dumps
-    plan_random(9, 3000);
-    load_plan();
-    commit();
-    mark = close_cycle_log.size();
-    source.push_frames(36 * 6);
-    settle();
-    mean = real'(close_cycle_log[mark + 5] - close_cycle_log[mark + 1]) / 4.0;
-    note($sformatf("L = 9: %0.1f clk_core cycles per integration", mean));
+    measure_integration(9, mean);
     if (mean < 780.0) fail($sformatf("L = 9 takes %0.1f cycles per integration, the dumps should hold it near 792", mean));
     check_registers();
   endtask
@@ -1976,7 +2064,48 @@ module karpathos_corr_tb;
     end
     settle();
     check_registers();
+
+    // carry into the phase's top byte
+    // Every accumulator steps by 1, up or down, from two steps before its
+    // top byte moves, so the top byte moves for the third frame. An advance
+    // that inverts any one of bits 15:0 keeps the old top byte for that frame
+    // and changes the sums.
+    for (int i = 0; i < 32; i++) begin
+      plan_phase[i] = {8'(random32()), i[0] ? 16'h0001 : 16'hfffe};
+      plan_rate[i]  = i[0] ? 16'hffff : 16'h0001;
+    end
+    plan_length = 8'd1;
+    load_plan();
+    commit();
+    for (int f = 0; f < 8; f++) begin
+      logic [15:0] samples [32];
+      for (int i = 0; i < 32; i++) begin
+        logic [23:0] reached;
+        reached    = plan_phase[i] + 24'(f) * {{8{plan_rate[i][15]}}, plan_rate[i]};
+        samples[i] = carry_sample(reached[23:16], plan_phase[i][23:16]);
+      end
+      for (int b = 0; b < 16; b++) source.push_beat({samples[2 * b + 1], samples[2 * b]}, 2'(f), b == 15);
+    end
+    settle();
+    check_registers();
   endtask
+
+  // A sample whose rotated power is higher at the top byte moved than at the
+  // top byte held. An accumulator that does not move then lowers the
+  // autocorrelation sum of its station. Any sample does where the two agree.
+  function automatic logic [15:0] carry_sample(logic [7:0] moved, logic [7:0] held);
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      logic [15:0] sample;
+      int          r4 [2];
+      int          i4 [2];
+      sample = 16'(random32());
+      rotate_sample(sample, moved, r4[0], i4[0]);
+      rotate_sample(sample, held, r4[1], i4[1]);
+      if (moved == held || r4[0] * r4[0] + i4[0] * i4[0] > r4[1] * r4[1] + i4[1] * i4[1]) return sample;
+    end
+    fail($sformatf("stimulus: no sample tells phase %02h from %02h", moved, held));
+    return '0;
+  endfunction
 
   // RANDOM
   task automatic test_random();
@@ -2071,6 +2200,23 @@ module karpathos_corr_tb;
   task automatic wait_sweep_edge(int pair);
     if (pair == 0) @(posedge clk_core or posedge clk_ring);
     else @(posedge clk_core or posedge clk_rd);
+  endtask
+
+  // Sends the packet of one sweep step and waits from lead clk_ring edges
+  // after its launch for step merged edges. A read may meet the reset, so
+  // either reply is taken. Returns beyond, with the ring idle, once the step
+  // lies past the span.
+  task automatic sweep_packet(input logic [7:0] cmd, input logic [7:0] address, input logic [31:0] data,
+                              input int lead, input int pair, input int step, input real span_ns,
+                              output realtime launch, output bit beyond);
+    realtime anchor;
+    ring_launch(cmd, address, data, launch);
+    if (!cmd[0]) ring.waiting[ring.waiting.size() - 1].mode = CHECK_EITHER;
+    wait_ring(lead);
+    anchor = $realtime;
+    repeat (step) wait_sweep_edge(pair);
+    beyond = $realtime - anchor > span_ns;
+    if (beyond) ring_idle(2);
   endtask
 
   string  sweep_name  = "all";
@@ -2194,17 +2340,21 @@ module karpathos_corr_tb;
   task automatic check_dump_head();
     source.push_frames(4, 0);
     wait_until_words(160);
-    if (other_open) begin
-      if (!match_primary && match_other) begin
-        note("the dump matches the second candidate settings");
-        model = alternate;
-      end
-      alternate      = null;
-      alternate_open = 0;
-      other_open     = 0;
-    end
+    resolve_candidates();
     pulse_resets(0, 0, 1);
     settle();
+  endtask
+
+  // COMMIT write for one step of the commit sweep. Beyond the span the commit
+  // is left to apply, and a short integration checks it.
+  task automatic commit_sweep_step(input int step, output realtime launch, output bit beyond);
+    sweep_packet(CMD_WRITE, ADDR_CONTROL, 32'h1, 8, 0, step, 260.0, launch, beyond);
+    if (beyond) begin
+      wait_core(20);
+      commit_reached_core();
+      source.push_frames(4);
+      settle();
+    end
   endtask
 
   // rst_ring_n, then rst_core_n, over every cycle of the commit handshake:
@@ -2215,7 +2365,7 @@ module karpathos_corr_tb;
   // a dump checks the settings.
   task automatic sweep_commit();
     realtime launch;
-    realtime anchor;
+    bit      beyond;
     int      ring_steps;
     int      core_steps;
     ring_steps = 0;
@@ -2224,18 +2374,8 @@ module karpathos_corr_tb;
       plan_phase[0] = plan_phase[0] + 24'h55_0000;
       plan_length   = 8'd0;
       load_plan();
-      ring_launch(CMD_WRITE, ADDR_CONTROL, 32'h1, launch);
-      wait_ring(8);
-      anchor = $realtime;
-      repeat (step) wait_sweep_edge(0);
-      if ($realtime - anchor > 260.0) begin
-        ring_idle(2);
-        wait_core(20);
-        commit_reached_core();
-        source.push_frames(4);
-        settle();
-        break;
-      end
+      commit_sweep_step(step, launch, beyond);
+      if (beyond) break;
       // Before the executing edge the packet dies with the node. After it the
       // commit may have been applied or cancelled, never split, and once the
       // core has surely taken it (8 clk_core cycles) it stands.
@@ -2262,18 +2402,8 @@ module karpathos_corr_tb;
     check_registers();
 
     for (int step = 0; ; step++) begin
-      ring_launch(CMD_WRITE, ADDR_CONTROL, 32'h1, launch);
-      wait_ring(8);
-      anchor = $realtime;
-      repeat (step) wait_sweep_edge(0);
-      if ($realtime - anchor > 260.0) begin
-        ring_idle(2);
-        wait_core(20);
-        commit_reached_core();
-        source.push_frames(4);
-        settle();
-        break;
-      end
+      commit_sweep_step(step, launch, beyond);
+      if (beyond) break;
       trace_note($sformatf("rst_core_n %0.2f ns after a commit packet", $realtime - launch));
       pulse_at(1, 0, 0, -1, 0.0, 1);
       wait_core(200);
@@ -2299,20 +2429,13 @@ module karpathos_corr_tb;
   // leaves, 650 ns.
   task automatic sweep_status();
     realtime launch;
-    realtime anchor;
+    bit      beyond;
     int      steps [2];
     steps = '{0, 0};
     for (int which = 0; which < 2; which++)
       for (int step = 0; ; step++) begin
-        ring_launch(8'h00, ADDR_STATUS, 32'h0, launch);
-        ring.waiting[ring.waiting.size() - 1].mode = CHECK_EITHER;
-        wait_ring(2);
-        anchor = $realtime;
-        repeat (step) wait_sweep_edge(0);
-        if ($realtime - anchor > 650.0) begin
-          ring_idle(2);
-          break;
-        end
+        sweep_packet(8'h00, ADDR_STATUS, 32'h0, 2, 0, step, 650.0, launch, beyond);
+        if (beyond) break;
         pulse_at(which == 0, which == 1, 0, -1, 0.0, 1);
         ring_idle(2);
         steps[which]++;
@@ -2375,7 +2498,7 @@ module karpathos_corr_tb;
   // that it takes from the readout clock.
   task automatic sweep_padded();
     realtime launch;
-    realtime anchor;
+    bit      beyond;
     int      steps [2];
     steps = '{0, 0};
     for (int which = 0; which < 2; which++)
@@ -2391,15 +2514,8 @@ module karpathos_corr_tb;
           if (!pad_mode) fail("stimulus: no padding after rst_core_n in mid-dump");
         end
         ready_percent = 30;
-        ring_launch(8'h00, ADDR_WORDS, 32'h0, launch);
-        ring.waiting[ring.waiting.size() - 1].mode = CHECK_EITHER;
-        wait_ring(2);
-        anchor = $realtime;
-        repeat (step) wait_sweep_edge(1);
-        if ($realtime - anchor > 120.0) begin
-          ring_idle(2);
-          break;
-        end
+        sweep_packet(8'h00, ADDR_WORDS, 32'h0, 2, 1, step, 120.0, launch, beyond);
+        if (beyond) break;
         pulse_at(which == 1, 0, which == 0, -1, 0.0, 3);
         ring_idle(2);
         ring_read(ADDR_WORDS);

@@ -64,6 +64,10 @@ package karpathos_tb_pkg;
     int          number;          // closes since the bench started
   endclass
 
+  localparam int HEAD_WAITING = 0;    // the core has not started the first queued dump
+  localparam int HEAD_STARTED = 1;
+  localparam int HEAD_UNSURE  = 2;
+
   // TRANSACTION-LEVEL MODEL
   // The model follows the stream handshakes and the ring transactions in
   // order. The bench keeps commits away from integration edges, so the
@@ -87,6 +91,9 @@ package karpathos_tb_pkg;
     // integration
     bit          open;
     bit          core_pending;        // commit reached the core, waits for a close
+    bit          restart_held;        // restart waits for a dump to start
+    int          held_dump;           // number of the dump that releases it
+    int          head_dump_state;     // set by the bench before each event
     int          integration_frames;  // well-formed frames, discarded ones included
     int          channel_frames [4];
     logic [15:0] sum_re [4][4][36];
@@ -150,6 +157,9 @@ package karpathos_tb_pkg;
       copy.valid              = valid;
       copy.open               = open;
       copy.core_pending       = core_pending;
+      copy.restart_held       = restart_held;
+      copy.held_dump          = held_dump;
+      copy.head_dump_state    = head_dump_state;
       copy.integration_frames = integration_frames;
       copy.channel_frames     = channel_frames;
       copy.sum_re             = sum_re;
@@ -186,6 +196,7 @@ package karpathos_tb_pkg;
       pending_restart = 0;
       refused         = 0;
       core_pending    = 0;
+      restart_held    = 0;
       in_flight       = 0;
     endfunction
 
@@ -193,6 +204,8 @@ package karpathos_tb_pkg;
       valid              = 0;
       open               = 0;
       core_pending       = 0;
+      restart_held       = 0;
+      head_dump_state    = HEAD_WAITING;
       in_flight          = 0;
       pending            = 0;
       pending_restart    = 0;
@@ -274,15 +287,41 @@ package karpathos_tb_pkg;
         apply();
       end else if (pending_restart && beat_count == 0) begin
         core_pending = 1;
-        close();
+        restart_close();
       end else begin
         core_pending = 1;
+      end
+    endfunction
+
+    // Closed integrations wait for their dumps in order, and a restart that
+    // would leave a third one waiting is held until the earliest of them has
+    // started its dump. Of the queued dumps only the first can have started
+    // in the core, and the bench tells whether it has.
+    function void restart_close();
+      int waiting;
+      waiting = dumps.size() - ((head_dump_state == HEAD_STARTED) ? 1 : 0);
+      if (dumps.size() == 2 && head_dump_state == HEAD_UNSURE)
+        note_complaint("restart commit reached the core as a dump may have started");
+      if (waiting < 2) begin
+        close();
+        return;
+      end
+      restart_held = 1;
+      held_dump    = dumps[dumps.size() - waiting].number;
+    endfunction
+
+    // Called when a dump's first word leaves m_axis, so the core has started it.
+    function void dump_started(int number);
+      if (restart_held && number >= held_dump) begin
+        restart_held = 0;
+        close();
       end
     endfunction
 
     function void cancel_commit();
       in_flight       = 0;
       core_pending    = 0;
+      restart_held    = 0;
       pending         = 0;
       pending_restart = 0;
     endfunction
@@ -298,6 +337,7 @@ package karpathos_tb_pkg;
       in_flight        = 0;
       pending          = 0;
       pending_restart  = 0;
+      restart_held     = 0;
       last_apply_cycle = now_cycle;
     endfunction
 
@@ -312,6 +352,7 @@ package karpathos_tb_pkg;
         if (in_flight) apply();
         else note_complaint("beat accepted while the settings are invalid");
       end
+      if (restart_held) note_complaint("beat accepted while a restart is held");
       if (!open) begin
         open = 1;
         events++;
@@ -347,7 +388,7 @@ package karpathos_tb_pkg;
         phase[i] = phase[i] + {{8{rate[i][15]}}, rate[i]};
       beat_count = 0;
       if (well_formed && integration_frames == 4 * (int'(length) + 1)) close();
-      else if (core_pending && pending_restart) close();
+      else if (core_pending && pending_restart && !restart_held) restart_close();
     endfunction
 
     function void accumulate();
