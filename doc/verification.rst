@@ -29,7 +29,8 @@ run                             what it covers
 ``test=scans``                  two scans with an idle gap and a commit in it (R1), a large
                                 phase step committed in steady traffic at L = 1 and L = 256
                                 (R2, C3), a scan that stops after exactly 4 x L frames (C2),
-                                restart while idle and with a partial integration
+                                restart while idle and with a partial integration, a third
+                                restart held behind two waiting closes
 ``test=errors``                 10-beat, 20-beat and tuser-changing frames (R4), malformed
                                 frames on each side of a boundary (C1), more than 256 frames of
                                 one channel
@@ -49,7 +50,7 @@ run                             what it covers
 ``test=backpressure``           random m_axis_tready, three integrations after a long idle
                                 spell (R3), L = 10 against L = 9 (R6)
 ``test=limits``                 L = 1 and 256, phase wrap both ways, full-scale samples, a
-                                channel with no frames
+                                channel with no frames, every phase carrying into its top byte
 ``test=random,seed=1``          random frames, channels, errors, gaps, back-pressure, commits,
                                 status reads in traffic
 ==============================  ================================================================
@@ -321,6 +322,24 @@ fault, outside the repository. The copies are not kept.
      - gate-level bench on the RTL in Icarus
      - ``RACE FAIL 41792.83 ns: integration of L = 1 not closed after
        rst_ring_n against clk_core``
+   * - bit 4 of phase accumulator 6 inverted on advance (the surviving
+       mutant)
+     - ``limits``
+     - ``dump 8 word 9 (channel 0, beam 0, baseline 19) is 00150003,
+       expected 0017ffff``; the previous bench passed this copy
+   * - each of bits 15:0 inverted on advance, in each of the 32
+       accumulators (512 copies)
+     - ``limits``
+     - all 512 fail the carry integration, 214 of them first there
+   * - a restart never held behind two waiting closes
+     - ``scans``
+     - ``ring packet (HOP 00 CMD 00 ADDR 42, 7 bytes): snapshot 0012000d
+       matches no state of the model between clk_core cycles 63455 and
+       63544``
+   * - a restart held behind one waiting close already
+     - ``scans``
+     - ``ring packet (HOP 00 CMD 01 ADDR 02, 7 bytes): REFUSED is 1,
+       expected 0``
 
 Four faults were not caught by the sweeps: ``PADDED_WORDS`` read without
 the ``read_up`` mask, the FIFO write pointer synchronizer with 2 flops
@@ -335,27 +354,36 @@ whose stale snapshots are zero by then, and fails ``test=ring`` (``data
 Results
 -------
 
-The bench figures come from ``signoff run signoff/karpathos_corr.toml
---only lock,design,bench`` with this bench. Coverage and mutants come from
-the earlier ``--only mutants,coverage`` run on the committed RTL with the
-previous bench, and were not repeated.
+The figures come from ``signoff run signoff/karpathos_corr.toml --only
+lock,design,bench,mutants,coverage`` with this bench on commit f905edf
+(SIGNOFF PARTIAL, every check that ran passed). The same bench runs in
+the whole sign-off of the hand-off database.
 
 =====================  ==================================================
 item                   result
 =====================  ==================================================
-bench                  11 of 12 runs pass, ``test=random,seed=1`` fails
-                       (see the miss below), 28.9 s of simulation in all
-                       (``test=reset_sweep`` 1.85 ms simulated)
+bench                  12 of 12 runs pass, 23.4 s of simulation in all
 ``frame_cycles``       18.0 (limit 18)
 ``dump_slots``         72 (limit 72)
 ``commit_cycles``      5 (limit 8)
-line coverage          99.6% (previous bench)
-branch coverage        99.1% (previous bench)
-mutants, all modules   27 of 30 caught (bar 26), previous bench
-mutants, control       20 of 20 caught (bar 14), previous bench
+line coverage          99.6% (559 of 561)
+branch coverage        99.1% (233 of 235)
+mutants, all modules   27 of 30 caught (bar 26)
+mutants, control       20 of 20 caught (bar 14)
 =====================  ==================================================
 
-Three mutants survived the previous bench. We found no port-visible
+The bench before this one, in the sign-off runs of route-6 and clean-1,
+caught 26 of 30. Its fourth survivor inverted bit 4 of one phase
+accumulator on advance, in ``phase_bank``. An XOR does not carry, so it
+shows only when it moves the top byte that the rotator uses, and random
+phases and rates almost never reach that. ``test=limits`` now ends with
+an integration in which every accumulator steps by 1, up or down, from
+two steps before its top byte moves, with samples whose rotated power is
+higher at the moved top byte. Any one of bits 15:0 inverted on advance in
+any accumulator leaves a top byte behind and lowers an autocorrelation
+sum.
+
+Three mutants survive. We found no port-visible
 difference for any of them:
 
 - ``corr_ctrl`` ``slot_valid`` without its reset. Its next value comes
@@ -391,8 +419,16 @@ where the model has closed integration 13). The dumps were unchanged.
 
 The RTL now lets two closes wait (finding D2 in *Karpathos-CORR design
 review*), and the run passes. A restart that would make a third close wait
-is still held, which the interface now states. The bench's model does not
-hold such a restart, and no run reaches that case, so it is not tested.
+is still held, which the interface now states. The bench's model holds
+such a restart in the same way, until the first word of the earliest
+waiting dump leaves ``m_axis``. ``test=scans`` stops a dump with
+``m_axis_tready`` low, closes two integrations by restarts after two
+frames and one, and commits a third restart after one more frame.
+``STATUS`` must show three closes more with an integration open and
+``CONTROL`` the commit pending, at two reads about 11 us apart. Once
+``m_axis_tready`` rises, ``STATUS`` must show the fourth close with none
+open, the next integration must use the held commit's settings, and every
+dump must match the model in order.
 
 Known weaknesses
 ----------------
@@ -424,5 +460,12 @@ Known weaknesses
 - The Python model leaves out resets, timing and single shadow writes, so
   the reset runs take their expected values from the bench's own model
   only.
+- The model learns that a held restart has closed only when the first
+  word of the dump that released it leaves ``m_axis``, so status reads
+  around that moment are not checked.
+- The carry integration of ``test=limits`` judges bits 15:0 of the
+  accumulators. An inverted bit of the top byte moves the phase at
+  every advance and is left to the other runs. No planted copy of it was
+  run.
 - The gate-level run is a script of its own and not part of ``signoff``,
   which simulates netlists without delays.
