@@ -27,6 +27,7 @@ eco-1       final, GDS     -0.459      -0.478      +0.055      0         0 (rout
 route-5     final, GDS     +0.406      0           +0.052      0         0 (router)  not read    RTL with D2 and the readout gate, with the ECO
 route-6     final, GDS     +0.379 (s)  0 (s)       +0.054 (s)  0         0 (s)       742,393     **route-6**, SIGNOFF PASS, **release-1.0**
 clean-1     final, GDS     +0.379 (s)  0 (s)       +0.054 (s)  0         0 (s)       742,393     **clean-1**, ``make signoff`` from a clone, equals route-6
+clean-2     final, GDS     +0.379 (s)  0 (s)       +0.054 (s)  0         0 (s)       742,393     **clean-1**, the same at f905edf with the present bench
 ==========  =============  ==========  ==========  ==========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where

@@ -38,3 +38,15 @@ The flow's own ``finish`` also ran once before the ECO, as ``make signoff``
 asks for ``make final`` first (the row "first finish"), and its fill and
 GDS were then replaced. The measurements are mostly the two gate-level
 power runs.
+
+Clean-2
+-------
+
+After the bench gained the carry and held-restart tests, a second clone,
+of commit f905edf, ran ``make signoff`` the same way. The flow's inputs
+were unchanged, and the four files above were again the same as route-6's.
+Sign-off gave SIGNOFF PASS (29 checks), with the mutants check at 27 of
+30 (all modules) and 20 of 20 (control) against 26 of 30 in clean-1, and
+the bench's 12 runs in 31.3 s of simulation. Every project measurement
+was met, and the run ended with exit status 0 after 103 minutes (a CI run
+shared the machine for part of it).

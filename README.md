@@ -18,14 +18,17 @@ four SRAM rows at the east with the two bank channels between them, the
 middle band with the phase bank, crossbars, lanes and FIFO, and the front
 end at the west.
 
-**Status.** Signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-6 gives SIGNOFF PASS with 29 checks passed, and the release run (`--release`) gives SIGNOFF PASS with 30, the record among them. `make signoff` from a clean clone of commit fe3b329 rebuilds the same database, byte for byte, and gives SIGNOFF PASS with every measurement met (run record clean-1, 87 minutes on 8 threads). Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). Release 1.0 is commit 064087d with the database of run route-6 (run record release-1.0).
+**Status.** Signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-6 gives SIGNOFF PASS with 29 checks passed, and the release run (`--release`) gives SIGNOFF PASS with 30, the record among them. `make signoff` from a clean clone rebuilds the same database, byte for byte, and gives SIGNOFF PASS with every measurement met: once at commit fe3b329 (run clean-1, 87 minutes on 8 threads) and once at commit f905edf with the present bench (run clean-2). Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). Release 1.0 is commit 064087d with the database of run route-6 (run record release-1.0).
 
 ## Targets and results
 
 Figures are from run route-6, the hand-off database, made with the flow of
 commit 9b83a52: sign-off figures from `signoff run
 signoff/karpathos_corr.toml` (`build/signoff/full`, recorded in
-`runs/signoff.csv`), project figures from `make metrics`.
+`runs/signoff.csv`), project figures from `make metrics`. Runs clean-1
+and clean-2 rebuilt the same database from clean clones and gave the same
+figures, except the mutants row, which comes from the present bench in
+clean-2.
 
 | target | limit | measured | source | met |
 |---|---|---|---|---|
@@ -48,7 +51,7 @@ signoff/karpathos_corr.toml` (`build/signoff/full`, recorded in
 | dump slots | 72 | 72 | bench workload | yes |
 | commit with no integration open | within 8 clk_core cycles | 5 | bench reset_sweep | yes |
 | line and branch coverage | 90% | 99.6%, 99.1% | sign-off coverage | yes |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | sign-off mutants | yes |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (run clean-2) | sign-off mutants | yes |
 | scan shift through all 12 chains | pass | pass (7 x 558 and 559, 488, 489, 489, 89 flops) | `make metric-scan` | yes |
 | control outputs known after reset | pass | pass (RTL, synthesized and final netlists) | `make metric-reset` | yes |
 | cells | about 31,000 | 31,207 logic cells at synthesis, 45,271 placed with tree, repair and fill | sign-off size, layout | yes |
