@@ -162,7 +162,8 @@ global_route -start_incremental
 
 # CLOCK FANOUT
 # A tree buffer over the kit's fanout limit gets a twin beside it on the same input, which takes the
-# loads past the eighth. Both see the same input edge, so the arrivals stay where they were.
+# loads past the eighth. Both see the same input edge, so the arrivals stay where they were. The names
+# differ from the tree step's twins, which may already exist.
 set twin_index 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -179,8 +180,8 @@ foreach net [$block getNets] {
   set buffer [$driver getInst]
   set input [[$buffer findITerm A] getNet]
   if {$input eq "NULL"} continue
-  set twin [odb::dbInst_create $block [$buffer getMaster] "clock_twin_$twin_index"]
-  set twin_net [odb::dbNet_create $block "clock_twin_net_$twin_index"]
+  set twin [odb::dbInst_create $block [$buffer getMaster] "eco_clock_twin_$twin_index"]
+  set twin_net [odb::dbNet_create $block "eco_clock_twin_net_$twin_index"]
   $twin_net setSigType CLOCK
   lassign [$buffer getLocation] x y
   $twin setLocation $x $y

@@ -60,7 +60,9 @@ module acc_bank
   assign accumulate = slot_valid & served;
 
   // PIPELINE CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These flops share the bank's gate: each can change only in a cycle that the gate's enable covers,
+  // write_enable falling being the last of them.
+  always_ff @(posedge bank_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_enable  <= 1'b0;
       product_read <= 1'b0;
@@ -76,7 +78,7 @@ module acc_bank
     end
   end
 
-  assign bank_enable = dump_slot | accumulate | read_enable | product_read | read_next | write_next;
+  assign bank_enable = dump_slot | accumulate | read_enable | product_read | read_next | write_next | write_enable;
 
   clock_gate u_gate (
     .clk         (clk),

@@ -176,6 +176,7 @@ module corr_core
   corr_ctrl #(.LANES(LANES)) u_corr_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .token_valid       (token_valid),
     .token_frame       (token_frame),
     .token_half        (token_half),

@@ -6,6 +6,7 @@ module corr_ctrl
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       token_valid,
   input  logic       token_frame,
@@ -42,6 +43,9 @@ module corr_ctrl
   localparam int SLOTS   = slot_count(LANES);
   localparam int RELEASE = release_slot(LANES);
 
+  logic control_enable;
+  logic control_clock;
+
   // TOKEN QUEUE
   // At most four tokens wait here: two frames, one per frame-buffer half, and
   // two closes, since a restart may close an integration behind a close that
@@ -59,7 +63,7 @@ module corr_ctrl
   assign {head_frame, head_half, head_channel, head_close} = queue[read_pointer[1:0]];
   assign head_valid = write_pointer != read_pointer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -73,7 +77,7 @@ module corr_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (token_valid) begin
       queue[write_pointer[1:0]] <= {token_frame, token_half, token_channel, token_close};
     end
@@ -112,7 +116,7 @@ module corr_ctrl
   assign swap        = close_now & !dump_active;
   assign close_taken = swap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       running       <= 1'b0;
       next_slot     <= '0;
@@ -148,7 +152,7 @@ module corr_ctrl
   assign load_index   = frame_start ? 5'd0 : next_slot;
   assign load_fb_half = frame_start ? head_half : frame_fb_half;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
       dump_slot  <= 1'b0;
@@ -158,7 +162,7 @@ module corr_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     slot_index        <= load_index;
     slot_fb_half      <= load_fb_half;
     slot_bank_half    <= write_half;
@@ -171,7 +175,7 @@ module corr_ctrl
   logic       slot_valid_lanes;
   logic [4:0] slot_index_lanes;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid_lanes <= 1'b0;
     end else begin
@@ -179,12 +183,26 @@ module corr_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     slot_index_lanes <= slot_index;
     product_slot     <= slot_index_lanes;
   end
 
   assign lanes_enable = slot_load | slot_valid | slot_valid_lanes;
+
+  // CONTROL GATE
+  // Open while a token arrives or waits, a frame issues or closes, a slot is in the slot or lane
+  // registers, or a dump slot is requested or taken. The slot and lane registers without a reset
+  // hold stale values otherwise, which nothing reads while slot_valid and dump_slot are low.
+  assign control_enable = token_valid | head_valid | running | closing | slot_valid | slot_valid_lanes
+                        | dump_request | dump_slot;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
 
   // HALF RELEASE
   for (genvar h = 0; h < 2; h++) begin : g_half

@@ -51,9 +51,25 @@ module dump_ctrl
   logic [1:0]  buffer_clock;
   logic        queue_clock;
   logic        queue_enable;
+  logic        control_enable;
+  logic        control_clock;
+
+  // CONTROL GATE
+  // Open from a swap or frame start until the dump has ended, its landing and buffer have drained and
+  // the queue is empty. The landing flags shift every cycle but are read only behind a grant, which
+  // the gate covers with the four cycles after it.
+  assign control_enable = swap | frame_start | dump_active | (|prime) | (|land) | (|buffer_count)
+                        | (|queue_valid);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
 
   // WRITTEN FLAGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
     end else begin
@@ -79,7 +95,7 @@ module dump_ctrl
   assign dump_request = dump_active & prime[1] & !issued_all & (held_after <= 4'd3) & !rd_in_reset;
   assign dump_address = {dump_half, channel, slot};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       dump_active <= 1'b0;
       dump_half   <= 1'b0;
@@ -126,7 +142,7 @@ module dump_ctrl
   // LANDING
   // The banks' read-data registers hold a dump slot's words four cycles after
   // the grant. Channels without a frame in the half dump zeros.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       land      <= '0;
       land_zero <= '0;
@@ -170,7 +186,7 @@ module dump_ctrl
 
   assign push = (buffer_count != 4'd0) & (!queue_valid[2] | pop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       buffer_count   <= '0;
       buffer_pointer <= '0;
@@ -205,7 +221,7 @@ module dump_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
     end else if (abort) begin
@@ -239,7 +255,7 @@ module dump_ctrl
                      : (swap && rd_in_reset) ? 10'(DUMP_WORDS) : 10'd0;
   assign drop_sum    = {1'b0, dropped_words} + {7'd0, drop_amount};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       dropped_words <= '0;
     end else if (drop_sum[16]) begin

@@ -11,12 +11,23 @@ module frame_buffer (
 
   logic [31:0] pair_enable;
   logic [31:0] pair_clock;
+  logic        buffer_clock;
+
+  // BUFFER GATE
+  // The pair gates hang behind one gate for the whole buffer, so that their branch of the tree stops
+  // between frames. Its delay stands in for balancing delay that the shallow pair branches need anyway.
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clock)
+  );
 
   for (genvar p = 0; p < 32; p++) begin : g_pair
     assign pair_enable[p] = write_enable & (write_half == 1'(p / 16)) & (write_pair == 4'(p % 16));
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (buffer_clock),
       .enable      (pair_enable[p]),
       .test_enable (scan_en),
       .gated_clk   (pair_clock[p])

@@ -23,6 +23,17 @@ module phase_bank (
   logic [31:0] phase_enable;
   logic [31:0] phase_clock;
   logic        rate_clock;
+  logic        bank_clock;
+
+  // BANK GATE
+  // The accumulator gates hang behind one gate for the bank, so that their branch of the tree stops
+  // between beats. Its delay stands in for balancing delay that the shallow accumulator branches need.
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (cfg_take | advance_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clock)
+  );
 
   // SELECT
   // Beat b rotates samples 2b and 2b+1, one on each rotator
@@ -46,7 +57,7 @@ module phase_bank (
     assign phase_enable[i] = cfg_take | (advance_valid & (advance_index == 4'(i / 2)));
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (bank_clock),
       .enable      (phase_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (phase_clock[i])

@@ -104,14 +104,29 @@ module stream_in
   logic [3:1]  token_stage_half;
   logic [3:1][1:0] token_stage_channel;
   logic [3:1]  token_stage_close;
+  logic        control_enable;
+  logic        control_clock;
 
   assign handshake = s_axis_tvalid & s_axis_tready;
+
+  // CONTROL GATE
+  // Open while a beat is offered or in the pipeline, a frame ends, a commit is pending or a half is
+  // released, and until the tokens have left. tready stays on the free clock.
+  assign control_enable = s_axis_tvalid | fill_active | beat_valid | (|stage_valid) | end_good | end_bad
+                        | cfg_pending | pending_seen | close_taken | (|half_release) | (|token_stage_valid);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
 
   // FRAME CHECKS
   assign channel_match = s_axis_tuser == frame_channel;
   assign frame_good    = s_axis_tlast & (beat_count == 5'd15) & !frame_bad & channel_match;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       beat_count    <= '0;
       frame_channel <= '0;
@@ -132,7 +147,7 @@ module stream_in
   end
 
   // PHASE COMPLETION AFTER AN EARLY TLAST
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       fill_active <= 1'b0;
       fill_index  <= '0;
@@ -148,7 +163,7 @@ module stream_in
   end
 
   // BEAT REGISTER AND STAGE CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid  <= 1'b0;
       stage_valid <= '0;
@@ -196,7 +211,7 @@ module stream_in
   assign take     = commit_valid & !integration_open & !beat_valid & !stage_valid[1] & !fill_active;
   assign cfg_take = take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       pending_seen      <= 1'b0;
       settings_valid    <= 1'b0;
@@ -256,7 +271,7 @@ module stream_in
   // FRAME BUFFER HALVES
   // A kept frame holds its half until the slot sequencer releases it. Dropped
   // and discarded frames leave the half free, so the next frame overwrites it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       half <= 1'b0;
       busy <= '0;
@@ -310,7 +325,7 @@ module stream_in
   // A frame token is delayed so that the frame's first slot reads the buffer
   // after its last sample is written. Close tokens take the same path and so
   // stay behind the frames that they close.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       token_stage_valid <= '0;
       token_stage_frame <= '0;
@@ -322,7 +337,7 @@ module stream_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     token_stage_half    <= {token_stage_half[2:1], half};
     token_stage_channel <= {token_stage_channel[2:1], frame_channel};
   end
