@@ -10,7 +10,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 OPENROAD := openroad -exit -no_splash -no_init
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power
-.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench mutants early timing-placed check-placed check-placed-fails \
+.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep mutants early timing-placed check-placed check-placed-fails \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -205,6 +205,12 @@ reset-race: $(RESULTS)/6_final.odb
 # CHECKS
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The working RTL against a release, output for output in every cycle. It reads the release from the git
+# history, so it needs a clone with that commit.
+LOCKSTEP_REV ?= 064087d
+lockstep:
+	scripts/lockstep/run $(LOCKSTEP_REV)
 
 # Mutants and coverage repeat the bench many times, so they get their own folder
 mutants:

@@ -351,18 +351,135 @@ data not qualified by ``snapshot_ready``, passes the ``status`` part,
 whose stale snapshots are zero by then, and fails ``test=ring`` (``data
 00040001 with NOCORE``).
 
+Clock gates of release 1.1
+--------------------------
+
+Release 1.1 moves the control registers of the input, the slot sequencer,
+the dump sequencer and the banks' pipelines behind clock gates, and puts
+the phase accumulator and frame buffer gates behind one gate each. None of
+this may change what the block does. The released bench is locked for this
+change and passes unchanged. Two more checks were written for it.
+
+Lockstep against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lockstep`` (``scripts/lockstep/run``) reads the RTL of release 1.0
+(commit 064087d) from the git history, renames its modules and builds it
+with Verilator beside the working RTL. Both get the same inputs on all
+three clocks and resets, and every output bit is compared at the falling
+edge of its clock in every cycle, valid or not. The traffic is random:
+good, short, long and mislabelled frames, ring writes, commits, restarts
+and status reads, packets for other nodes, ``m_axis_tready`` stalls,
+resets of each domain at random times, and idle spells of 1,500 to
+20,000 cycles, with clock periods moved by up to 2.5% and random phases.
+Every variable starts from a random value, so the two designs must agree
+once reset has acted. It needs a clone that holds commit 064087d.
+
+=====================================================  ===================================
+design                                                 result
+=====================================================  ===================================
+release 1.0 against itself                             ``LOCKSTEP PASS``, 76 s
+RTL of commit 915f56c (the gates of release 1.1)       ``LOCKSTEP PASS``, 12 seeds of
+                                                       250,000 ``clk_core`` cycles, 89 s
+``written`` cleared to ones in ``dump_ctrl``           fails on all 12 seeds
+``read_next`` left out of the bank gate's enable       fails on all 12 seeds
+=====================================================  ===================================
+
+The first mismatch of the ``dump_ctrl`` fault was ``LOCKSTEP MISMATCH seed
+1 at 3072.521 ns, clk_rd cycle 300: m_axis_tdata working 0x9c345aee
+release 0x1a``. A seed also fails on a time-out, on too little activity,
+or on an RTL assertion that fails in only one of the two designs.
+
+Wake-up bench
+~~~~~~~~~~~~~
+
+``tests/wake/karpathos_wake_tb.sv`` is a bench of its own, listed as an
+extra bench of the sign-off configuration, so it counts for coverage and
+mutants but not at a release. It reuses the released bench's model and
+checkers and holds every output word, ``tlast``, ring reply and the
+``STATUS``, ``FRAMES``, ``WORDS`` and ``CONTROL`` registers to the model.
+Each case starts after an idle spell of 3,000 ``clk_core`` cycles with all
+clocks running. Once nothing can hold the input, ``s_axis_tready`` must be
+high after 40 quiet cycles and beat 0 must be taken in its first cycle.
+
+=====================  =============================================================
+run                    what it covers
+=====================  =============================================================
+``first_frame``        first commit after idle with beat 0 waiting, back-to-back
+                       frames after idle, one frame then idle then the rest of the
+                       integration, restart while idle
+``ring_idle``          commit, status reads and restarts while idle, with and
+                       without an integration open, a refused write
+``stalled_readout``    two closes into a stalled readout, single ``m_axis_tready``
+                       pulses after long stalls, a stall in the middle of a dump
+``rd_reset``           ``rst_rd_n`` while idle, at dump word 101 and while the dump
+                       waits behind a full FIFO, then normal dumps
+``gaps``               frame gaps of 1, 2, 3, 5, 17 and 300 cycles and 0 to 36, a
+                       gap before every beat position, beats 4 to 9 cycles apart,
+                       the same at L = 1 with dumps overlapping
+``gaps +seed=2``       the same with other data and other clock phases
+=====================  =============================================================
+
+The six runs take about 2.8 s together and pass on the RTL of release 1.0
+and of commit 915f56c. In 25 copies of the RTL, each with one term taken
+out of one new or changed gate enable, 15 fail:
+
+=========================================  ==========  ===========================================
+term left out                              runs fail   first failing line
+=========================================  ==========  ===========================================
+input gate, ``s_axis_tvalid``              6 of 6      ``3 dumps missing on m_axis, 0 words into
+                                                       the first``
+input gate, ``cfg_pending``                6 of 6      ``s_axis_tready low after 3158 quiet
+                                                       clk_core cycles``
+input gate, ``close_taken``                2 of 6      the same
+input gate, ``beat_valid``                 2 of 6      ``dump 2 word 0 (channel 0, beam 0,
+                                                       baseline 0) is 0000007b, expected
+                                                       0000006e``
+sequencer gate, ``dump_request``           6 of 6      ``dump 0 word 0 ... is 00000000, expected
+                                                       00000041``
+sequencer gate, ``head_valid``             6 of 6      the RTL latency assertion in ``corr_ctrl``
+bank gate, ``dump_slot``                   6 of 6      ``dump 0 word 8 ... is 00000041, expected
+                                                       fff90004``
+phase bank gate, ``cfg_take``              6 of 6      ``dump 0 word 1 ... is ffe80012, expected
+                                                       001f0008``
+=========================================  ==========  ===========================================
+
+The input gate without ``half_release``, ``token_stage_valid`` or
+``stage_valid``, the sequencer gate without ``closing``, and the dump gate
+without ``swap``, ``dump_active`` or ``frame_start`` fail as well. Ten
+copies pass. By reasoning, which no proof backs:
+
+- six terms are covered by others in every cycle where they matter: the
+  dump gate's ``prime`` and ``queue_valid`` (nonzero only while
+  ``dump_active`` holds the gate open, or cleared by the next swap before
+  they are read), the sequencer's ``running`` (``slot_valid``,
+  ``dump_request`` and ``dump_slot`` cover it), the input's ``end_good``
+  and ``fill_active`` (``beat_valid`` is set in those cycles), and the
+  bank's ``write_next`` (with eight lanes every bank serves every slot, so
+  ``write_enable`` follows it);
+- three change only power: without the bank's ``write_enable`` a stale
+  write enable rewrites the same word with the same data, and without the
+  sequencer's ``slot_valid_lanes`` or ``dump_slot`` other gates stay open;
+- without the input's ``pending_seen`` a stale bit lets the next commit be
+  taken one ``clk_core`` cycle early. That is within the 8-cycle limit,
+  but it takes one cycle of margin off the crossing of the shadow
+  settings, which zero-delay simulation cannot see.
+
 Results
 -------
 
 The figures come from ``signoff run signoff/karpathos_corr.toml --only
-lock,design,bench,mutants,coverage`` with this bench on commit f905edf
-(SIGNOFF PARTIAL, every check that ran passed). The same bench runs in
-the whole sign-off of the hand-off database.
+lock,design,bench`` and ``--only mutants,coverage`` on the RTL of commit
+915f56c, with the wake-up bench as an extra bench (SIGNOFF PARTIAL, every
+check that ran passed). Without the extra bench the mutants and coverage
+came out the same. The same bench runs in the whole sign-off of the
+hand-off database.
 
 =====================  ==================================================
 item                   result
 =====================  ==================================================
-bench                  12 of 12 runs pass, 23.4 s of simulation in all
+bench                  12 of 12 runs pass
+wake-up bench          6 of 6 runs pass, about 2.8 s
 ``frame_cycles``       18.0 (limit 18)
 ``dump_slots``         72 (limit 72)
 ``commit_cycles``      5 (limit 8)
@@ -386,9 +503,12 @@ sum.
 Three mutants survive. We found no port-visible
 difference for any of them:
 
-- ``corr_ctrl`` ``slot_valid`` without its reset. Its next value comes
-  only from registers held in reset, so it clears at the first clock edge
-  of a reset, and every reset lasts many cycles.
+- ``stream_in`` ``stage_valid`` without its reset. It shifts in
+  ``beat_valid``, which is held in reset, and the input gate is open
+  while any of its bits is set, so it clears within four cycles of a
+  reset, and every reset lasts longer. On the RTL of release 1.0 the same
+  draw fell on ``corr_ctrl`` ``slot_valid`` without its reset, which
+  survived for the same reason.
 - ``reset_sync`` of the core with ``test_mode`` stuck at 1, which
   releases the core 2 cycles early. Nothing in the core moves until a
   commit, and a commit can only follow the ring's own two-flop view of
@@ -430,6 +550,18 @@ frames and one, and commits a third restart after one more frame.
 open, the next integration must use the held commit's settings, and every
 dump must match the model in order.
 
+The latency assertion in ``corr_ctrl`` fails in seed 7 of ``make
+lockstep``, at 423,527 ns, in release 1.0 and in the gated RTL at the same
+instant, while every output of the two designs agrees. A ``rst_rd_n`` of
+101 ns cuts a dump while a close waits for it. The next frame's token
+arrives after the dump has ended, but waits behind the frame that the dump
+delayed, and issues its last slot about 29 cycles after it arrived,
+against a window of 27. The assertion exempts a frame that a dump delayed
+directly, and not one that waits behind such a frame, so we take the
+assertion to be too narrow rather than the design to be late. That was not
+proved, and the miss is left open. The lockstep run lists the failure and
+still passes the seed, since it compares the two designs.
+
 Known weaknesses
 ----------------
 
@@ -469,3 +601,17 @@ Known weaknesses
   run.
 - The gate-level run is a script of its own and not part of ``signoff``,
   which simulates netlists without delays.
+- The clock gates are checked in RTL simulation at zero delay. Whether an
+  enable meets its gate's latch in time is left to static timing, and the
+  gates' test enable (scan shift) is driven by neither new check.
+- ``make lockstep`` reaches some states only rarely. A copy of
+  ``stream_out`` without the ``core_up`` term of its gate passes it,
+  because a core reset that cuts a dump while the FIFO is empty and
+  ``m_axis_tvalid`` is low happens for only 0 to 4 ``clk_rd`` cycles a
+  seed. Saturated counters and discarded frames are probably never
+  reached there; that was not measured.
+- The wake-up bench has no ``rst_core_n`` or ``rst_ring_n`` after start-up,
+  its status reads are judged only in quiet spells or stalls, and its second
+  seed changes data and clock phases but not the gap schedule.
+- Ten planted enable faults pass both new checks. The reasons above are
+  reasoning only.

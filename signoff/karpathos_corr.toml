@@ -19,6 +19,21 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# A bench of its own for the wake-up of each clock gate after long idle spells, since the released bench
+# is locked
+[[extra_bench]]
+top = "karpathos_wake_tb"
+files = ["tb/karpathos_tb_pkg.sv", "tb/axis_checker.sv", "tests/wake/karpathos_wake_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=first_frame",
+  "+test=ring_idle",
+  "+test=stalled_readout",
+  "+test=rd_reset",
+  "+test=gaps",
+  "+test=gaps +seed=2"
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
