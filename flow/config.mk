@@ -48,6 +48,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 export TARGET_UTILIZATION = 0.53
 export CORE_ASPECT = 1.6
+# Release 1.0's core, kept from release 1.1 on so that the block's footprint stays as integrated
+export CORE_OUTLINE = 2081.28 1304.10
 export CORE_MARGIN = 10
 export CHANNEL_HEIGHT = 150
 # About 215 nets a channel join the middle band to a channel east of the front end, and a 40 um gap

@@ -40,6 +40,19 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $::env(TARGET_UTILIZATION)}]
 set width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
 set height [expr {ceil($width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+set derived [format "derived core %.2f x %.2f um" $width $height]
+
+# RELEASED OUTLINE
+# A release keeps its footprint for the chip's floorplan. The outline is taken as given while the
+# logic still fits it at the target utilization within 2 points.
+if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+  lassign $::env(CORE_OUTLINE) width height
+  set fill [expr {100.0 * ($cell_area + $macro_area) / $width / $height}]
+  if {abs($fill - 100.0 * $::env(TARGET_UTILIZATION)) > 2.0} {
+    error [format "core_size: the outline %s gives %.2f%% utilization, off the target by over 2 points" \
+      $::env(CORE_OUTLINE) $fill]
+  }
+}
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
@@ -50,6 +63,7 @@ foreach line [list \
   [format "standard cells after scan insertion %.0f um2 (%d flops)" $cell_area $flops] \
   [format "macros %.0f um2" $macro_area] \
   [format "target utilization %.2f, aspect %.2f" $::env(TARGET_UTILIZATION) $::env(CORE_ASPECT)] \
+  $derived \
   [format "core %.2f x %.2f um (%.0f um2)" $width $height [expr {$width * $height}]] \
   [format "expected utilization %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $width / $height}]] \
   "CORE_AREA $::env(CORE_AREA)" \
