@@ -47,10 +47,12 @@ Findings
        dump after a long idle spell was never seen by the read side, so
        the FIFO filled and ``s_axis_tready`` stayed low for good.
      - serious
-     - Synchronizers, reset synchronizers, gate enables and wake-up
-       control stay on ungated clocks.
-     - test=backpressure. An RTL check that no synchronizer clock is
-       gated is planned.
+     - Synchronizers, reset synchronizers and gate enables stay on
+       ungated clocks. Release 1.1 gates the wake-up control too, with
+       each enable taking its wake-up from the inputs that start the
+       unit, ahead of any register behind the gate.
+     - test=backpressure and the wake-up bench. An RTL check that no
+       synchronizer clock is gated is planned.
    * - R4
      - A frame with ``tlast`` on beat 9 advanced only accumulators 0 to
        19, which left beams 2 and 3 with a phase step after every such

@@ -390,11 +390,12 @@ Clock gating and idle power
 ---------------------------
 
 With the stream idle and the ring quiet, standard-cell power must be at most
-15% of full load, and clock tree buffers are most of the idle power. Each
-gated flop sits behind one gate level, a ``clock_gate`` wrapper around
-sg13g2_slgcp_1 with its test enable on ``scan_en``. Two levels would cost
-about 0.7 ns of insertion against 0.45 ns for one, which brings the tree to
-2.55 ns and leaves 0.15 ns to the limit.
+15% of full load, and clock tree buffers are most of the idle power. A gated
+flop sits behind a ``clock_gate`` wrapper around sg13g2_slgcp_1 with its test
+enable on ``scan_en``. Most sit behind one gate level. The phase accumulators
+and the frame buffer sit behind two, because their own gates feed only one or
+two leaves each and their branches would otherwise need balancing delay above
+the gates (see "Clock tree insertion delay").
 
 Units whose registers load on most cycles when active get one gate near the
 root of their branch:
@@ -407,33 +408,68 @@ root of their branch:
 
 Registers that update rarely get fine gates, which are also closed at idle:
 
-- one per phase accumulator (32),
+- one per phase accumulator (32), behind one gate for the phase bank that is
+  open while settings are taken or a beat advances its phase,
 - one per shadow register (65),
-- one per frame buffer sample pair (32).
+- one per frame buffer sample pair (32), behind one gate for the frame buffer
+  that is open while a sample pair is written.
 
-The synchronizers, the reset synchronizers, the gate-enable logic and the
-control that wakes a unit stay on ungated clocks. A closed gate then cannot
-block its wake-up, which would otherwise leave a dump after a long idle
-spell unseen and hold the input for good (finding R3 in *Design review*).
-The SRAM branch has no gate, and the macros' enables stay low at idle.
+The control registers of the input, the slot sequencer, the dump sequencer
+and the banks' pipelines are gated as well. Each of their enables is open in
+every cycle in which any register behind it would change, so the gated unit
+takes the same values as an ungated one wherever they are read:
 
-At idle the core tree still drives its trunk and distribution, the clock
-pins of about 80 gates and about 300 ungated flops. We estimate about 7 pF
-of switched capacitance there, against about 40 pF for the whole core tree
-at full load, where the data paths add roughly as much again. This puts the
-idle ratio near 10% (estimate). Idle and full-load power come from two bench
-runs on the final netlist with extracted parasitics at the typical corner,
-compared by a project script. In both runs the ring is quiet: no packets, and
-the data lines hold while ``ring_in_valid`` is low.
+==================  ==============================================================
+gate                open while
+==================  ==============================================================
+input control       ``s_axis_tvalid`` is high, a beat or a phase completion is in
+                    the pipeline, a frame end is registered, a commit is pending
+                    or was pending one cycle before, a close is swapped, a half
+                    is released, or a token is on its way to the sequencer
+slot sequencer      a token arrives or waits, a frame issues or waits for its
+                    swap, a slot is in the slot or lane registers, or a dump slot
+                    is requested or taken
+dump sequencer      a swap or a frame start occurs, a dump is active or primed,
+                    a grant lands, or a word waits in the buffer or the queue
+bank (existing)     as before, and one cycle longer for ``write_enable`` to fall
+==================  ==============================================================
 
-The estimate was low. On run route-3b the ratio came to 18.9% (run record
-power-1). The switched capacitance was about right, but the internal power
-of the cells was left out (a sg13g2_buf_16 takes about 20 uW at 137.5 MHz
-whatever it drives), the always-on tree was larger than assumed (77 buffers
-above the core gates, 66 behind the ungated flops), the readout and ring
-domains took a quarter of idle power, and the bench drove random bytes on an
-idle ring. The trees are therefore built of sg13g2_buf_8, the readout output
-registers got their gate, and the power runs keep the ring quiet.
+The slot and lane registers without a reset keep stale values while their
+gate is closed. Nothing reads them then, because ``slot_valid`` and
+``dump_slot`` are low. The landing flags of the dump sequencer are read only
+four cycles after a grant, and the gate is open in each of those cycles.
+
+The wake-up of each gate comes from outside the registers that it clocks:
+``s_axis_tvalid`` and the synchronized commit for the input, the input's
+tokens for the slot sequencer, and the sequencer's swap and frame start for
+the dump. So a closed gate cannot block its own wake-up, which would otherwise
+leave a dump after a long idle spell unseen and hold the input for good
+(finding R3 in *Design review*). ``s_axis_tready``, the synchronizers, the
+reset synchronizers, the FIFO pointers and the commit and status acknowledges
+stay on ungated clocks. The SRAM branch has no gate, and the macros' enables
+stay low at idle.
+
+At idle the core tree still drives its trunk and the distribution to the
+gates that hang directly on it, the clock pins of those gates, the SRAM
+branch and about 90 ungated flops, most of them synchronizers. Idle and
+full-load power come from two bench runs on the final netlist with
+extracted parasitics at the typical corner, compared by a project script.
+In both runs the ring is quiet: no packets, and the data lines hold while
+``ring_in_valid`` is low.
+
+The first estimate, about 10%, was low. On run route-3b the ratio came to
+18.9% (run record power-1): the internal power of the cells had been left
+out (a sg13g2_buf_16 takes about 20 uW at 137.5 MHz whatever it drives),
+the always-on tree was larger than assumed, the readout and ring domains
+took a quarter of idle power, and the bench drove random bytes on an idle
+ring. The trees were therefore built of sg13g2_buf_8, the readout output
+registers got their gate, and the power runs keep the ring quiet, which
+gave 14.81% on run route-6 (release 1.0). Of its 5.97 mW at idle, 1.84 mW
+went to the then ungated control registers and 1.33 mW to the 77 buffers
+above the gates, 56 of them balancing delay buffers, most in front of the
+fine gates (run record power-2). Gating the control registers and the second gate level
+of the phase bank and the frame buffer bring idle power to 2.90 mW
+against 39.00 mW at full load, 7.43% on run route-8 (release 1.1).
 
 Clock tree insertion delay
 --------------------------
@@ -455,9 +491,14 @@ leaves           0.35  one buffer and the wire to at most 8 flops
 total            2.3   against a limit of 2.7 ns, which leaves 0.4 ns of margin
 ===============  ====  ============================================================
 
-The SRAM branch has the trunk and the distribution but no gate and no leaf
-level, so its 1.5 ns sits 0.8 ns ahead of the registers, as the schedule
-plans. Ungated flops get a balancing delay in place of the gate to stay
+The phase accumulators and the frame buffer have a second gate level
+(0.26 to 0.33 ns), but their own gates feed only one or two leaves each,
+where a unit gate feeds several levels of buffers. The tree builder
+balances such shallow branches with delay buffers above their gates, so
+the second gate stands in for that delay and adds nothing to the longest
+branch. The SRAM branch has the trunk and the distribution but no gate and
+no leaf level, so its 1.5 ns sits 0.8 ns ahead of the registers, as the
+schedule plans. Ungated flops get a balancing delay in place of the gate to stay
 within 0.6 ns of the rest. Leaves drive at most 8 sinks because the kit's
 Liberty limits fanout to 8, on clock nets too. The ``clk_rd`` tree reaches
 only the readout at the east end of the middle band, about 1,900 um from its

@@ -7,28 +7,33 @@ fast corners unless a sign-off run is named. Area is the standard-cell area
 without fill. A run with a record of its own has its name in bold in the
 notes.
 
-==========  =============  ==========  ==========  ==========  ========  ==========  ==========  ================================================
-run         stage reached  WNS (ns)    TNS (ns)    hold (ns)   overflow  DRC         area (um2)  notes
-==========  =============  ==========  ==========  ==========  ========  ==========  ==========  ================================================
-place-1     placement      -0.28       -2.83       not read    not run   not run     693,358     ideal clocks, ``runs/placed.png``
-pdn-m5      floorplan      not run     not run     not run     not run   not run     not read    **pdn-m5**, PDN-0179 in 5 trials
-cts-stub    clock tree     met         0           +0.050      not run   not run     790,741     **cts-stub**, 1,021 hold buffers
-cts-trials  clock tree     not read    not read    not read    not run   not run     not read    **cts-trials**, insertion 2.30 ns
-cts-1       clock tree     +0.115      0           +0.051      not run   not run     767,673     **cts-1**, 35 hold buffers
-grt-1       global route   not read    not read    not read    1 to 2    not run     not read    **grt-1**, stopped, not converging
-route-1     final, GDS     -2.592 (s)  -40.1 (s)   -0.130 (s)  0         0 (router)  771,539     **route-1**
-route-2     global route   not read    not read    -0.068      0         not run     not read    stopped, superseded by route-3
-route-3b    final, GDS     -0.220 (s)  -1.726 (s)  +0.036 (s)  0         0 (s)       770,890     **route-3**, without the ECO, ``runs/final.png``
-route-3     final, GDS     -0.209 (s)  -0.419 (s)  met (s)     0         9,742 (s)   771,583     **route-3**, with the ECO, minimum-area markers
-gap-1       global route   -0.502      -8.57       not read    0         not run     not read    **gap-1**, 100 um column gap, probe before repair
-gap-1f      global route   -2.102      -76.8       not read    0         not run     not read    **gap-1**, fenced bank channels, dropped
-route-4     final, GDS     met (s)     0 (s)       -0.0007 (s) 0         0 (router)  740,108     **route-4**, RTL of c42bead, no ECO
-eco-1       final, GDS     -0.459      -0.478      +0.055      0         0 (router)  not read    **eco-1**, incremental ECO on route-3b
-route-5     final, GDS     +0.406      0           +0.052      0         0 (router)  not read    RTL with D2 and the readout gate, with the ECO
-route-6     final, GDS     +0.379 (s)  0 (s)       +0.054 (s)  0         0 (s)       742,393     **route-6**, SIGNOFF PASS, **release-1.0**
-clean-1     final, GDS     +0.379 (s)  0 (s)       +0.054 (s)  0         0 (s)       742,393     **clean-1**, ``make signoff`` from a clone, equals route-6
-clean-2     final, GDS     +0.379 (s)  0 (s)       +0.054 (s)  0         0 (s)       742,393     **clean-1**, the same at f905edf with the present bench
-==========  =============  ==========  ==========  ==========  ========  ==========  ==========  ================================================
+==========  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
+run         stage reached  WNS (ns)    TNS (ns)    hold (ns)    overflow  DRC         area (um2)  notes
+==========  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
+place-1     placement      -0.28       -2.83       not read     not run   not run     693,358     ideal clocks, ``runs/placed.png``
+pdn-m5      floorplan      not run     not run     not run      not run   not run     not read    **pdn-m5**, PDN-0179 in 5 trials
+cts-stub    clock tree     met         0           +0.050       not run   not run     790,741     **cts-stub**, 1,021 hold buffers
+cts-trials  clock tree     not read    not read    not read     not run   not run     not read    **cts-trials**, insertion 2.30 ns
+cts-1       clock tree     +0.115      0           +0.051       not run   not run     767,673     **cts-1**, 35 hold buffers
+grt-1       global route   not read    not read    not read     1 to 2    not run     not read    **grt-1**, stopped, not converging
+route-1     final, GDS     -2.592 (s)  -40.1 (s)   -0.130 (s)   0         0 (router)  771,539     **route-1**
+route-2     global route   not read    not read    -0.068       0         not run     not read    stopped, superseded by route-3
+route-3b    final, GDS     -0.220 (s)  -1.726 (s)  +0.036 (s)   0         0 (s)       770,890     **route-3**, without the ECO, ``runs/final.png``
+route-3     final, GDS     -0.209 (s)  -0.419 (s)  met (s)      0         9,742 (s)   771,583     **route-3**, with the ECO, minimum-area markers
+gap-1       global route   -0.502      -8.57       not read     0         not run     not read    **gap-1**, 100 um column gap, probe before repair
+gap-1f      global route   -2.102      -76.8       not read     0         not run     not read    **gap-1**, fenced bank channels, dropped
+route-4     final, GDS     met (s)     0 (s)       -0.0007 (s)  0         0 (router)  740,108     **route-4**, RTL of c42bead, no ECO
+eco-1       final, GDS     -0.459      -0.478      +0.055       0         0 (router)  not read    **eco-1**, incremental ECO on route-3b
+route-5     final, GDS     +0.406      0           +0.052       0         0 (router)  not read    RTL with D2 and the readout gate, with the ECO
+route-6     final, GDS     +0.379 (s)  0 (s)       +0.054 (s)   0         0 (s)       742,393     **route-6**, SIGNOFF PASS, **release-1.0**
+clean-1     final, GDS     +0.379 (s)  0 (s)       +0.054 (s)   0         0 (s)       742,393     **clean-1**, ``make signoff`` from a clone, equals route-6
+clean-2     final, GDS     +0.379 (s)  0 (s)       +0.054 (s)   0         0 (s)       742,393     **clean-1**, the same at f905edf with the present bench
+cts-a       clock tree     not read    not read    not read     not run   not run     not read    **power-2**, control registers gated, 9.87% at the tree
+cts-b       clock tree     not read    not read    not read     not run   not run     not read    **power-2**, one gate over all core gates, dropped
+cts-c       clock tree     not read    not read    not read     not run   not run     not read    **power-2**, cts-a with a second gate level, 7.58%
+route-7     final, GDS     +0.274 (s)  0 (s)       +0.050 (s)   0         0 (s)       744,969     **power-2**, SIGNOFF PASS, core smaller than 1.0's
+route-8     final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **power-2**, SIGNOFF PASS, release 1.1
+==========  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
 marked (s). Figures marked (s) come from a sign-off run on that database, with
@@ -47,6 +52,10 @@ Notes on runs without a record of their own:
   of route-3) and was stopped in the hold repair after global routing, once
   grt-1 and route-1 had shown that its layer adjustments sent nets around the
   array.
+- clean-3 and clean-4 were ``make signoff`` runs from clones of 915f56c and
+  6a79585, stopped before their sign-off: the first would have failed the
+  record check against release 1.0's figures, and the second built
+  route-7's smaller core.
 - route-5 is route-4's flow on the RTL with finding D2 fixed and the readout
   gate, with the ECO of that time. It stands in case route-6's steps after
   global routing had failed, and was not signed off.
