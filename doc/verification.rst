@@ -251,18 +251,22 @@ that way.
      - an uncommitted ``LENGTH`` of 6 is not taken, so four frames at
        L = 1 close the integration
 
-On the netlist of run route-6 all three corners pass (``RACE PASS``, 9.5
-minutes in all, 78 us simulated at each corner):
+On the netlists of runs route-6 (release 1.0) and route-8 (release 1.1)
+all three corners pass (``RACE PASS``, 9.5 and 13 minutes in all, 78 us
+simulated at each corner):
 
-======  =========================  =========
-corner  ``s_axis_tready`` delay    result
-======  =========================  =========
-slow    2.450 ns                   pass
-typ     1.490 ns                   pass
-fast    0.950 ns                   pass
-======  =========================  =========
+======  ========================  ========================  =========
+corner  ``s_axis_tready`` delay,  ``s_axis_tready`` delay,  result
+        route-6                   route-8
+======  ========================  ========================  =========
+slow    2.450 ns                  3.050 ns                  pass
+typ     1.490 ns                  1.830 ns                  pass
+fast    0.950 ns                  1.150 ns                  pass
+======  ========================  ========================  =========
 
-The delay is that of ``s_axis_tready`` after its ``clk_core`` edge.
+The delay is that of ``s_axis_tready`` after its ``clk_core`` edge. It is
+longer on route-8, whose cause was not looked into; sign-off times the
+port against its budget, and that passes.
 
 Both checks fail on an RTL copy without the mask in question, with the
 bench's present input timing (see below). The run is not part of
