@@ -32,7 +32,7 @@ cts-a       clock tree     not read    not read    not read     not run   not ru
 cts-b       clock tree     not read    not read    not read     not run   not run     not read    **power-2**, one gate over all core gates, dropped
 cts-c       clock tree     not read    not read    not read     not run   not run     not read    **power-2**, cts-a with a second gate level, 7.58%
 route-7     final, GDS     +0.274 (s)  0 (s)       +0.050 (s)   0         0 (s)       744,969     **power-2**, SIGNOFF PASS, core smaller than 1.0's
-route-8     final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **power-2**, SIGNOFF PASS, release 1.1
+route-8     final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **power-2**, SIGNOFF PASS, **release-1.1**
 ==========  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
