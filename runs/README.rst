@@ -33,6 +33,7 @@ cts-b       clock tree     not read    not read    not read     not run   not ru
 cts-c       clock tree     not read    not read    not read     not run   not run     not read    **power-2**, cts-a with a second gate level, 7.58%
 route-7     final, GDS     +0.274 (s)  0 (s)       +0.050 (s)   0         0 (s)       744,969     **power-2**, SIGNOFF PASS, core smaller than 1.0's
 route-8     final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **power-2**, SIGNOFF PASS, **release-1.1**
+clean-5     final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **clean-5**, ``make signoff`` from a clone, equals route-8
 ==========  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
@@ -53,9 +54,7 @@ Notes on runs without a record of their own:
   grt-1 and route-1 had shown that its layer adjustments sent nets around the
   array.
 - clean-3 and clean-4 were ``make signoff`` runs from clones of 915f56c and
-  6a79585, stopped before their sign-off: the first would have failed the
-  record check against release 1.0's figures, and the second built
-  route-7's smaller core.
+  6a79585, stopped before their sign-off (run record clean-5).
 - route-5 is route-4's flow on the RTL with finding D2 fixed and the readout
   gate, with the ECO of that time. It stands in case route-6's steps after
   global routing had failed, and was not signed off.

@@ -53,5 +53,9 @@ load (2.898 of 39.000 mW), and ``make reset-race`` passed at all three
 corners. The kit's extra DRC rules and the density rules were left out, as
 a release of over 10,000 cells does, and were not checked.
 
+``make signoff`` from a clean clone of 5ee6918 rebuilt the same database,
+byte for byte, and gave SIGNOFF PASS with every measurement met (run record
+clean-5).
+
 Release 1.0 stays at commit 064087d with run route-6 (run record
 release-1.0).

@@ -18,7 +18,7 @@ four SRAM rows at the east with the two bank channels between them, the
 middle band with the phase bank, crossbars, lanes and FIFO, and the front
 end at the west.
 
-**Status.** Release 1.1 is signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-8 gives SIGNOFF PASS with 29 checks passed, recorded in `runs/signoff.csv`. Release 1.1 gates the core's control registers and hangs the phase bank's and the frame buffer's fine gates behind a second gate, which brings idle standard-cell power from 14.81% to 7.43% of full load with no change of function (run record power-2). Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). Release 1.1 is commit 5ee6918 with the database of run route-8: its release run (`--release`) gives SIGNOFF PASS with 30 checks, the record among them (run record release-1.1). A `make signoff` from a clean clone of 5ee6918 (run clean-5) had not ended when this was written.
+**Status.** Release 1.1 is signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-8 gives SIGNOFF PASS with 29 checks passed, recorded in `runs/signoff.csv`. Release 1.1 gates the core's control registers and hangs the phase bank's and the frame buffer's fine gates behind a second gate, which brings idle standard-cell power from 14.81% to 7.43% of full load with no change of function (run record power-2). Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). Release 1.1 is commit 5ee6918 with the database of run route-8: its release run (`--release`) gives SIGNOFF PASS with 30 checks, the record among them (run record release-1.1). `make signoff` from a clean clone of 5ee6918 rebuilds the same database, byte for byte, and gives SIGNOFF PASS with every measurement met (run clean-5, 98 minutes on 8 threads).
 
 Release 1.0 stays buildable from commit 064087d: run route-6, SIGNOFF PASS with 30 checks in its release run, setup +0.379 ns, hold +0.054 ns, insertion 2.27 ns, skew outside the schedule 0.568 ns, idle power 14.81% (5.97 of 40.30 mW), the same outline (run records route-6 and release-1.0).
 
