@@ -10,7 +10,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 OPENROAD := openroad -exit -no_splash -no_init
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power
-.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep mutants early timing-placed check-placed check-placed-fails \
+.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -208,9 +208,21 @@ bench:
 
 # The working RTL against a release, output for output in every cycle. It reads the release from the git
 # history, so it needs a clone with that commit.
-LOCKSTEP_REV ?= 064087d
+LOCKSTEP_REV ?= 5ee6918
 lockstep:
 	scripts/lockstep/run $(LOCKSTEP_REV)
+
+# A frame queued behind one that a dump delayed, in a bench of its own, and the latency assertion failing on a
+# copy of the slot sequencer with a planted one-cycle delay
+latency-plant:
+	scripts/lockstep/planted_delay
+
+# Each unit whose clock gating changed in release 1.1, proved against release 1.0 from the git history, with
+# the gates taken as enables. The planted faults must each be found.
+equiv-units:
+	scripts/equiv/run
+	! scripts/equiv/run --planted > build/equiv/planted.log 2>&1
+	grep 'planted faults found with a counterexample: 13 of 13' build/equiv/planted.log
 
 # Mutants and coverage repeat the bench many times, so they get their own folder
 mutants:
@@ -264,7 +276,7 @@ $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb:
 	$(ORFS) place
 
 # Every step runs, and the failed ones are listed at the end.
-CI_STEPS := bench mutants place check-placed check-placed-fails early check-floorplan check-floorplan-fails
+CI_STEPS := bench equiv-units latency-plant mutants place check-placed check-placed-fails early check-floorplan check-floorplan-fails
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \

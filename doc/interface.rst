@@ -219,6 +219,44 @@ channel are discarded, add one each to ``DISCARDED_FRAMES``, and still
 count towards the integration's length. A channel that received no frame
 in an integration dumps zeros.
 
+Latency
+~~~~~~~
+
+A frame takes N = 144/LANES product slots, 18 at LANES = 8. Its last
+accumulator write comes at most 16 + N ``clk_core`` cycles (34) after the
+handshake of its last beat when no dump is in progress for it, which
+means:
+
+- no dump is active (``STATUS`` bit 2) in any cycle from its last beat to
+  its last accumulator write, and
+- no frame that a dump delayed is ahead of it.
+
+A frame that a dump delayed is one with a dump active in some cycle from
+the arrival of the frame at the slot sequencer, 4 cycles after its last
+beat, to its last product slot, 4 cycles before its last write. A dump cut
+short by ``rst_rd_n`` counts as well.
+
+A frame queues behind a frame that a dump delayed when its last beat is
+accepted before that frame has issued its last product slot. If no dump is
+in progress in its own window, it starts its slots directly after that
+frame, and its last accumulator write comes at the later of:
+
+- N cycles after the last accumulator write of the frame ahead, or N + 1
+  when the close of a waiting restart lies between the two, since the
+  close takes one cycle of the slot sequencer;
+- 16 + N cycles after its own last beat.
+
+The bound excludes a dump in progress because dump slots, and a half swap
+that waits for a dump, stall the slot sequencer. Frames leave the
+sequencer in the order in which they arrived, so such a stall can reach
+the frame queued behind the delayed one after the dump has ended. That
+frame loses no cycle of its own.
+
+A frame with a dump in its own window has no latency bound. A dump lasts
+as long as ``clk_rd`` and ``m_axis_tready`` make it, and its cost to the
+input stream is bounded by the throughput figures ``frame_cycles`` and
+``dump_slots`` given under "Input stream".
+
 Integrations and settings
 -------------------------
 

@@ -157,14 +157,15 @@ time to the last accumulator write.
 
 The bound is loose: the frame buffer releases a half 7 slots before its
 frame ends, and the longest latency measured in simulation at LANES = 8
-is 28 cycles.
+is 29 cycles (``make lockstep``), for frames that no dump delayed.
 
 At LANES = 6, ``s_axis_tready`` is therefore held until a frame's first beat
 is at most 26 cycles ahead of its first slot. The last beat follows the
 first by at least 15 cycles, so the first slot comes at most 11 cycles after
 the last beat and the last write at most 11 + 5 + 24 = 40 cycles after it.
 An RTL assertion checks the bound of 16 + N cycles on each frame in all
-bench runs.
+bench runs. A frame queued behind a frame that a dump delayed has the
+bound given in *Karpathos-CORR interface*, section "Latency".
 
 Throughput
 ----------

@@ -56,9 +56,9 @@ run                             what it covers
 ==============================  ================================================================
 
 Two concurrent assertions in the RTL run in every bench run: no bank read
-meets a pending write of the same word, and each frame's last accumulator
-write comes at most 16 + N cycles after its last beat unless a dump
-delayed the frame.
+meets a pending write of the same word, and each frame meets the latency
+bound of *Karpathos-CORR interface*, section "Latency". A frame with a
+dump active in its own window has no bound and is not checked.
 
 Status reads in traffic
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,20 +364,23 @@ the phase accumulator and frame buffer gates behind one gate each. None of
 this may change what the block does. The released bench is locked for this
 change and passes unchanged. Two more checks were written for it.
 
-Lockstep against release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lockstep against a release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make lockstep`` (``scripts/lockstep/run``) reads the RTL of release 1.0
-(commit 064087d) from the git history, renames its modules and builds it
-with Verilator beside the working RTL. Both get the same inputs on all
-three clocks and resets, and every output bit is compared at the falling
-edge of its clock in every cycle, valid or not. The traffic is random:
+``make lockstep`` (``scripts/lockstep/run``) reads the RTL of a release
+from the git history, release 1.1 (commit 5ee6918) unless another commit
+is given, renames its modules and builds it with Verilator beside the
+working RTL. Both get the same inputs on all three clocks and resets, and
+every output bit is compared at the falling edge of its clock in every
+cycle, valid or not. The traffic is random:
 good, short, long and mislabelled frames, ring writes, commits, restarts
 and status reads, packets for other nodes, ``m_axis_tready`` stalls,
 resets of each domain at random times, and idle spells of 1,500 to
 20,000 cycles, with clock periods moved by up to 2.5% and random phases.
 Every variable starts from a random value, so the two designs must agree
-once reset has acted. It needs a clone that holds commit 064087d.
+once reset has acted. It needs a clone that holds the release's commit.
+Every row of the table below except the third was run against release
+1.0 (commit 064087d).
 
 =====================================================  ===================================
 design                                                 result
@@ -385,6 +388,10 @@ design                                                 result
 release 1.0 against itself                             ``LOCKSTEP PASS``, 76 s
 RTL of commit 915f56c (the gates of release 1.1)       ``LOCKSTEP PASS``, 12 seeds of
                                                        250,000 ``clk_core`` cycles, 89 s
+working RTL with the present latency assertion,        ``LOCKSTEP PASS``, 12 seeds of
+against release 1.1                                    250,000 ``clk_core`` cycles, 75 s,
+                                                       the release's own latency
+                                                       assertion fails in seed 7
 ``written`` cleared to ones in ``dump_ctrl``           fails on all 12 seeds
 ``read_next`` left out of the bank gate's enable       fails on all 12 seeds
 =====================================================  ===================================
@@ -392,7 +399,8 @@ RTL of commit 915f56c (the gates of release 1.1)       ``LOCKSTEP PASS``, 12 see
 The first mismatch of the ``dump_ctrl`` fault was ``LOCKSTEP MISMATCH seed
 1 at 3072.521 ns, clk_rd cycle 300: m_axis_tdata working 0x9c345aee
 release 0x1a``. A seed also fails on a time-out, on too little activity,
-or on an RTL assertion that fails in only one of the two designs.
+or on any RTL assertion that fails in the working design. The
+release's own assertion failures are listed and do not fail a seed.
 
 Wake-up bench
 ~~~~~~~~~~~~~
@@ -554,17 +562,59 @@ frames and one, and commits a third restart after one more frame.
 open, the next integration must use the held commit's settings, and every
 dump must match the model in order.
 
-The latency assertion in ``corr_ctrl`` fails in seed 7 of ``make
-lockstep``, at 423,527 ns, in release 1.0 and in the gated RTL at the same
-instant, while every output of the two designs agrees. A ``rst_rd_n`` of
-101 ns cuts a dump while a close waits for it. The next frame's token
-arrives after the dump has ended, but waits behind the frame that the dump
-delayed, and issues its last slot about 29 cycles after it arrived,
-against a window of 27. The assertion exempts a frame that a dump delayed
-directly, and not one that waits behind such a frame, so we take the
-assertion to be too narrow rather than the design to be late. That was not
-proved, and the miss is left open. The lockstep run lists the failure and
-still passes the seed, since it compares the two designs.
+The latency assertion in ``corr_ctrl`` failed in seed 7 of ``make
+lockstep``, at 423,527 ns, in releases 1.0 and 1.1 alike, while every
+output of the two designs agreed. A ``rst_rd_n`` of 101 ns cut a dump
+while a close waited for it, and frame A, queued behind that close, was
+delayed by the dump. The next frame B reached the slot sequencer 7 cycles
+after the dump had ended, waited behind A and issued its last slot 29
+cycles after it arrived, against a window of 27. Its last write came 37
+cycles after its last beat and exactly N = 18 cycles after A's.
+
+The design does what *Karpathos-CORR interface*, section "Latency", now
+states, and the assertion checks that statement. A frame with no dump
+active from its arrival at the sequencer to its last slot must issue that
+slot at most 8 + N cycles after it arrived, which is 16 + N cycles from
+its last beat to its last write. Behind a frame that a dump delayed it may
+instead issue it exactly N cycles after that frame's last slot, or N + 1
+with a close token between. The old window of 9 + N cycles allowed one
+cycle more than 16 + N and is now 8 + N. With the new assertion seed 7
+passes, and so do the other eleven seeds, the twelve bench runs and the
+six runs of the wake-up bench.
+
+``scripts/lockstep/planted_delay`` drives the case directly. Its bench,
+``scripts/lockstep/held_close_tb.sv``, runs ``corr_core`` alone with
+integrations of L = 1 and the readout stalled, so the close of the second
+integration waits for the first dump with frame A behind it. Frame B's
+beats are taken while A waits, and ``rd_in_reset`` cuts the dump right
+after B's last beat. In the ``direct`` case B follows A, and in the
+``close`` case a restart's close token lies between them. A run fails
+unless A was delayed, B was not, B queued behind A, and B needed more than
+the token window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - RTL and case
+     - result
+   * - working RTL, ``direct``
+     - B's last slot 18 cycles after A's and 34 after its arrival, the
+       assertion holds
+   * - working RTL, ``close``
+     - 19 cycles after A's and 35 after its arrival, the assertion holds
+   * - a frame started one cycle after the last slot of the frame ahead,
+       ``direct``
+     - 19 cycles after A's, ``Assertion failed in
+       held_close_tb.u_core.u_corr_ctrl`` at 2,372 ns
+   * - ``corr_ctrl`` of release 1.1, both cases
+     - its assertion fails, as in seed 7
+   * - working RTL without the close term in the assertion, ``close``
+     - the assertion fails
+
+The script runs the first three rows and prints ``PLANTED DELAY CAUGHT``
+only if the working RTL passes both cases and the planted copy fails the
+assertion. The last two rows were run once outside the script.
 
 Known weaknesses
 ----------------
@@ -590,9 +640,29 @@ Known weaknesses
   checks the settings after ``rst_core_n`` with a dump only at every
   fourth step, and its dumps and the padding in the ``fifo`` part are cut
   short by ``rst_rd_n``.
-- The latency assertion is switched off for any frame that a dump delayed,
-  including a dump cut short by ``rst_rd_n``, so it covers only frames
-  with no dump in their window.
+- The latency assertion leaves unchecked every frame with a dump active
+  from its arrival at the slot sequencer to its last slot, a dump cut
+  short by ``rst_rd_n`` included, because the interface gives such a frame
+  no bound.
+- The 16 + N bound has slack in normal traffic. In lockstep seed 7 on the
+  RTL of release 1.1, frames with no dump in their window took at most 29
+  of the 34 cycles, apart from frame B above. A one-cycle delay of the
+  sequencer is therefore seen only for a frame queued behind one that a
+  dump delayed. The planted copy fired the assertion in none of the twelve
+  bench runs and in none of lockstep seeds 1 to 76 run with the port
+  comparison off, and random traffic took a frame past the old window only
+  in seed 7 of the usual twelve. The bench caught the copy by its throughput
+  (``test=workload``, 19.000 cycles a frame, and ``test=backpressure``),
+  and ``test=ring_reset`` stopped on a stimulus complaint. Only
+  ``held_close_tb`` reaches the case on purpose.
+- The statement allows N + 1 cycles behind the frame ahead for one close
+  token between them, not for two. That two close tokens never lie there
+  rests on reasoning about the commit path and was not proved. The next
+  frame's first beat waits until the second restart's commit is applied,
+  and that restart either waits for the close ahead of the delayed frame
+  to swap or follows the first restart's commit through the ring, both
+  too late for the next frame to queue behind the delayed one. The
+  assertion would fail if it happened.
 - The Python model leaves out resets, timing and single shadow writes, so
   the reset runs take their expected values from the bench's own model
   only.

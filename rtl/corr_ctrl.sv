@@ -211,19 +211,21 @@ module corr_ctrl
   end
 
   // LATENCY CHECK
-  // The frame that issues its last slot is queue entry read_pointer - 1. Its
-  // token must have arrived less than WINDOW cycles before: 3 cycles after its
-  // last beat, 5 cycles before its last write, and within 16 + SLOTS cycles of
-  // the beat in all. The bound holds only for a frame that no dump delayed, so
-  // each entry remembers whether a dump ran while it waited, including one cut
-  // short by a readout reset.
-  localparam int WINDOW = 9 + SLOTS;
+  // A frame with no dump active from its token to its last slot issues that slot at most WINDOW cycles
+  // after its token, 16 + SLOTS cycles from its last beat to its last write. Behind a frame that a dump
+  // delayed it may instead take SLOTS cycles from that frame's last slot, one more with a close between.
+  localparam int WINDOW = 8 + SLOTS;    // token 4 cycles after the last beat, last write 4 after the last slot
 
-  logic [3:0] delayed;
+  logic [3:0] delayed;          // a dump was active since the entry's token arrived
+  logic       frame_delayed;
+  logic       ahead_delayed;    // of the frame that issued its last slot before
+
+  assign frame_delayed = dump_active | delayed[2'(read_pointer - 3'd1)];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delayed <= '0;
+      delayed       <= '0;
+      ahead_delayed <= 1'b0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (token_valid && write_pointer[1:0] == 2'(i)) begin
@@ -232,11 +234,15 @@ module corr_ctrl
           delayed[i] <= 1'b1;
         end
       end
+      if (last_issue) begin
+        ahead_delayed <= frame_delayed;
+      end
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !last_issue || dump_active || delayed[2'(read_pointer - 3'd1)]
-    || 3'(read_pointer - 3'd1 - $past(write_pointer, WINDOW)) <= 3'd3);
+    !last_issue || frame_delayed
+    || 3'(read_pointer - 3'd1 - $past(write_pointer, WINDOW)) <= 3'd3
+    || ahead_delayed && ($past(last_issue, SLOTS) || $past(pop_close, SLOTS) && $past(last_issue, SLOTS + 1)));
 
 endmodule
