@@ -28,7 +28,7 @@ Method
 Each miter instantiates the release 1.0 unit (renamed with the suffix
 ``_r10``) and the release 1.1 unit (``_r11``) on one clock, one reset and
 shared inputs. It asserts that the outputs agree in every cycle, under the
-conditions listed further down. Helper assertions that corresponding
+conditions listed further down. Auxiliary assertions that corresponding
 registers agree make the induction close. They are proved together with
 the outputs and never assumed. The units' own assertions (the read-write
 collision check of acc_bank and the latency check of corr_ctrl) are left
@@ -150,7 +150,7 @@ Planted faults
 each release 1.1 unit and runs the same proofs. Every proof failed with a
 counterexample in its base case, and the run exits with status 1. The
 first failed assertion of each is listed below. For phase_bank it is the
-helper assertion on the phase registers, which the outputs read only
+auxiliary assertion on the phase registers, which the outputs read only
 through the front-clock select registers::
 
    frame_buffer  write_half term of the pair gate         output samples, step 1
