@@ -9,8 +9,8 @@ CHECKS := build/checks
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 OPENROAD := openroad -exit -no_splash -no_init
 
-METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power
-.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails \
+METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
+.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -152,7 +152,7 @@ check-views:
 # PROJECT MEASUREMENTS
 # Each runs on the final layout and fails on a miss; all run, and the misses are listed at the end.
 METRICS := build/metrics
-METRIC_STEPS := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power
+METRIC_STEPS := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
 
 metric-utilization: $(RESULTS)/2_1_floorplan.odb
 	@mkdir -p $(METRICS)
@@ -188,6 +188,23 @@ metric-power: $(RESULTS)/6_final.v
 	@mkdir -p $(METRICS)
 	scripts/metrics/power_ratio $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef > $(METRICS)/power.log 2>&1; \
 	  status=$$?; tail -8 $(METRICS)/power.log; exit $$status
+
+metric-spares: $(RESULTS)/6_final.odb
+	@mkdir -p $(METRICS)
+	METRICS_ODB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/metrics/spare_reach.tcl > $(METRICS)/spares.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(METRICS)/spares.log | tail -40; exit $$status
+
+# The reach measurement must reject a copy of the final database with one spare cluster taken out.
+check-spares-fails: $(RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS)
+	SPARES_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(CHECKS)/spares_bad.odb $(OPENROAD) tests/cases/spares_bad.tcl
+	! METRICS_ODB=$(CHECKS)/spares_bad.odb $(OPENROAD) scripts/metrics/spare_reach.tcl > $(CHECKS)/spares_bad.log 2>&1
+	grep -q 'spare cluster 7 is missing' $(CHECKS)/spares_bad.log
+	@echo "spare_reach rejects the copy without cluster 7, as it must"
+
+# The hand-off list of spare cells, committed beside the schedule
+spare-list: $(RESULTS)/6_final.odb
+	SPARE_LIST_ODB=$(RESULTS)/6_final.odb SPARE_LIST_CSV=constraints/spare_cells.csv $(OPENROAD) scripts/spare_list.tcl
 
 metrics:
 	@failed=""; \

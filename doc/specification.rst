@@ -678,6 +678,167 @@ their BIST ports are tied off. The scan ports stand in the RTL with
 ``scan_out`` tied low and are listed as inserted. A project script simulates
 a shift through all chains.
 
+Spare cells
+-----------
+
+The block carries clusters of unused cells so that a late functional fix
+can be made in the metal layers alone. A fix cuts a net, routes it to a
+spare and on to its load, and ties nothing new in the base layers.
+
+Each cluster holds the cells below. The gates cover most small fixes in
+one or two levels (an inversion, a missing term in an AND-OR, a select, a
+compare), and sg13g2_buf_2 can drive a longer net than the logic around.
+The flip-flops are the block's own register cell, with its asynchronous
+reset and scan input, so that a fix can add a register and a later change
+can put it on a chain. The block's logic is about 94% drive 1 cells on run
+route-8, and o21ai and xor2 exist only at drive 1 in the kit, so the gates
+are drive 1 apart from the buffer.
+
+==============  ================  =====  ========  ==========================
+kind            cell              count  um2       inputs
+==============  ================  =====  ========  ==========================
+``nand2``       sg13g2_nand2_1    1      7.26      low
+``nor2``        sg13g2_nor2_1     1      7.26      low
+``inv_0/1``     sg13g2_inv_1      2      10.89     low
+``a21oi``       sg13g2_a21oi_1    1      9.07      low
+``o21ai``       sg13g2_o21ai_1    1      9.07      low
+``mux2``        sg13g2_mux2_1     1      18.14     low
+``xor2``        sg13g2_xor2_1     1      14.52     low
+``buf2``        sg13g2_buf_2      1      9.07      low
+``flop_0/1``    sg13g2_sdfrbpq_1  2      127.01    CLK, D, SCD, SCE low,
+                                                   RESET_B high
+``tielo_0..3``  sg13g2_tielo      4      29.03     26 loads, at most 8 each
+``tiehi_0``     sg13g2_tiehi      1      7.26      2 loads
+total                             16     248.57
+==============  ================  =====  ========  ==========================
+
+Every input is tied and every output is left open. A tie cell drives at
+most 8 inputs, the kit's Liberty fanout limit. Cells are named
+``spare_<n>_<kind>`` and the tie nets ``spare_<n>_low_<k>`` and
+``spare_<n>_high``, so that all of them are found by the prefix
+``spare_``.
+
+Count
+~~~~~
+
+Spares take 1 to 2% of the standard-cell area, enough for a few fixes in
+every region without a visible cost in density or power. On route-8
+(738,426 um2 of standard cells) that is:
+
+.. code-block:: text
+
+   1%    7,384 um2 / 248.57 um2   = 29.7, so 30 clusters
+   2%   14,769 um2 / 248.57 um2   = 59.4, so 59 clusters
+
+We place 59 clusters, 944 cells and 14,666 um2 (1.99% of route-8's area).
+
+Placement
+~~~~~~~~~
+
+The clusters are added after global placement, right after the scan
+chains are stitched. 48 stand on a grid and 11 beside control logic. The
+grid pitch is 38 rows (143.64 um) by 560 sites (268.8 um). Its rows are
+counted from the row through the middle of channel A, so that channel B
+also holds a grid row, and its columns start a quarter pitch in from the
+west core edge. A grid point is dropped when it lies in an SRAM with its
+halo, in the column gap (a routing corridor, kept free of spares over the
+whole core height) or off the rows.
+
+The other clusters go to the centre of the flip-flops of each control unit
+below, found by instance name after global placement.
+
+=================  =============================================  ============================
+cluster            flip-flops                                     clock
+=================  =============================================  ============================
+stream input       ``u_core.u_stream_in.*``                       ``clk_core``
+commit crossing    ``u_config_xfer.*``                            ``clk_core``, ``clk_ring``
+slot sequencer     ``u_core.u_corr_ctrl.*``                       ``clk_core``
+dump control       ``u_core.u_dump_ctrl.*``                       ``clk_core``
+bank control, 4    ``u_core.g_bank[*]`` in channel A or B, west   ``clk_core``
+                   or east of the column gap
+readout FIFO       ``u_fifo.*``                                   ``clk_core``, ``clk_rd``
+readout            ``u_stream_out.*``                             ``clk_rd``
+ring node          ``u_ring_node.*``                              ``clk_ring``
+=================  =============================================  ============================
+
+A cluster takes two rows, the flip-flops in the lower one and the gates and
+ties in the upper one, 33.6 um wide. It goes on the least occupied spot
+within 100 um and 10 rows of its point that lies wholly on rows and
+outside the keep-outs above. The cells are placed, not fixed, and detailed
+placement legalizes them with the rest.
+
+The gates, the ties and the tie nets are dont_touch, so that repair neither
+sizes nor buffers them. The flip-flops are not, because the clock tree
+builder stops on a dont_touch register. Their clock pin is tied low, so no
+tree reaches them. They are made after stitching and stay off the scan
+chains. The placement check and the floorplan check accept unclocked
+registers and registers off the chains only under the prefix ``spare_``,
+and count them.
+
+Stage count
+~~~~~~~~~~~
+
+The creation step records every spare and its cell in ``spares.txt`` in
+the results folder. After detailed placement, the clock tree, global
+routing, the ECO and fill, the flow stops with an error when a recorded
+spare is missing, has another cell, or has an input that is no longer on
+a spare tie net. Otherwise it prints, for example:
+
+.. code-block:: text
+
+   spares: 944 cells of 59 clusters present after detailed placement
+
+Reach
+~~~~~
+
+A fix in metal alone resizes nothing else on its path, so the delay that a
+spare adds must fit in the slack of the path that it changes. On run
+route-8, 13,068 of the 13,487 register inputs (97%) have at least 1.5 ns
+of setup slack at the slow corner in functional mode, and 419 have less.
+We therefore allow 1.5 ns for the spare stage. A fix through one spare
+routes from its source to the spare and on to its load, about twice the
+distance d from the register to the spare. The weakest kind is
+sg13g2_o21ai_1, with two series pull-ups and no larger size in the kit.
+Its input edge comes from a drive 1 gate, which we take as 0.4 ns. Wire is
+1.566 ohm/um and 0.227 fF/um at the slow corner (the signal figures of the
+flow's wire estimates), and the load is one sg13g2_inv_1 input.
+
+.. code-block:: text
+
+   o21ai_1 to the load, slow_1p08V_125C, 2 x d of wire, 0.4 ns input slew:
+       d = 225 um:  1.391 ns x 1.05 late derate = 1.46 ns, output slew 1.59 ns
+       d = 230 um:  1.416 ns x 1.05             = 1.49 ns, output slew 1.62 ns
+       d = 235 um:  1.442 ns x 1.05             = 1.51 ns, output slew 1.64 ns
+   other kinds at d = 220 um (ns):  xor2 1.20, nor2 1.18, nand2 0.96,
+       mux2 0.78, flip-flop clock to load 0.75, buf_2 0.49
+   slew limit: 2.507 ns, the Liberty default_max_transition (the
+       functional constraints set none)
+
+The reach limit is therefore 230 um: every register of each clock must
+have a spare of each kind within 230 um (Manhattan, cell centre to cell
+centre). Registers are traced to their clock port through buffers and
+clock gates, and only standard-cell flip-flops count. ``make
+metric-spares`` measures it on the final database and fails over the
+limit, and ``make check-spares-fails`` sees it fail on a copy with one
+cluster taken out.
+
+The reach does not fall much below 200 um for ``clk_core`` even with
+many more clusters, since the farthest registers sit in the channels
+beside the column gap, which takes no cells. On a copy of route-8's global
+placement with the 59 clusters added and legalized, the farthest register
+of each clock lay 188 to 220 um from a spare of each kind (an estimate
+before the later stages). The figures of the hand-off database are in the
+run record spares-1.
+
+Hand-off
+~~~~~~~~
+
+A project script lists every spare from the final database with its cell,
+its centre in um, the unit of the nearest other register (its instance
+path, one level down inside ``u_core``) and that register's clock. The
+list is committed as ``constraints/spare_cells.csv`` and names the
+database that it was generated from.
+
 First synthesis
 ---------------
 

@@ -64,7 +64,7 @@ export PLACE_DENSITY = 0.55
 # Placement estimates still read long nets about 30% short of their extraction (runs/rc-fit.rst).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export SCAN_CHAINS_CORE = 8
 export SCAN_CHAINS_RING = 3
@@ -89,6 +89,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_drt.tcl
 
 # TIMING ECO
 # The ECO is a stage of its own on the routed database (make eco), which passes flow/eco.tcl as
@@ -97,3 +98,4 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 # FINISHING
 # Decap cells break M1.b beside some cells, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/spare_count.tcl

@@ -56,7 +56,7 @@ extract_routed $::env(RESULTS_DIR)/5_2_route.odb 5_2_route
 # constraints derate late arrivals by 5%, which the offsets are divided by.
 read_corners 5_2_route
 set late_derate 1.05
-set skew_target 0.55
+set skew_target 0.5
 set offset_plan -0.8
 set offset_margin 0.1
 
@@ -217,15 +217,30 @@ proc delay_in_front {iterms name} {
   }
 }
 
-if {[llength $early] > 20} {
-  puts "eco: [llength $early] registers more than $skew_target ns ahead of the latest, left as they are"
-} else {
-  set index 0
-  foreach pin $early {
-    delay_in_front [list [sta::sta_to_db_pin $pin]] "clock_delay_$index"
-    puts "eco: clock delay in front of [get_full_name $pin]"
-    incr index
+# Early registers are taken leaf by leaf. Where every register of a leaf is early, the delay goes in
+# front of the leaf buffer, and otherwise one delay drives the early registers of that leaf together.
+set early_leaves [dict create]
+foreach pin $early {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend early_leaves [[$iterm getNet] getName] $iterm
+}
+set index 0
+dict for {leaf_net iterms} $early_leaves {
+  set net [$block findNet $leaf_net]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm } elseif {[$iterm isOutputSignal]} { set driver $iterm }
   }
+  if {[llength $iterms] == [llength $loads] && $driver ne ""
+      && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    delay_in_front [list [[$driver getInst] findITerm A]] "clock_delay_$index"
+    puts "eco: clock delay in front of leaf [[$driver getInst] getName], [llength $iterms] registers"
+  } else {
+    delay_in_front $iterms "clock_delay_$index"
+    puts "eco: clock delay in front of [llength $iterms] of [llength $loads] registers on $leaf_net"
+  }
+  incr index
 }
 
 foreach buffer $early_taps {
@@ -313,3 +328,7 @@ global_connect
 # The session ends without another extraction, which would drop the router's patches (Metal2 to Metal4
 # minimum area) from the database that fill and the final report write. The figures after the ECO come
 # from the same extraction of the finished database in a session of its own.
+
+# SPARE CELLS
+set ::spare_stage "timing ECO"
+source $::env(PROJECT_DIR)/flow/spare_count.tcl

@@ -10,3 +10,11 @@ set_input_delay -clock clk_ring 0.0 -add_delay [get_ports scan_en]
 # The tester changes scan_en between shift and capture with cycles to spare. A hold check against the
 # functional clocks would only pad its fanout tree with delay cells.
 set_false_path -hold -from [get_ports scan_en]
+
+# RESET BYPASS
+# In shift, test_mode takes each reset pin past its synchronizer, straight to the registers and to the
+# ring's shadow clear, under the 7.0 ns reset bound. With test_mode held at 0 the flow never timed that
+# path, and repair left the shadow clear as chains of the smallest buffers. The flow times both settings,
+# and keeps 0.5 ns of the bound back for what extraction adds.
+unset_case_analysis [get_ports test_mode]
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_rd_n rst_ring_n}]

@@ -18,3 +18,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
+
+# SPARE CELLS
+set ::spare_stage "clock tree"
+source $::env(PROJECT_DIR)/flow/spare_count.tcl

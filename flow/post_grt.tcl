@@ -8,3 +8,7 @@ source $::env(PROJECT_DIR)/flow/sram_retap.tcl
 # Skew read on global-route parasitics was 0.837 ns where extraction read 0.706 ns on route-4.
 set ::balance_scale 0.84
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+
+# SPARE CELLS
+set ::spare_stage "global route"
+source $::env(PROJECT_DIR)/flow/spare_count.tcl

@@ -290,16 +290,23 @@ for {set index 0} {$index < 12} {incr index} {
   if {$length == 0} { fail "chain $index is empty" }
   if {$last ne "" && [first_stage $last $expected]} { fail "chain $index ends on a synchronizer's first stage, [$last getName]" }
 }
+# Spare flip-flops are made after stitching and stay off the chains.
 set registers 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_df* $master]} { fail "[$inst getName] is no scan register" }
   if {[string match sg13g2_sdf* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+      if {[dict exists $on_chain [$inst getName]]} { fail "spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]" }
+      incr spares
+      continue
+    }
     incr registers
     if {![dict exists $on_chain [$inst getName]]} { fail "[$inst getName] is on no chain" }
   }
 }
-puts "scan registers: $registers, on chains: [dict size $on_chain]"
+puts "scan registers: $registers, on chains: [dict size $on_chain], spare flip-flops off the chains: $spares"
 
 # ROUTING LAYERS
 set top_layer [[[ord::get_db] getTech] findLayer [dict get $settings MAX_ROUTING_LAYER]]

@@ -31,11 +31,21 @@ close $channel
 
 # OpenSTA lists an endpoint that only an unclocked input reaches, such as a reset pin into a synchronizer,
 # although a set_max_delay bounds it. Such an endpoint counts as constrained when that bound holds a path.
+# Spare flip-flops have their clock pin tied low, so they are the only registers that may be unclocked.
 set heading ""
 set unconstrained {}
+set unclocked {}
+set spare_clocks 0
 foreach line $lines {
   if {[regexp {^Warning: (.*)} $line -> heading]} {
+    if {[regexp {([0-9]+) unclocked register/latch pin} $heading -> unclocked_count]} continue
     if {![string match "*unconstrained endpoints*" $heading]} { fail "$mode: $heading (see $report)" }
+  } elseif {[string match "*unclocked register/latch pin*" $heading] && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match spare_*/CLK $pin]} {
+      incr spare_clocks
+    } else {
+      lappend unclocked $pin
+    }
   } elseif {[string match "*unconstrained endpoints*" $heading] && [llength $unconstrained] < 20 &&
             [regexp {^\s+(\S+)$} $line -> pin]} {
     set bounded 0
@@ -52,6 +62,13 @@ foreach line $lines {
 if {[llength $unconstrained]} {
   fail "$mode: [llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
 }
+if {[info exists unclocked_count] && $unclocked_count != $spare_clocks + [llength $unclocked]} {
+  fail "$mode: $unclocked_count unclocked register pins reported, [expr {$spare_clocks + [llength $unclocked]}] listed (see $report)"
+}
+if {[llength $unclocked]} {
+  fail "$mode: [llength $unclocked] unclocked register pins, such as [lrange $unclocked 0 4]"
+}
+puts "$mode: $spare_clocks spare flip-flops unclocked"
 
 # PLACEMENT
 if {[catch {check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement.rpt} message]} {

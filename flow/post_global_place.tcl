@@ -1,0 +1,7 @@
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# SPARE CELLS
+# Made after the chains are stitched, so that the spare flip-flops stay off them
+source $::env(PROJECT_DIR)/flow/spares.tcl
+set ::spare_stage "global placement"
+source $::env(PROJECT_DIR)/flow/spare_count.tcl
