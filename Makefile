@@ -204,7 +204,7 @@ check-spares-fails: $(RESULTS)/6_final.odb
 
 # The hand-off list of spare cells, committed beside the schedule
 spare-list: $(RESULTS)/6_final.odb
-	SPARE_LIST_ODB=$(RESULTS)/6_final.odb SPARE_LIST_CSV=constraints/spare_cells.csv $(OPENROAD) scripts/spare_list.tcl
+	SPARE_LIST_ODB=$(RESULTS)/6_final.odb SPARE_LIST_CSV=constraints/spare_cells.csv SPARE_LIST_RUN="$(RUN)" $(OPENROAD) scripts/spare_list.tcl
 
 metrics:
 	@failed=""; \

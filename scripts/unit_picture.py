@@ -29,6 +29,7 @@ UNITS = [
     ("u_ring_node", ["u_ring_node."], 0xffd700),
     ("u_config_regs", ["u_config_regs."], 0x86d9a0),
     ("u_config_xfer", ["u_config_xfer."], 0xe0b080),
+    ("spare cells", ["spare_"], 0x00c000),
 ]
 CLOCK_TREE = ("clock tree", 0x000000)
 OTHER = ("other", 0xc0c0c0)
