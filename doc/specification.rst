@@ -470,7 +470,9 @@ went to the then ungated control registers and 1.33 mW to the 77 buffers
 above the gates, 56 of them balancing delay buffers, most in front of the
 fine gates (run record power-2). Gating the control registers and the second gate level
 of the phase bank and the frame buffer bring idle power to 2.90 mW
-against 39.00 mW at full load, 7.43% on run route-8 (release 1.1).
+against 39.00 mW at full load, 7.43% on run route-8 (release 1.1). Run
+route-9 (release 1.2), with the spare cells and the clock balance of run
+record margins-1, gives 2.81 mW against 39.30 mW, 7.14%.
 
 Clock tree insertion delay
 --------------------------
@@ -505,6 +507,17 @@ Liberty limits fanout to 8, on clock nets too. The ``clk_rd`` tree reaches
 only the readout at the east end of the middle band, about 1,900 um from its
 pin. That costs about 1.0 ns of trunk and brings it to about 1.8 ns with its
 gate and leaves. The ``clk_ring`` tree is shorter.
+
+The tree builder balances gated branches against free ones only coarsely.
+After global routing, a gate whose registers are all early gets whole
+delay stages (sg13g2_buf_2, about 0.12 ns) in front of its clock pin, and
+the leaves then get what is still missing, until no register is more than
+0.5 ns ahead of the latest on the global-route estimate, scaled by 0.84.
+The timing ECO reads the routed tree with extracted parasitics and delays
+each leaf whose registers are still more than 0.5 ns ahead. The hand-off
+keeps skew outside the schedule under 0.55 ns, 0.05 ns inside the limit.
+Run route-9 has 0.397 ns of skew and 2.15 ns of insertion delay on
+``clk_core`` (run record margins-1).
 
 Floorplan
 ---------
@@ -673,7 +686,11 @@ MHz. Chains are stitched by location inside each clock-gate group, so that
 neighbours share a leaf branch and need little hold repair in ``shift``. No
 chain ends on the first stage of a synchronizer. ``test_mode`` bypasses the
 reset synchronizers, so the reset pins drive the register resets directly,
-and ``scan_en`` opens all clock gates. The macros are not on any chain and
+and ``scan_en`` opens all clock gates. In shift the reset pins are bounded
+at 7.0 ns to every register and to the logic that they feed, the ring's
+shadow clear of about 1,300 loads among them. The flow times that bypass
+too, with ``test_mode`` left free and the bound at 6.5 ns, and builds the
+fanout of the clear for it (run record margins-1). The macros are not on any chain and
 their BIST ports are tied off. The scan ports stand in the RTL with
 ``scan_out`` tied low and are listed as inserted. A project script simulates
 a shift through all chains.
@@ -730,7 +747,8 @@ every region without a visible cost in density or power. On route-8
    1%    7,384 um2 / 248.57 um2   = 29.7, so 30 clusters
    2%   14,769 um2 / 248.57 um2   = 59.4, so 59 clusters
 
-We place 59 clusters, 944 cells and 14,666 um2 (1.99% of route-8's area).
+We place 59 clusters, 944 cells and 14,666 um2 (1.99% of route-8's area,
+and 1.94% of the 757,140 um2 of standard cells of run route-9).
 
 Placement
 ~~~~~~~~~
@@ -827,8 +845,9 @@ many more clusters, since the farthest registers sit in the channels
 beside the column gap, which takes no cells. On a copy of route-8's global
 placement with the 59 clusters added and legalized, the farthest register
 of each clock lay 188 to 220 um from a spare of each kind (an estimate
-before the later stages). The figures of the hand-off database are in the
-run record spares-1.
+before the later stages). On the final database of run route-9 the
+farthest register lies 228.7 um from a spare (a ``clk_core`` register of
+bank 4, from an xor2), 1.3 um inside the limit (run record spares-1).
 
 Hand-off
 ~~~~~~~~
