@@ -251,22 +251,26 @@ that way.
      - an uncommitted ``LENGTH`` of 6 is not taken, so four frames at
        L = 1 close the integration
 
-On the netlists of runs route-6 (release 1.0) and route-8 (release 1.1)
-all three corners pass (``RACE PASS``, 9.5 and 13 minutes in all, 78 us
+On the netlists of runs route-6 (release 1.0), route-8 (release 1.1) and
+route-9 (release 1.2) all three corners pass (``RACE PASS``, 78 us
 simulated at each corner):
 
-======  ========================  ========================  =========
-corner  ``s_axis_tready`` delay,  ``s_axis_tready`` delay,  result
-        route-6                   route-8
-======  ========================  ========================  =========
-slow    2.450 ns                  3.050 ns                  pass
-typ     1.490 ns                  1.830 ns                  pass
-fast    0.950 ns                  1.150 ns                  pass
-======  ========================  ========================  =========
+======  ===========  ===========  ===========  ======
+corner  route-6      route-8      route-9      result
+======  ===========  ===========  ===========  ======
+slow    2.450 ns     3.050 ns     3.070 ns     pass
+typ     1.490 ns     1.830 ns     1.820 ns     pass
+fast    0.950 ns     1.150 ns     1.120 ns     pass
+======  ===========  ===========  ===========  ======
 
-The delay is that of ``s_axis_tready`` after its ``clk_core`` edge. It is
-longer on route-8, whose cause was not looked into; sign-off times the
-port against its budget, and that passes.
+The figures are the delay of ``s_axis_tready`` after its ``clk_core``
+edge. It is longer from route-8 on, whose cause was not looked into;
+sign-off times the port against its budget, and that passes. From route-9
+on, the spare gates have their inputs on one tie net, so Icarus matches no
+delay path from their second input (413 at each corner). The script counts
+those and fails a corner on any other delay path that the SDF cannot give.
+That rule was seen to fail once, on a copy of the typical SDF with one
+instance renamed.
 
 Both checks fail on an RTL copy without the mask in question, with the
 bench's present input timing (see below). The run is not part of
@@ -401,6 +405,24 @@ The first mismatch of the ``dump_ctrl`` fault was ``LOCKSTEP MISMATCH seed
 release 0x1a``. A seed also fails on a time-out, on too little activity,
 or on any RTL assertion that fails in the working design. The
 release's own assertion failures are listed and do not fail a seed.
+
+Unit equivalence of the gating change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-units`` (``scripts/equiv/run``, run in CI) proves each unit
+whose clock gating changed in release 1.1 against its release 1.0 copy,
+both read from the git history: stream_in, corr_ctrl, dump_ctrl,
+frame_buffer, phase_bank and acc_bank once for each bank, 13 k-induction
+proofs with SBY and z3, all closed in 11 s. Clock gates are taken as
+enables of the ungated clock, ``scan_en`` is 0, and registers without a
+reset start equal in both copies. Outputs that release 1.1 leaves stale
+while nothing reads them are compared only while they are read, under
+conditions that the driving unit's own proof establishes. A strict run
+that compares every output in every cycle fails, as expected for those
+stale values, and is kept as ``scripts/equiv/run --strict``. One removed
+enable term in each unit is found by every proof (``--planted``, 13 of
+13). The composition through corr_core and the unchanged units between
+them was not proved (run record equiv-1).
 
 Wake-up bench
 ~~~~~~~~~~~~~

@@ -34,6 +34,10 @@ cts-c       clock tree     not read    not read    not read     not run   not ru
 route-7     final, GDS     +0.274 (s)  0 (s)       +0.050 (s)   0         0 (s)       744,969     **power-2**, SIGNOFF PASS, core smaller than 1.0's
 route-8     final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **power-2**, SIGNOFF PASS, **release-1.1**
 clean-5     final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **clean-5**, ``make signoff`` from a clone, equals route-8
+grt-t1      global route   not read    not read    not read     not read  not run     not read    **margins-1**, balance unscaled, 1,102 delay buffers, dropped
+grt-t2      global route   not read    not read    not read     not read  not run     not read    **margins-1**, leaves only, 524 delay buffers
+grt-t3      global route   not read    not read    not read     not read  not run     not read    **margins-1**, gates first, 234 delay buffers
+route-9     final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **margins-1**, **spares-1**, SIGNOFF PASS, **release-1.2**
 ==========  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
@@ -58,3 +62,12 @@ Notes on runs without a record of their own:
 - route-5 is route-4's flow on the RTL with finding D2 fixed and the readout
   gate, with the ECO of that time. It stands in case route-6's steps after
   global routing had failed, and was not signed off.
+- route-9 was built by ``make signoff`` from a clean clone of 8f4d5c0. A
+  first start from 3597475 stopped at global placement, because the spare
+  cells' script read its own variables as globals while the flow sources
+  it inside a procedure. The sign-off run of ``make signoff`` failed only
+  its record check, which still held route-8's figures; the record and
+  release runs followed (run record release-1.2).
+- grt-t1 built the clock tree again on route-8's placement, with the reset
+  bypass timed, and routed it globally. grt-t2 and grt-t3 repeated only
+  the global route on grt-t1's tree, each with another balance step.

@@ -7,35 +7,7 @@ read_db $::env(SPARE_LIST_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc driver_of {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return {} }
-  foreach port [$net getBTerms] {
-    if {[$port getIoType] eq "INPUT"} { return [list port $port] }
-  }
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} { return [list pin $pin] }
-  }
-  return {}
-}
-proc domain_of {inst} {
-  set pin [$inst findITerm CLK]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    lassign [driver_of $pin] kind driver
-    if {$kind eq "port"} { return [$driver getName] }
-    if {$kind ne "pin"} break
-    set cell [$driver getInst]
-    set pin [$cell findITerm CLK]
-    if {$pin eq "NULL"} { set pin [$cell findITerm A] }
-    if {$pin eq "NULL"} break
-  }
-  error "spare list: clock of [$inst getName] not traced to a port"
-}
+source [file join [file dirname [info script]] register_clock.tcl]
 
 # The unit is the instance path above the register, one level down inside u_core.
 proc unit_of {name} {
@@ -53,7 +25,9 @@ foreach inst [$block getInsts] {
   if {[regexp {^spare_([0-9]+)_} $name -> cluster]} {
     lappend spares [list $cluster $inst $name]
   } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
-    lappend registers [list [unit_of $name] [domain_of $inst] {*}[centre $inst]]
+    set domain [domain_of $inst]
+    if {$domain eq ""} { error "spare list: clock of $name not traced to a port" }
+    lappend registers [list [unit_of $name] $domain {*}[centre $inst]]
   }
 }
 if {![llength $spares]} { error "spare list: no spare cell in $::env(SPARE_LIST_ODB)" }
