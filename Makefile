@@ -10,7 +10,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 OPENROAD := openroad -exit -no_splash -no_init
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares \
+.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -148,6 +148,23 @@ check-views:
 	  echo "check_views rejects a Liberty without m_axis_tlast, as it must"; \
 	fi; \
 	exit $$status
+
+# METAL-ONLY REHEARSAL
+# A spare buffer's input joined to a signal net on a copy of the final database, routed in the metal layers
+# alone (eco/rehearsal/connect_spare.tcl), then the final report, the GDS and sign-off with the base layers
+# frozen. The final report runs without the spare count, which stops on the used buffer since its input is
+# no longer tied. The layer map is written afresh by do-gds in the variant's own objects folder.
+REHEARSAL := $(FLOW_WORK)/results/ihp-sg13g2/karpathos_corr/rehearsal
+REHEARSAL_ORFS := $(ORFS) FLOW_VARIANT=rehearsal NUM_CORES=4
+
+rehearsal: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
+	rm -rf $(REHEARSAL) $(foreach folder,objects logs reports,$(FLOW_WORK)/$(folder)/ihp-sg13g2/karpathos_corr/rehearsal)
+	mkdir -p $(REHEARSAL)
+	for kind in odb sdc spef; do cp $(RESULTS)/6_final.$$kind $(REHEARSAL)/base_6_final.$$kind; done
+	$(REHEARSAL_ORFS) RUN_SCRIPT=$(CURDIR)/eco/rehearsal/connect_spare.tcl RUN_LOG_NAME_STEM=6_0_connect_spare run
+	$(REHEARSAL_ORFS) PRE_FINAL_REPORT_TCL= do-6_report do-gds
+	cp $(REHEARSAL)/6_1_fill.sdc $(REHEARSAL)/6_final.sdc
+	signoff run signoff/karpathos_corr_rehearsal.toml --out build/signoff/rehearsal
 
 # PROJECT MEASUREMENTS
 # Each runs on the final layout and fails on a miss; all run, and the misses are listed at the end.

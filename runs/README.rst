@@ -38,6 +38,7 @@ grt-t1      global route   not read    not read    not read     not read  not ru
 grt-t2      global route   not read    not read    not read     not read  not run     not read    **margins-1**, leaves only, 524 delay buffers
 grt-t3      global route   not read    not read    not read     not read  not run     not read    **margins-1**, gates first, 234 delay buffers
 route-9     final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **margins-1**, **spares-1**, SIGNOFF PASS, **release-1.2**
+rehearsal-1 final, GDS     +0.230 (s)  0 (s)       +0.054 (s)   0         0 (s)       not read    **rehearsal-1**, metal-only spare hookup on route-9, not released
 ==========  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
