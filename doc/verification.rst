@@ -407,7 +407,7 @@ or on any RTL assertion that fails in the working design. The
 release's own assertion failures are listed and do not fail a seed.
 
 Unit equivalence of the gating change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make equiv-units`` (``scripts/equiv/run``, run in CI) proves each unit
 whose clock gating changed in release 1.1 against its release 1.0 copy,

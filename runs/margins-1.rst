@@ -112,22 +112,22 @@ Results
 Figures from ``make metric-clocks`` and the sign-off run of each database,
 at the slow corner.
 
-==========================================  ===============  ===============
-figure                                      route-8          route-9
-==========================================  ===============  ===============
-skew outside the schedule, ``clk_core``     0.594 ns         0.397 ns
-insertion delay, ``clk_core``               2.355 ns         2.148 ns
-insertion delay, ``clk_rd``, ``clk_ring``   1.255, 1.562 ns  1.355, 1.458 ns
-SRAM offsets against -0.800 ns              -0.802 to -0.817 -0.775 to -0.841
-clock-pin slew, typical                     140.2 ps         146.0 ps
-setup, shift                                +0.015 ns        +1.773 ns
-setup, func                                 +0.315 ns        +0.236 ns
-hold, fast                                  +0.055 ns        +0.054 ns
-balance buffers, global route               304              251
-ECO clock delays                            0                82
-hold buffers                                66 (0.15%)       162 (0.35%)
-idle over full load                         7.43%            7.14%
-==========================================  ===============  ===============
+==========================================  ==================  ==================
+figure                                      route-8             route-9
+==========================================  ==================  ==================
+skew outside the schedule, ``clk_core``     0.594 ns            0.397 ns
+insertion delay, ``clk_core``               2.355 ns            2.148 ns
+insertion delay, ``clk_rd``, ``clk_ring``   1.255, 1.562 ns     1.355, 1.458 ns
+SRAM offsets against -0.800 ns              -0.802 to -0.817    -0.775 to -0.841
+clock-pin slew, typical                     140.2 ps            146.0 ps
+setup, shift                                +0.015 ns           +1.773 ns
+setup, func                                 +0.315 ns           +0.236 ns
+hold, fast                                  +0.055 ns           +0.054 ns
+balance buffers, global route               304                 251
+ECO clock delays                            0                   82
+hold buffers                                66 (0.15%)          162 (0.35%)
+idle over full load                         7.43%               7.14%
+==========================================  ==================  ==================
 
 Both margins are met at their causes: 0.397 ns against 0.55 ns, and +1.773
 ns against +0.10 ns. The worst shift path is still the ring's clear, now

@@ -11,53 +11,58 @@ byte-wide register ring loads phases, rates and the integration length.
 The block is one flat level of about 31,000 cells plus the eight SRAMs,
 with three asynchronous clocks and an early clock on the SRAMs.
 
-![placed cells of run route-8, coloured by unit](runs/units.png)
+![placed cells of run route-9, coloured by unit](runs/units.png)
 
-The picture shows the placed cells of run route-8 coloured by unit: the
+The picture shows the placed cells of run route-9 coloured by unit: the
 four SRAM rows at the east with the two bank channels between them, the
-middle band with the phase bank, crossbars, lanes and FIFO, and the front
-end at the west.
+middle band with the phase bank, crossbars, lanes and FIFO, the front end
+at the west, and the spare-cell clusters in green.
 
-**Status.** Release 1.1 is signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-8 gives SIGNOFF PASS with 29 checks passed, recorded in `runs/signoff.csv`. Release 1.1 gates the core's control registers and hangs the phase bank's and the frame buffer's fine gates behind a second gate, which brings idle standard-cell power from 14.81% to 7.43% of full load with no change of function (run record power-2). Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). Release 1.1 is commit 5ee6918 with the database of run route-8: its release run (`--release`) gives SIGNOFF PASS with 30 checks, the record among them (run record release-1.1). `make signoff` from a clean clone of 5ee6918 rebuilds the same database, byte for byte, and gives SIGNOFF PASS with every measurement met (run clean-5, 98 minutes on 8 threads).
+**Status.** Release 1.2 is signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-9 gives SIGNOFF PASS with 29 checks passed, recorded in `runs/signoff.csv`, and its release run (`--release`) gives SIGNOFF PASS with 30 checks (run record release-1.2). Release 1.2 is commit 5e05517 with the database of run route-9. It adds 944 spare cells in 59 clusters for metal-only fixes (run record spares-1, list in `constraints/spare_cells.csv`), and brings skew outside the schedule from 0.594 to 0.397 ns and setup in shift mode from +0.015 to +1.773 ns at their causes (run record margins-1), with no change of function. Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). CLEAN7
+
+Release 1.1 stays buildable from commit 5ee6918: run route-8, SIGNOFF PASS with 30 checks in its release run, setup +0.315 ns (func) and +0.015 ns (shift), hold +0.055 ns, insertion 2.36 ns, skew outside the schedule 0.594 ns, idle power 7.43% (2.90 of 39.00 mW), release 1.0's outline (run records power-2, release-1.1 and clean-5).
 
 Release 1.0 stays buildable from commit 064087d: run route-6, SIGNOFF PASS with 30 checks in its release run, setup +0.379 ns, hold +0.054 ns, insertion 2.27 ns, skew outside the schedule 0.568 ns, idle power 14.81% (5.97 of 40.30 mW), the same outline (run records route-6 and release-1.0).
 
 ## Targets and results
 
-Figures are from run route-8, the hand-off database of release 1.1, made
-with the flow of commit 5ee6918: sign-off figures from `signoff run
+Figures are from run route-9, the hand-off database of release 1.2, made
+with the flow of commit 8f4d5c0: sign-off figures from `signoff run
 signoff/karpathos_corr.toml` (`build/signoff/full`, recorded in
 `runs/signoff.csv`), project figures from `make metrics`.
 
 | target | limit | measured | source | met |
 |---|---|---|---|---|
-| setup, all modes and corners | WNS >= 0 | +0.315 ns (func, slow), +0.015 ns (shift, slow) | sign-off slack | yes |
-| hold, all modes and corners | >= 0 | +0.055 ns (fast) | sign-off slack | yes |
+| setup, all modes and corners | WNS >= 0 | +0.236 ns (func, slow), +1.773 ns (shift, slow) | sign-off slack | yes |
+| hold, all modes and corners | >= 0 | +0.054 ns (fast) | sign-off slack | yes |
 | slew, capacitance, fanout | Liberty and SDC | no pin over | sign-off electrical | yes |
-| clock-pin slew at typical | 150 ps | 140.2 ps | sign-off clocks | yes |
+| clock-pin slew at typical | 150 ps | 146.0 ps | sign-off clocks | yes |
 | port registers near the mean arrival | sign-off window | met | sign-off clocks | yes |
-| insertion delay per clock, slow | 2.7 ns | core 2.36, rd 1.26, ring 1.56 ns | `make metric-clocks` | yes |
-| skew outside the schedule, slow | 0.6 ns | 0.594 ns (clk_core) | `make metric-clocks` | yes |
-| SRAM clock offsets (hand-off) | within 150 ps of -0.8 ns, none over 1.5 ns | -0.802 to -0.817 ns, at most 17 ps from plan | `make metric-clocks` | yes |
-| hold buffers (hand-off) | under 8% of cell area | 0.15% (66 cells) | `make metric-hold` | yes |
-| idle over full-load cell power (hand-off) | 15%, and 10% for release 1.1 | 7.43% (2.90 of 39.00 mW) | `make metric-power` | yes |
+| insertion delay per clock, slow | 2.7 ns | core 2.15, rd 1.36, ring 1.46 ns | `make metric-clocks` | yes |
+| skew outside the schedule, slow | 0.6 ns, 0.55 ns at hand-off | 0.397 ns (clk_core) | `make metric-clocks` | yes |
+| SRAM clock offsets (hand-off) | within 150 ps of -0.8 ns, none over 1.5 ns | -0.775 to -0.841 ns, at most 41 ps from plan | `make metric-clocks` | yes |
+| hold buffers (hand-off) | under 8% of cell area | 0.35% (162 cells) | `make metric-hold` | yes |
+| idle over full-load cell power (hand-off) | 15%, and 10% from release 1.1 on, full load at most 40.30 mW | 7.14% (2.81 of 39.30 mW) | `make metric-power` | yes |
 | starting utilization | 53% | 52.80% | `make metric-utilization` | yes |
 | outline | 1.6:1, die at most 2,800,000 um2 | 2,081.3 x 1,304.1 um core, 2,788,150 um2 die | sign-off placement, goals | yes |
-| static IR drop per rail | 3% | 0.078% (0.93 mV) | sign-off ir | yes |
+| static IR drop per rail | 3% | 0.087% (1.05 mV) | sign-off ir | yes |
 | signal layers | Metal1 to Metal5 | met | sign-off routing | yes |
 | DRC (kit deck, main rules) and LVS | clean | 0 markers, clean | sign-off drc, lvs | yes |
 | frame cycles | 18 | 18 | bench workload | yes |
 | dump slots | 72 | 72 | bench workload | yes |
 | commit with no integration open | within 8 clk_core cycles | 5 | bench reset_sweep | yes |
-| line and branch coverage | 90% | 99.6%, 99.1% | sign-off coverage | yes |
+| line and branch coverage | 90% | 99.6%, 99.2% | sign-off coverage | yes |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants | yes |
 | scan shift through all 12 chains | pass | pass (7 x 558 and 559, 488, 489, 489, 89 flops) | `make metric-scan` | yes |
 | control outputs known after reset | pass | pass (RTL, synthesized and final netlists) | `make metric-reset` | yes |
 | cells | about 31,000 | 31,069 logic cells, buffers and ties aside | sign-off size | yes |
+| spare cells (hand-off) | every register within 230 um of a spare of each kind | 944 cells in 59 clusters, farthest register 228.7 um | `make metric-spares` | yes |
+| frame latency | 16 + N cycles with no dump in progress, and the interface's bound behind a dump-delayed frame | RTL assertion holds in every bench run and 12 lockstep seeds | bench, `make lockstep`, `make latency-plant` | yes |
 
 Sign-off leaves the kit's extra DRC rules out, as a release of over
-10,000 cells does: with them in, two parts of the deck outran the
-time-out on this core. Density rules were not checked. The limits give
+10,000 cells does. They ran on route-9 in a configuration of their own
+(`signoff/karpathos_corr_extra_drc.toml`, `--only drc`): EXTRA_DRC_README.
+Density rules were not checked. The limits give
 62,000 cells where the requirements estimate about 31,000, so the size
 check allows twice the design. No check fails on it.
 
@@ -71,12 +76,44 @@ open in every cycle in which a register behind it would change: the
 released bench passes unchanged, `make lockstep` compares every output
 with release 1.0's in every cycle of random traffic, and a wake-up bench
 (`tests/wake`, an extra bench of the sign-off) wakes each gate after long
-idle spells.
+idle spells. `make equiv-units` proves each changed unit against release
+1.0 with the gates taken as enables (run record equiv-1). Release 1.2
+changes the RTL only in the latency assertion of `corr_ctrl`, which
+synthesis removes.
 
-Two margins of route-8 are small: setup in shift mode at the slow corner
-is +0.015 ns (a `rst_ring_n` path to the ring's shadow registers with
-`test_mode` high, +0.315 ns in func), and skew outside the schedule is
-0.594 ns against 0.6 ns. Both are met.
+Route-8 left two margins thin, and route-9 restores both at their causes
+(run record margins-1). The registers ahead of the latest hung from the
+front-end and bank gates, whose leaves the balance step had judged on
+time; the balance now delays whole gates first, and the ECO delays every
+leaf that is still early. The shift-mode reset bypass was never timed in
+the flow, so the shadow clear of about 1,300 loads was a chain of the
+smallest buffers; the flow now times it against 6.5 ns.
+
+## Open items and known weaknesses
+
+Nothing fails, and none of these is a limit of the specification.
+
+- The spare reach is 228.7 um against 230 um. The farthest registers sit
+  in the bank channels beside the column gap, which takes no cells, and
+  more clusters within 2% of the area do not bring it much below 200 um.
+- The clock-pin slew at the typical corner is 146.0 ps against 150 ps
+  (route-8 140.2 ps), at a `clk_rd` register; the rise was not traced.
+- The skew of route-9 rests on the ECO's leaf rule: global routing judged
+  the FIFO word leaves on time, and extraction found them early.
+- The frame latency bound is decided and holds (see *Karpathos-CORR
+  interface*, section "Latency"). Frames with a dump in their own window
+  have no bound, and random traffic reaches the queued case only rarely, so
+  `make latency-plant` drives it directly.
+- `make equiv-units` proves the units under interface conditions; their
+  composition through `corr_core` was not proved.
+- The limits give 62,000 cells where the requirements estimate about
+  31,000, so the size check allows twice the design.
+- The metal-only rehearsal (run record rehearsal-1) passed every check,
+  the frozen base layers among them, except the record, which has no row
+  for its configuration since it is not released. Its final report ran
+  without the spare count, which stops on the used buffer, and the router
+  redrew the pin landings of 517 nets, 215 of them clock nets, to reach a
+  one-net change.
 
 ## Documents
 
@@ -101,13 +138,18 @@ run repeats exactly only at that count.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage, the flow through detailed placement, the placed-design and floorplan checks, `signoff --early` |
+| `make ci` | the test command: bench, unit equivalence of the gating change, the latency bench with its planted delay, mutants and coverage, the flow through detailed placement with the spare cells, the placed-design and floorplan checks, `signoff --early` |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to each stage |
 | `make eco` | the timing and clock ECO on the routed database, a stage of its own |
 | `make signoff` | the whole flow to GDS with the ECO, the hand-off views (`make views`), the whole sign-off and the project's own measurements |
 | `make views`, `make check-views` | the hand-off views, and the macro model timed against the block |
 | `make metrics` | the project's own measurements on the final layout |
 | `make reset-race` | a timed gate-level run of the final netlist at the slow, typical and fast corners, with the reset edges swept |
-| `make lockstep` | the working RTL beside release 1.0 (from the git history) on random traffic, every output compared in every cycle |
+| `make lockstep` | the working RTL beside release 1.1 (from the git history) on random traffic, every output compared in every cycle |
+| `make latency-plant` | a frame queued behind a dump-delayed frame in a bench of its own, and the latency assertion failing on a planted one-cycle delay |
+| `make equiv-units` | each unit whose gating changed in release 1.1, proved against release 1.0, and the planted enable faults found |
+| `make spare-list`, `make check-spares-fails` | the hand-off list of spare cells, and the reach check failing without one cluster |
+| `signoff run signoff/karpathos_corr_extra_drc.toml --only drc --out build/signoff/extra_drc` | the kit's extra DRC rules on the final layout (about two hours) |
+| `make rehearsal` | a metal-only rehearsal on a copy of the final layout: one spare buffer joined to a signal net, routed in metal alone, signed off with the base layers frozen (not released) |
 
 `.ci/run` calls `make ci`.
