@@ -39,6 +39,7 @@ grt-t2        global route   not read    not read    not read     not read  not 
 grt-t3        global route   not read    not read    not read     not read  not run     not read    **margins-1**, gates first, 234 delay buffers
 route-9       final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **margins-1**, **spares-1**, SIGNOFF PASS, **release-1.2**
 rehearsal-1   final, GDS     +0.230 (s)  0 (s)       +0.054 (s)   0         0 (s)       not read    **rehearsal-1**, metal-only spare hookup on route-9, not released
+clean-7       final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **release-1.2**, ``make signoff`` from a clone, equals route-9
 ============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
@@ -72,3 +73,10 @@ Notes on runs without a record of their own:
 - grt-t1 built the clock tree again on route-8's placement, with the reset
   bypass timed, and routed it globally. grt-t2 and grt-t3 repeated only
   the global route on grt-t1's tree, each with another balance step.
+- clean-7 was ``make signoff`` from a clean clone of 07c2a4b, after the
+  record of route-9. It gave SIGNOFF PASS with 29 checks, the record among
+  them, and every measurement met in 97 minutes. Its ``6_final.odb``,
+  ``6_final.v``, ``5_2_route.odb`` and ``4_cts.odb`` equal route-9's byte
+  for byte. Its GDS has the same length and differs in 1,386 bytes, which
+  we take to be the date stamps of its records; that was not checked
+  further.

@@ -73,8 +73,37 @@ slow corner, hold +0.054 ns at the fast corner. ``make reset-race`` passed
 at all three corners, ``make check-views`` passed at the slow and fast
 corners and rejected the Liberty without a pin, and ``make lockstep``
 against release 1.1 passed on 12 seeds, seed 7 among them. The kit's
-extra DRC rules ran on route-9 in a configuration of their own (see
-below). The density rules were not checked.
+extra DRC rules ran on route-9 in a configuration of their own, below.
+The density rules were not checked.
+
+Clean rebuild
+-------------
+
+After the record, ``make signoff`` ran from a clean clone of 07c2a4b (run
+clean-7, documents only since 5e05517). It took 97 minutes on 8 threads
+and ended with ``SIGNOFF PASS karpathos_corr: 29 passed`` (the record among
+them) and ``Measurements met``. Its ``6_final.odb``, ``6_final.v``,
+``5_2_route.odb`` and ``4_cts.odb`` are byte for byte those of route-9.
+The GDS has the same length and differs in 1,386 bytes, which we take to
+be the date stamps of its records (not checked further).
+
+Extra DRC rules
+---------------
+
+The release run leaves the kit's extra rules out over 10,000 cells. They
+ran once on route-9's GDS with ``decks.extra_rules = true`` and patience 8
+(with patience 2 two parts of the deck had outrun their time-out on this
+core)::
+
+   signoff run signoff/karpathos_corr_extra_drc.toml --only drc --out build/signoff/extra_drc
+   PASS  drc          3 of 3 items passed, 6618 s
+   SIGNOFF PARTIAL karpathos_corr_extra_drc (not signed off): 1 passed; not run: ...
+
+No marker in the main or the extra rules. The whole command took 110
+minutes on a machine shared with other runs (load 11 to 17 on 15 cores).
+The two slow parts of the extra rules took 78 and 108 minutes here, and
+73 and 102 minutes on route-8, where the same configuration also found no
+marker. Density was not checked.
 
 Release 1.1 stays at commit 5ee6918 with run route-8 (run record
 release-1.1), and release 1.0 at commit 064087d with run route-6 (run

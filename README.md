@@ -18,7 +18,7 @@ four SRAM rows at the east with the two bank channels between them, the
 middle band with the phase bank, crossbars, lanes and FIFO, the front end
 at the west, and the spare-cell clusters in green.
 
-**Status.** Release 1.2 is signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-9 gives SIGNOFF PASS with 29 checks passed, recorded in `runs/signoff.csv`, and its release run (`--release`) gives SIGNOFF PASS with 30 checks (run record release-1.2). Release 1.2 is commit 5e05517 with the database of run route-9. It adds 944 spare cells in 59 clusters for metal-only fixes (run record spares-1, list in `constraints/spare_cells.csv`), and brings skew outside the schedule from 0.594 to 0.397 ns and setup in shift mode from +0.015 to +1.773 ns at their causes (run record margins-1), with no change of function. Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). CLEAN7
+**Status.** Release 1.2 is signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-9 gives SIGNOFF PASS with 29 checks passed, recorded in `runs/signoff.csv`, and its release run (`--release`) gives SIGNOFF PASS with 30 checks (run record release-1.2). Release 1.2 is commit 5e05517 with the database of run route-9. It adds 944 spare cells in 59 clusters for metal-only fixes (run record spares-1, list in `constraints/spare_cells.csv`), and brings skew outside the schedule from 0.594 to 0.397 ns and setup in shift mode from +0.015 to +1.773 ns at their causes (run record margins-1), with no change of function. Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). `make signoff` from a clean clone of 07c2a4b rebuilds the same database (`6_final.odb`, `6_final.v`, `5_2_route.odb` and `4_cts.odb` byte for byte) and gives SIGNOFF PASS with every measurement met (run clean-7, 97 minutes on 8 threads).
 
 Release 1.1 stays buildable from commit 5ee6918: run route-8, SIGNOFF PASS with 30 checks in its release run, setup +0.315 ns (func) and +0.015 ns (shift), hold +0.055 ns, insertion 2.36 ns, skew outside the schedule 0.594 ns, idle power 7.43% (2.90 of 39.00 mW), release 1.0's outline (run records power-2, release-1.1 and clean-5).
 
@@ -61,7 +61,9 @@ signoff/karpathos_corr.toml` (`build/signoff/full`, recorded in
 
 Sign-off leaves the kit's extra DRC rules out, as a release of over
 10,000 cells does. They ran on route-9 in a configuration of their own
-(`signoff/karpathos_corr_extra_drc.toml`, `--only drc`): EXTRA_DRC_README.
+(`signoff/karpathos_corr_extra_drc.toml`, `--only drc`) and found no
+marker in the main or the extra rules, in 110 minutes (run record
+release-1.2).
 Density rules were not checked. The limits give
 62,000 cells where the requirements estimate about 31,000, so the size
 check allows twice the design. No check fails on it.
