@@ -408,9 +408,12 @@ Registers
 Register bits not listed read as 0, and writes to them are ignored. Reads
 of unused addresses return 0 with ``DONE`` set; writes to them and to
 the read-only registers change nothing. Every shadow register resets to
-0. ``DROPPED_FRAMES``, ``DISCARDED_FRAMES`` and ``DROPPED_WORDS``
-saturate at 65535 and clear with ``rst_core_n``. ``PADDED_WORDS`` wraps
-and clears with ``rst_rd_n``.
+0. All four event counters (``DROPPED_FRAMES``, ``DISCARDED_FRAMES``,
+``DROPPED_WORDS`` and ``PADDED_WORDS``) saturate at 65535. The first
+three clear with ``rst_core_n``. ``PADDED_WORDS`` is counted on the read
+side and clears with ``rst_rd_n`` alone. Up to release 1.2 it wrapped, so
+65,536 padded words read as none. From release 1.3 it saturates like the
+other three, so that software can treat the four counters alike.
 
 A read of ``STATUS``, ``FRAMES`` or ``WORDS`` asks the core for a
 snapshot of all three when its ``ADDR`` byte arrives. The snapshot is
@@ -479,7 +482,8 @@ clear. The clocks run during every reset.
        ``PENDING`` clears. The read side discards the FIFO's words; if
        a dump was in progress on ``m_axis`` it is closed with zero
        words up to word 576 and ``tlast``, each held until its
-       handshake, and counted in ``PADDED_WORDS``.
+       handshake, and counted in ``PADDED_WORDS``, which holds at
+       65535 and keeps its value through ``rst_core_n``.
    * - ``rst_rd_n``
      - Clears the read side: ``m_axis_tvalid`` low, FIFO empty.
        A dump in progress ends in the core, and its words not yet

@@ -281,6 +281,11 @@ clear, never as an asynchronous reset of running logic. The shadow data
 flops have no asynchronous reset. They hold while ``rst_ring_n`` is asserted
 and are cleared in the first ring cycle after its release.
 
+The padded-word count is held in Gray code on the read side, so each padded
+word changes one bit of it. At 65535 (Gray 0x8000) the count saturates and no
+bit changes, so the core never sees a count that falls or jumps. Until release
+1.2 the count wrapped to 0 there, which also changed one bit.
+
 Received toggles and Gray pointers pass through three flops, one more than
 the foreign reset. A reset clears the toggles and pointers of its domain
 asynchronously, and the cleared value can look like a new request or a moved

@@ -219,3 +219,18 @@ def run(events):
         else:
             raise ModelError("unknown event %r" % (kind,))
     return model.dumps, model.counters()
+
+
+# READ SIDE
+
+class ReadSide:
+    """The clk_rd counter, which only rst_rd_n clears."""
+
+    def __init__(self):
+        self.padded_words = 0
+
+    def pad(self, words):
+        self.padded_words = min(self.padded_words + words, COUNTER_MAX)
+
+    def reset(self):
+        self.padded_words = 0

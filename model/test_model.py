@@ -189,5 +189,25 @@ class Frames(unittest.TestCase):
             model.Correlator().beat(0, 0, False)
 
 
+class ReadSideCounter(unittest.TestCase):
+    def test_padded_words_saturate(self):
+        read_side = model.ReadSide()
+        for _ in range(113):
+            read_side.pad(575)
+        self.assertEqual(read_side.padded_words, 64975)
+        read_side.pad(559)
+        self.assertEqual(read_side.padded_words, 65534)
+        read_side.pad(1)
+        self.assertEqual(read_side.padded_words, 65535)
+        read_side.pad(300)
+        self.assertEqual(read_side.padded_words, 65535)
+
+    def test_rd_reset_clears(self):
+        read_side = model.ReadSide()
+        read_side.pad(70000)
+        read_side.reset()
+        self.assertEqual(read_side.padded_words, 0)
+
+
 if __name__ == "__main__":
     unittest.main()

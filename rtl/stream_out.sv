@@ -24,6 +24,7 @@ module stream_out (
   logic        last_word;
   logic [15:0] padded_binary;
   logic [15:0] padded_binary_next;
+  logic        padded_full;
   logic        awake;
   logic        output_clock;
 
@@ -41,6 +42,7 @@ module stream_out (
   end
 
   assign padded_binary_next = padded_binary + 16'd1;
+  assign padded_full = &padded_binary;
 
   // OUTPUT GATE
   // The output registers only change with a word to send, a word on the port or a cut dump to pad, so
@@ -82,7 +84,8 @@ module stream_out (
         padding <= 1'b1;
       end
 
-      if (read_pad) begin
+      // PADDED_WORDS saturates at 65535 like the other event counters.
+      if (read_pad & !padded_full) begin
         padded_gray <= padded_binary_next ^ (padded_binary_next >> 1);
       end
     end
