@@ -18,9 +18,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--top", required=True)
-parser.add_argument("--pair", nargs=2, metavar=("FIRST", "SECOND"), required=True)
-parser.add_argument("--initial", required=True, help="net that is high in the first cycle only")
+parser.add_argument("--pair", nargs=2, metavar=("FIRST", "SECOND"))
+parser.add_argument("--initial", help="net that is high in the first cycle only")
 arguments = parser.parse_args()
+if (arguments.pair is None) != (arguments.initial is None):
+    fail("--pair and --initial go together")
 
 design = json.load(open(arguments.source))
 module = design["modules"].get(arguments.top) or fail(f"module {arguments.top} not found")
@@ -150,7 +152,14 @@ for name in free:
 
 # INITIAL STATE
 # Every register bit of one copy must have a partner of the same name in the other copy. The pairs start
-# equal, and the reset pulse of the first cycle then overrides those that have a reset.
+# equal, and the reset pulse of the first cycle then overrides those that have a reset. A miter of one
+# copy leaves its initial state free.
+if arguments.pair is None:
+    json.dump(design, open(arguments.target, "w"), indent=1)
+    print(f"{len(set(gates.values()))} gates, {moved} registers moved to enables, {len(free)} free values, "
+          f"initial state free")
+    sys.exit(0)
+
 flop_bits = set()
 for cell in cells.values():
     if cell["type"] in FLOPS:

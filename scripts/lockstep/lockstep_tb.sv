@@ -273,6 +273,8 @@ module lockstep_tb;
     compare("m_axis_tvalid", "clk_rd", read_cycle, 64'(m_axis_tvalid), 64'(release_m_axis_tvalid));
     compare("m_axis_tlast", "clk_rd", read_cycle, 64'(m_axis_tlast), 64'(release_m_axis_tlast));
     compare("m_axis_tdata", "clk_rd", read_cycle, 64'(m_axis_tdata), 64'(release_m_axis_tdata));
+    // PADDED_WORDS reaches the ports only in ring reads of WORDS, so its register is compared as well.
+    compare("padded_gray", "clk_rd", read_cycle, 64'(u_working.padded_gray), 64'(u_release.padded_gray));
   end
 
   always @(negedge clk_ring) begin
@@ -585,6 +587,26 @@ module lockstep_tb;
     end
   end
 
+  // PADDED WORDS
+  // The highest count that each design reaches, read from its Gray register, to show how far the run
+  // stays from saturation at 65535.
+  int padded_most         = 0;
+  int release_padded_most = 0;
+
+  function automatic int gray_value(logic [15:0] gray);
+    logic [15:0] binary;
+    for (int i = 0; i < 16; i++) binary[i] = ^(gray >> i);
+    return int'(binary);
+  endfunction
+
+  always @(negedge clk_rd) begin
+    if (comparing) begin
+      if (gray_value(u_working.padded_gray) > padded_most) padded_most = gray_value(u_working.padded_gray);
+      if (gray_value(u_release.padded_gray) > release_padded_most)
+        release_padded_most = gray_value(u_release.padded_gray);
+    end
+  end
+
   always @(negedge clk_rd) begin
     if (rst_rd_n && dump_word != 0 && !m_axis_tvalid) dump_gaps++;
     if (!rst_rd_n) begin
@@ -756,6 +778,8 @@ module lockstep_tb;
              seed, packets_sent, commits_sent, restarts_sent, replies_done, replies_refused, replies_nocore);
     $display("LOCKSTEP seed %0d: resets core %0d (%0d in a dump), rd %0d, ring %0d; %0d idle spells, longest %0d cycles",
              seed, core_resets, cut_dumps, read_resets, ring_resets, idle_spells, longest_idle);
+    $display("LOCKSTEP seed %0d: PADDED_WORDS at most %0d, release at most %0d", seed, padded_most,
+             release_padded_most);
     thin = "";
     if (frames_taken < 10) thin = {thin, " frames"};
     if (dumps_out < 1) thin = {thin, " dumps"};
