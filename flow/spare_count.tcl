@@ -20,8 +20,52 @@ apply {{stage} {
   close $channel
   if {![dict size $expected]} { error "spares: $list_file lists no spare" }
 
+  # USED SPARES
+  # A fix commits the spares that it takes and names the list in SPARES_USED. A relative path is taken
+  # from the project folder, since the flow runs in the flow scripts' own folder.
+  set used {}
+  set used_file ""
+  if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set used_file $::env(SPARES_USED)
+    if {[file pathtype $used_file] eq "relative" && [info exists ::env(PROJECT_DIR)]} {
+      set used_file [file join $::env(PROJECT_DIR) $used_file]
+    }
+    if {![file readable $used_file]} { error "spares: the list of used spares $used_file is missing" }
+    set channel [open $used_file]
+    set lines [split [string map {\r {}} [read $channel]] "\n"]
+    close $channel
+    set header 0
+    foreach line $lines {
+      if {[string trim $line] eq ""} continue
+      if {!$header} {
+        if {$line ne "instance,cell,cluster,use"} { error "spares: $used_file does not start with instance,cell,cluster,use" }
+        set header 1
+        continue
+      }
+      set fields [split $line ,]
+      lassign $fields name master cluster use
+      if {[llength $fields] != 4 || [string first \" $line] >= 0 || [string trim $use] eq "" || $master eq ""
+          || ![regexp {^spare_([0-9]+)_[a-z0-9_]+$} $name -> number] || $number ne $cluster} {
+        error "spares: line not understood in $used_file: $line"
+      }
+      if {[dict exists $used $name]} { error "spares: $name is listed twice in $used_file" }
+      dict set used $name [list $master $cluster]
+    }
+    if {![dict size $used]} { error "spares: $used_file lists no spare" }
+  }
+
   # CHECK
+  # A listed spare keeps its master and cluster and has at least one input off the tie nets. Every other
+  # spare keeps all its inputs tied.
   set problems {}
+  dict for {name entry} $used {
+    lassign $entry master cluster
+    if {![dict exists $expected $name]} {
+      lappend problems "$name is listed in $used_file but is not in $list_file"
+    } elseif {[dict get $expected $name] ne $entry} {
+      lappend problems "$name is listed in $used_file as $master of cluster $cluster, not [join [dict get $expected $name] { of cluster }]"
+    }
+  }
   set clusters {}
   dict for {name entry} $expected {
     lassign $entry master cluster
@@ -34,13 +78,17 @@ apply {{stage} {
       lappend problems "$name is [[$inst getMaster] getName], not $master"
       continue
     }
+    set untied {}
     foreach pin [$inst getITerms] {
       set term [$pin getMTerm]
       if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}} continue
       set net [$pin getNet]
-      if {$net eq "NULL" || ![string match spare_* [$net getName]]} {
-        lappend problems "$name/[$term getName] is no longer tied"
-      }
+      if {$net eq "NULL" || ![string match spare_* [$net getName]]} { lappend untied [$term getName] }
+    }
+    if {[dict exists $used $name]} {
+      if {![llength $untied]} { lappend problems "$name is listed in $used_file but none of its inputs has left the tie nets" }
+    } else {
+      foreach term $untied { lappend problems "$name/$term is no longer tied" }
     }
     dict set clusters $cluster 1
   }
@@ -53,6 +101,8 @@ apply {{stage} {
     foreach problem [lrange $problems 0 19] { puts "spares: $problem" }
     error "spares: [llength $problems] problems after $stage"
   }
-  puts "spares: [dict size $expected] cells of [dict size $clusters] clusters present after $stage"
+  set free [expr {[dict size $expected] - [dict size $used]}]
+  set taken [expr {[dict size $used] ? " ([join [dict keys $used] {, }])" : ""}]
+  puts "spares: [dict size $expected] cells of [dict size $clusters] clusters present after $stage, $free free and [dict size $used] used$taken"
 }} $::spare_stage
 unset ::spare_stage

@@ -18,19 +18,82 @@ read_db $::env(METRICS_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# USED SPARES
+# SPARES_USED names the list that a fix commits of the spares that it takes. Unset or empty, none is taken.
+set used {}
+set used_file ""
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set used_file $::env(SPARES_USED)
+  if {[file pathtype $used_file] eq "relative" && [info exists ::env(PROJECT_DIR)]} {
+    set used_file [file join $::env(PROJECT_DIR) $used_file]
+  }
+  if {![file readable $used_file]} {
+    puts "FAIL spare reach: the list of used spares $used_file is missing"
+    exit 1
+  }
+  set channel [open $used_file]
+  set lines [split [string map {\r {}} [read $channel]] "\n"]
+  close $channel
+  set header 0
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {!$header} {
+      if {$line ne "instance,cell,cluster,use"} {
+        puts "FAIL spare reach: $used_file does not start with instance,cell,cluster,use"
+        exit 1
+      }
+      set header 1
+      continue
+    }
+    set fields [split $line ,]
+    lassign $fields name master cluster use
+    if {[llength $fields] != 4 || [string first \" $line] >= 0 || [string trim $use] eq "" || $master eq ""
+        || ![regexp {^spare_([0-9]+)_[a-z0-9_]+$} $name -> number] || $number ne $cluster || [dict exists $used $name]} {
+      puts "FAIL spare reach: line not understood in $used_file: $line"
+      exit 1
+    }
+    dict set used $name $master
+  }
+  if {![dict size $used]} {
+    puts "FAIL spare reach: $used_file lists no spare"
+    exit 1
+  }
+}
+
 source [file join [file dirname [info script]] .. register_clock.tcl]
 
 # SPARES AND REGISTERS
+# A spare on the list of used spares still counts for its cluster, but not for the reach of its kind.
 set spares {}
+set all_spares {}
+set taken {}
 set clusters {}
 set registers {}
 set untraced 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^spare_([0-9]+)_([a-z0-9]+)(?:_[0-9]+)?$} $name -> cluster kind]} {
+    set untied 0
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal]} continue
+      set net [$pin getNet]
+      if {$net eq "NULL" || ![string match spare_* [$net getName]]} { incr untied }
+    }
+    if {[dict exists $used $name]} {
+      set master [[$inst getMaster] getName]
+      if {$master ne [dict get $used $name]} { fail "$name is $master, not [dict get $used $name] as $used_file lists it" }
+      if {!$untied} { fail "$name is listed in $used_file but none of its inputs has left the tie nets" }
+    } elseif {$untied} {
+      fail "$name is used (inputs not all tied) but is not on a list of used spares"
+    }
     if {$kind ni $kinds} continue
-    dict lappend spares $kind [centre $inst]
     dict set clusters $cluster $kind 1
+    dict lappend all_spares $kind [centre $inst]
+    if {[dict exists $used $name]} {
+      dict lappend taken $kind $name
+    } else {
+      dict lappend spares $kind [centre $inst]
+    }
     continue
   }
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
@@ -42,9 +105,12 @@ foreach inst [$block getInsts] {
   dict lappend registers $domain [list $name {*}[centre $inst]]
 }
 if {$untraced > 5} { fail "$untraced registers in all have no traced clock" }
-if {![dict size $spares]} {
+if {![dict size $all_spares]} {
   puts "FAIL spare reach: no spare cell found in $::env(METRICS_ODB)"
   exit 1
+}
+foreach name [dict keys $used] {
+  if {[$block findInst $name] eq "NULL"} { fail "$name is listed in $used_file but is not in the database" }
 }
 
 # CLUSTERS
@@ -63,45 +129,64 @@ for {set cluster 0} {$cluster < $count} {incr cluster} {
 }
 
 # REACH
-puts "spare reach: $::env(METRICS_ODB), $count clusters, limit [format %.0f $limit] um"
+proc farthest {points members} {
+  set farthest 0.0
+  set farthest_name ""
+  foreach register $members {
+    lassign $register name x y
+    set nearest Inf
+    foreach point $points {
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name $name
+    }
+  }
+  return [list $farthest $farthest_name]
+}
+
+set taken_count [llength [concat {*}[dict values $taken]]]
+puts "spare reach: $::env(METRICS_ODB), $count clusters, limit [format %.0f $limit] um, spares taken: $taken_count[expr {$taken_count ? " ($used_file)" : ""}]"
 puts [format "%-8s %10s %10s %10s" kind {*}$domains]
 set worst {}
 set misses {}
+set used_up {}
 foreach kind $kinds {
   if {![dict exists $spares $kind]} {
-    fail "no spare of kind $kind"
+    fail "no free spare of kind $kind"
     continue
   }
-  set points [dict get $spares $kind]
   set row [format %-8s $kind]
   foreach domain $domains {
     if {![dict exists $registers $domain]} {
       append row [format " %10s" -]
       continue
     }
-    set farthest 0.0
-    set farthest_name ""
-    foreach register [dict get $registers $domain] {
-      lassign $register name x y
-      set nearest Inf
-      foreach point $points {
-        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$distance < $nearest} { set nearest $distance }
-      }
-      if {$nearest > $farthest} {
-        set farthest $nearest
-        set farthest_name $name
+    lassign [farthest [dict get $spares $kind] [dict get $registers $domain]] distance name
+    append row [format " %10.1f" $distance]
+    if {![dict exists $worst $domain] || $distance > [lindex [dict get $worst $domain] 0]} {
+      dict set worst $domain [list $distance $kind $name]
+    }
+    if {$distance <= $limit} continue
+
+    # A miss that the taken spares alone cause is listed apart and does not fail. One that stands with
+    # them counted is an ordinary miss.
+    if {[dict exists $taken $kind]} {
+      set before [lindex [farthest [dict get $all_spares $kind] [dict get $registers $domain]] 0]
+      if {$before <= $limit} {
+        lappend used_up [format "%s %s %.1f um (%.1f um before), farthest register %s; %s taken by the fix" \
+          $kind $domain $distance $before $name [join [dict get $taken $kind] {, }]]
+        continue
       }
     }
-    append row [format " %10.1f" $farthest]
-    if {![dict exists $worst $domain] || $farthest > [lindex [dict get $worst $domain] 0]} {
-      dict set worst $domain [list $farthest $kind $farthest_name]
-    }
-    if {$farthest > $limit} { lappend misses [format "%s: %s lies %.1f um from the nearest %s spare" $domain $farthest_name $farthest $kind] }
+    lappend misses [format "%s: %s lies %.1f um from the nearest %s spare" $domain $name $distance $kind]
   }
   puts $row
 }
 foreach miss $misses { fail $miss }
+foreach miss $used_up { puts "MISS used up: $miss" }
 foreach domain $domains {
   if {![dict exists $registers $domain]} {
     fail "no register on $domain"
@@ -116,4 +201,8 @@ if {$failures} {
   puts "FAIL spare reach: $failures failed"
   exit 1
 }
-puts "PASS spare reach"
+if {[llength $used_up]} {
+  puts "PASS spare reach, used-up misses: [llength $used_up] (listed above)"
+} else {
+  puts "PASS spare reach"
+}
