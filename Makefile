@@ -9,8 +9,18 @@ CHECKS := build/checks
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 OPENROAD := openroad -exit -no_splash -no_init
 
+# Release 1.3 is release 1.2's database with a metal-only change. The base is rebuilt from release 1.2's own
+# sources, and the hand-off views, pictures and measurements come from the changed database.
+BASE_REV := 5e05517
+BASE := build/release-1.2
+BASE_RESULTS := $(BASE)/results
+BASE_FLOW := $(BASE)/tree/build/flow/results/ihp-sg13g2/karpathos_corr/base
+FIX := padded_words
+FINAL := $(FLOW_WORK)/results/ihp-sg13g2/karpathos_corr/$(FIX)
+SPARES_USED := $(CURDIR)/eco/$(FIX)/spares_used.csv
+
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) base fix masks check-instances check-instances-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -45,6 +55,59 @@ eco: $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/6_* $(ECO_OBJECTS)/klayout.lyt $(ECO_OBJECTS)/klayout_tech.lef
 	$(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# RELEASE 1.2 BASE
+# Rebuilt from release 1.2's sources by its own make final and make eco, and held byte for byte to the
+# checksums of run route-9 (eco/release-1.2.md5, written by md5sum from that run's results folder).
+base:
+	scripts/base_release $(BASE_REV) eco/release-1.2.md5 $(BASE)
+
+# RELEASE 1.3: PADDED_WORDS SATURATES, METAL ONLY
+# The new RTL is synthesized by the flow's own synthesis for the equivalence checks. The change itself is a
+# script on the base database (eco/padded_words/padded_words.tcl), followed by the flow's final report and
+# GDS in the variant's folders. The spare count of the final report learns the taken spare from the list.
+FIX_ORFS := $(ORFS) FLOW_VARIANT=$(FIX) NUM_CORES=4 SPARES_USED=$(SPARES_USED)
+FIX_FOLDERS := $(foreach folder,results objects logs reports,$(FLOW_WORK)/$(folder)/ihp-sg13g2/karpathos_corr/$(FIX))
+
+fix: base
+	rm -rf $(FIX_FOLDERS)
+	$(ORFS) FLOW_VARIANT=$(FIX) synth
+	for kind in odb sdc; do cp $(BASE_RESULTS)/6_final.$$kind $(FINAL)/base_6_final.$$kind; done
+	cp $(BASE_RESULTS)/spares.txt $(FINAL)/spares.txt
+	$(FIX_ORFS) RUN_SCRIPT=$(CURDIR)/eco/$(FIX)/$(FIX).tcl RUN_LOG_NAME_STEM=6_0_$(FIX) run
+	$(FIX_ORFS) do-6_report do-gds
+	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
+	$(MAKE) --no-print-directory check-instances
+
+# Every instance of the final database keeps the base's master, location, orientation and status.
+INSTANCES := build/checks/instances
+INSTANCES_TO := $(FINAL)/6_final.odb
+check-instances: $(INSTANCES_TO)
+	@mkdir -p $(INSTANCES)
+	INSTANCES_ODB=$(BASE_RESULTS)/6_final.odb INSTANCES_OUT=$(INSTANCES)/base.txt $(OPENROAD) eco/instances.tcl
+	INSTANCES_ODB=$(INSTANCES_TO) INSTANCES_OUT=$(INSTANCES)/final.txt $(OPENROAD) eco/instances.tcl
+	@if ! cmp -s $(INSTANCES)/base.txt $(INSTANCES)/final.txt; then \
+	  diff $(INSTANCES)/base.txt $(INSTANCES)/final.txt | head -10; \
+	  echo "FAIL: $$(diff $(INSTANCES)/base.txt $(INSTANCES)/final.txt | grep -c '^>') instances differ from the base, so the change is not metal-only"; \
+	  exit 1; \
+	fi
+	@echo "PASS: all $$(wc -l < $(INSTANCES)/final.txt) instances keep their master, location, orientation and status"
+
+# The instance comparison must reject a copy of the base with one cell moved by one site.
+check-instances-fails: $(BASE_RESULTS)/6_final.odb
+	@mkdir -p $(INSTANCES)/bad
+	MOVED_FROM=$(BASE_RESULTS)/6_final.odb MOVED_TO=$(INSTANCES)/bad/moved.odb $(OPENROAD) tests/cases/moved_cell.tcl
+	! $(MAKE) --no-print-directory check-instances INSTANCES=$(INSTANCES)/bad INSTANCES_TO=$(INSTANCES)/bad/moved.odb \
+	  > $(INSTANCES)/bad/check.log 2>&1
+	grep -q '^FAIL: 1 instances differ from the base' $(INSTANCES)/bad/check.log
+	@echo "the instance comparison rejects the copy with one moved cell, as it must"
+
+# MASK LIST
+# Layer by layer, the release's GDS against release 1.2's. No base layer may differ.
+masks: $(FINAL)/6_final.gds $(BASE_RESULTS)/6_final.gds
+	@mkdir -p build/masks
+	$(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(BASE_RESULTS)/6_final.gds $(FINAL)/6_final.gds \
+	  --csv build/masks/mask_list.csv > build/masks/mask_list.log 2>&1; status=$$?; tail -40 build/masks/mask_list.log; exit $$status
+
 # LAYOUT PICTURES
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -52,28 +115,28 @@ IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
 
 images: runs/placed.png runs/final.png runs/units.png
 
-runs/placed.png: $(RESULTS)/3_place.odb flow/layout_image.py
+runs/placed.png: $(BASE_FLOW)/3_place.odb flow/layout_image.py
 	@mkdir -p $(FLOW_WORK)/images
-	echo "read_db $(RESULTS)/3_place.odb; write_def $(FLOW_WORK)/images/3_place.def" | $(OPENROAD) > $(FLOW_WORK)/images/def.log
+	echo "read_db $(BASE_FLOW)/3_place.odb; write_def $(FLOW_WORK)/images/3_place.def" | $(OPENROAD) > $(FLOW_WORK)/images/def.log
 	klayout -zz -rd input=$(FLOW_WORK)/images/3_place.def -rd lefs="$(IMAGE_LEFS)" -rd output=$@ -r flow/layout_image.py
 
-runs/final.png: $(RESULTS)/6_final.gds flow/layout_image.py
-	klayout -zz -rd input=$(RESULTS)/6_final.gds -rd output=$@ -r flow/layout_image.py
+runs/final.png: $(FINAL)/6_final.gds flow/layout_image.py
+	klayout -zz -rd input=$(FINAL)/6_final.gds -rd output=$@ -r flow/layout_image.py
 
 # Placed cells coloured by unit, with routing and fill left out. RUN names the run in the picture.
 RUN ?= this checkout
-runs/units.png: $(RESULTS)/6_final.odb scripts/unit_picture.py
-	$(OPENROAD) -python scripts/unit_picture.py $(RESULTS)/6_final.odb $@ --title "karpathos_corr units, run $(RUN) (6_final.odb)"
+runs/units.png: $(FINAL)/6_final.odb scripts/unit_picture.py
+	$(OPENROAD) -python scripts/unit_picture.py $(FINAL)/6_final.odb $@ --title "karpathos_corr units, run $(RUN) (6_final.odb)"
 
 # CLOCK TREE FIGURES
 # Insertion delay, skew and the achieved SRAM clock offsets at each corner, from the final layout with
 # the flow's extracted parasitics. The slow corner also writes the schedule with its achieved column.
-clock-report: $(RESULTS)/6_final.odb
+clock-report: $(FINAL)/6_final.odb
 	@mkdir -p build/metrics
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > build/metrics/6_final_slow.spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > build/metrics/6_final_fast.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(FINAL)/6_final.spef > build/metrics/6_final_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(FINAL)/6_final.spef > build/metrics/6_final_fast.spef
 	for corner in slow fast; do \
-	  METRICS_ODB=$(RESULTS)/6_final.odb METRICS_SPEF=build/metrics/6_final_$$corner.spef METRICS_CORNER=$$corner $(OPENROAD) scripts/metrics/clock_report.tcl \
+	  METRICS_ODB=$(FINAL)/6_final.odb METRICS_SPEF=build/metrics/6_final_$$corner.spef METRICS_CORNER=$$corner $(OPENROAD) scripts/metrics/clock_report.tcl \
 	    > build/metrics/clock_report.$$corner.log 2>&1; \
 	  grep -v '^\[WARNING' build/metrics/clock_report.$$corner.log; \
 	done
@@ -90,10 +153,10 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32
 VIEW_CORNERS := slow_1p08V_125C:1.12:slow_1p08V_125C typ_1p20V_25C:1:typ_1p20V_25C fast_1p32V_m40C:0.88:fast_1p32V_m55C
 VIEW_RUN := $(OPENROAD) -threads 2 flow/views.tcl
 
-views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+views: $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(FINAL)/6_final.v
 	@mkdir -p $(VIEWS)/logs
 	rm -f $(VIEWS)/karpathos_corr* $(VIEWS)/*.sdc $(VIEWS)/*.csv $(VIEWS)/*.log $(VIEWS)/logs/*
-	VIEW_STEP=abstract VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS)/logs/extracted.spef VIEW_LEF=$(VIEWS)/karpathos_corr.lef \
+	VIEW_STEP=abstract VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(VIEWS)/logs/extracted.spef VIEW_LEF=$(VIEWS)/karpathos_corr.lef \
 	  $(VIEW_RUN) > $(VIEWS)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
 	grep -q '^\*C_UNIT 1 PF$$' $(VIEWS)/logs/extracted.spef
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/logs/func_model.sdc
@@ -103,25 +166,25 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 	  grep -q "^\*C_UNIT $$scale PF$$" $(VIEWS)/karpathos_corr_$$corner.spef || exit 1; \
 	  sdc_out=""; [ $$corner = slow_1p08V_125C ] && sdc_out=$(VIEWS)/karpathos_corr_func.sdc; \
 	  VIEW_STEP=corner VIEW_CORNER=$$corner VIEW_LIBS="$(STD_LIB)_$$corner.lib $(SRAM_LIB)_$$sram.lib" \
-	    VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS)/karpathos_corr_$$corner.spef \
+	    VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(VIEWS)/karpathos_corr_$$corner.spef \
 	    VIEW_SDC=$(VIEWS)/logs/func_model.sdc VIEW_DRIVERS=constraints/func.sdc VIEW_WRITE_SDC=$$sdc_out \
 	    VIEW_LIB=$(VIEWS)/karpathos_corr_$$corner.lib VIEW_REFERENCE=$(VIEWS)/karpathos_corr_$$corner.slack \
 	    $(VIEW_RUN) > $(VIEWS)/logs/$$corner.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/$$corner.log | tail -20; exit 1; }; \
 	done
 	rm $(VIEWS)/logs/extracted.spef
-	VIEW_STEP=shift VIEW_LIBS="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" VIEW_ODB=$(RESULTS)/6_final.odb \
+	VIEW_STEP=shift VIEW_LIBS="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" VIEW_ODB=$(FINAL)/6_final.odb \
 	  VIEW_SPEF=$(VIEWS)/karpathos_corr_slow_1p08V_125C.spef VIEW_SDC=constraints/shift.sdc VIEW_WRITE_SDC=$(VIEWS)/karpathos_corr_shift.sdc \
 	  $(VIEW_RUN) > $(VIEWS)/logs/shift.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/shift.log | tail -20; exit 1; }
 	@# The clock report also judges skew and offsets against their limits and fails on a miss, which
 	@# make metric-clocks reports. Here only the schedule it writes is needed, so that must exist.
-	-METRICS_ODB=$(RESULTS)/6_final.odb METRICS_SPEF=$(VIEWS)/karpathos_corr_slow_1p08V_125C.spef METRICS_CORNER=slow \
+	-METRICS_ODB=$(FINAL)/6_final.odb METRICS_SPEF=$(VIEWS)/karpathos_corr_slow_1p08V_125C.spef METRICS_CORNER=slow \
 	  METRICS_SCHEDULE_OUT=$(VIEWS)/skew_schedule.csv $(OPENROAD) -threads 2 scripts/metrics/clock_report.tcl > $(VIEWS)/logs/clock_report.log 2>&1
 	grep '^FAIL\|^PASS' $(VIEWS)/logs/clock_report.log || true
 	test -s $(VIEWS)/skew_schedule.csv
-	PIN_ODB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/pin_table.tcl > $(VIEWS)/logs/pin_table.log 2>&1
+	PIN_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/pin_table.tcl > $(VIEWS)/logs/pin_table.log 2>&1
 	grep -v '^\[' $(VIEWS)/logs/pin_table.log > $(VIEWS)/karpathos_corr_pins.rst
-	cp $(RESULTS)/6_final.gds $(VIEWS)/karpathos_corr.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/karpathos_corr.v
+	cp $(FINAL)/6_final.gds $(VIEWS)/karpathos_corr.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/karpathos_corr.v
 	ls -l $(VIEWS)
 
 # The macro model in a one-instance top against the block's own timing, at the slow and fast corners, and
@@ -150,17 +213,17 @@ check-views:
 	exit $$status
 
 # METAL-ONLY REHEARSAL
-# A spare buffer's input joined to a signal net on a copy of the final database, routed in the metal layers
+# A spare buffer's input joined to a signal net on a copy of release 1.2's database, routed in the metal layers
 # alone (eco/rehearsal/connect_spare.tcl), then the final report, the GDS and sign-off with the base layers
 # frozen. The final report runs without the spare count, which stops on the used buffer since its input is
 # no longer tied. The layer map is written afresh by do-gds in the variant's own objects folder.
 REHEARSAL := $(FLOW_WORK)/results/ihp-sg13g2/karpathos_corr/rehearsal
 REHEARSAL_ORFS := $(ORFS) FLOW_VARIANT=rehearsal NUM_CORES=4
 
-rehearsal: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
+rehearsal: $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_RESULTS)/6_final.spef
 	rm -rf $(REHEARSAL) $(foreach folder,objects logs reports,$(FLOW_WORK)/$(folder)/ihp-sg13g2/karpathos_corr/rehearsal)
 	mkdir -p $(REHEARSAL)
-	for kind in odb sdc spef; do cp $(RESULTS)/6_final.$$kind $(REHEARSAL)/base_6_final.$$kind; done
+	for kind in odb sdc spef; do cp $(BASE_RESULTS)/6_final.$$kind $(REHEARSAL)/base_6_final.$$kind; done
 	$(REHEARSAL_ORFS) RUN_SCRIPT=$(CURDIR)/eco/rehearsal/connect_spare.tcl RUN_LOG_NAME_STEM=6_0_connect_spare run
 	$(REHEARSAL_ORFS) PRE_FINAL_REPORT_TCL= do-6_report do-gds
 	cp $(REHEARSAL)/6_1_fill.sdc $(REHEARSAL)/6_final.sdc
@@ -171,57 +234,87 @@ rehearsal: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
 METRICS := build/metrics
 METRIC_STEPS := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
 
-metric-utilization: $(RESULTS)/2_1_floorplan.odb
+metric-utilization: $(BASE_FLOW)/2_1_floorplan.odb
 	@mkdir -p $(METRICS)
-	METRICS_ODB=$(RESULTS)/2_1_floorplan.odb $(OPENROAD) scripts/metrics/utilization.tcl > $(METRICS)/utilization.log 2>&1; \
+	METRICS_ODB=$(BASE_FLOW)/2_1_floorplan.odb $(OPENROAD) scripts/metrics/utilization.tcl > $(METRICS)/utilization.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(METRICS)/utilization.log | tail -5; exit $$status
 
 # The flow's extraction is sign-off's typical one, and the slow corner scales its capacitance by 1.12 as
 # sign-off does.
-metric-clocks: $(RESULTS)/6_final.odb
+metric-clocks: $(FINAL)/6_final.odb
 	@mkdir -p $(METRICS)
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(METRICS)/6_final_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(FINAL)/6_final.spef > $(METRICS)/6_final_slow.spef
 	grep -q '^\*C_UNIT 1.12 PF$$' $(METRICS)/6_final_slow.spef
-	METRICS_ODB=$(RESULTS)/6_final.odb METRICS_SPEF=$(METRICS)/6_final_slow.spef METRICS_CORNER=slow \
+	METRICS_ODB=$(FINAL)/6_final.odb METRICS_SPEF=$(METRICS)/6_final_slow.spef METRICS_CORNER=slow \
 	  METRICS_SCHEDULE_OUT=$(METRICS)/skew_schedule.csv $(OPENROAD) scripts/metrics/clock_report.tcl > $(METRICS)/clocks_slow.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(METRICS)/clocks_slow.log | tail -40; exit $$status
 
-metric-hold: $(RESULTS)/6_final.odb
+metric-hold: $(FINAL)/6_final.odb
 	@mkdir -p $(METRICS)
-	METRICS_ODB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/metrics/hold_buffers.tcl > $(METRICS)/hold.log 2>&1; \
+	METRICS_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/metrics/hold_buffers.tcl > $(METRICS)/hold.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(METRICS)/hold.log | tail -5; exit $$status
 
-metric-scan: $(RESULTS)/6_final.v
+metric-scan: $(FINAL)/6_final.v
 	@mkdir -p $(METRICS)
-	scripts/metrics/scan_shift $(RESULTS)/6_final.v --chains $(FLOW_WORK)/reports/ihp-sg13g2/karpathos_corr/base/scan_chains.txt \
+	scripts/metrics/scan_shift $(FINAL)/6_final.v --chains $(BASE_RESULTS)/scan_chains.txt \
 	  > $(METRICS)/scan.log 2>&1; status=$$?; tail -15 $(METRICS)/scan.log; exit $$status
 
-metric-reset: $(RESULTS)/6_final.v
+metric-reset: $(FINAL)/6_final.v
 	@mkdir -p $(METRICS)
-	scripts/metrics/reset_xcheck --rtl --netlist $(RESULTS)/1_2_yosys.v --netlist $(RESULTS)/6_final.v \
+	scripts/metrics/reset_xcheck --rtl --netlist $(FINAL)/1_2_yosys.v --netlist $(FINAL)/6_final.v \
 	  > $(METRICS)/reset.log 2>&1; status=$$?; tail -8 $(METRICS)/reset.log; exit $$status
 
-metric-power: $(RESULTS)/6_final.v
+metric-power: $(FINAL)/6_final.v
 	@mkdir -p $(METRICS)
-	scripts/metrics/power_ratio $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef > $(METRICS)/power.log 2>&1; \
+	scripts/metrics/power_ratio $(FINAL)/6_final.v --spef $(FINAL)/6_final.spef > $(METRICS)/power.log 2>&1; \
 	  status=$$?; tail -8 $(METRICS)/power.log; exit $$status
 
-metric-spares: $(RESULTS)/6_final.odb
+metric-spares: $(FINAL)/6_final.odb
 	@mkdir -p $(METRICS)
-	METRICS_ODB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/metrics/spare_reach.tcl > $(METRICS)/spares.log 2>&1; \
+	METRICS_ODB=$(FINAL)/6_final.odb SPARES_USED=$(SPARES_USED) $(OPENROAD) scripts/metrics/spare_reach.tcl > $(METRICS)/spares.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(METRICS)/spares.log | tail -40; exit $$status
 
 # The reach measurement must reject a copy of the final database with one spare cluster taken out.
-check-spares-fails: $(RESULTS)/6_final.odb
+check-spares-fails: $(BASE_RESULTS)/6_final.odb
 	@mkdir -p $(CHECKS)
-	SPARES_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(CHECKS)/spares_bad.odb $(OPENROAD) tests/cases/spares_bad.tcl
+	SPARES_ODB=$(BASE_RESULTS)/6_final.odb BAD_ODB=$(CHECKS)/spares_bad.odb $(OPENROAD) tests/cases/spares_bad.tcl
 	! METRICS_ODB=$(CHECKS)/spares_bad.odb $(OPENROAD) scripts/metrics/spare_reach.tcl > $(CHECKS)/spares_bad.log 2>&1
 	grep -q 'spare cluster 7 is missing' $(CHECKS)/spares_bad.log
 	@echo "spare_reach rejects the copy without cluster 7, as it must"
 
+# The spare count, the reach measurement and the hand-off list must follow a list of used spares. A copy of
+# release 1.2 with spare_15_mux2 on signal nets passes with a list that names it (and shows the mux2 reach
+# that taking it would use up), and fails without a list and with a list that names another spare.
+SPARES_TEST_LIST := $(CURDIR)/tests/cases/spares_used.csv
+SPARES_USED_CHECK := $(abspath $(CHECKS))/spares_used
+
+check-spares-used-fails: $(BASE_RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS)
+	SPARES_ODB=$(BASE_RESULTS)/6_final.odb USED_ODB=$(SPARES_USED_CHECK).odb $(OPENROAD) tests/cases/spares_used.tcl
+	echo "read_db $(SPARES_USED_CHECK).odb; source flow/spare_count.tcl" > $(SPARES_USED_CHECK)_count.tcl
+	printf 'instance,cell,cluster,use\nspare_30_buf2,sg13g2_buf_2,30,another spare\n' > $(SPARES_USED_CHECK)_other.csv
+	RESULTS_DIR=$(BASE_RESULTS) SPARES_USED=$(SPARES_TEST_LIST) $(OPENROAD) $(SPARES_USED_CHECK)_count.tcl > $(SPARES_USED_CHECK)_count.log 2>&1
+	grep -q '943 free and 1 used (spare_15_mux2)' $(SPARES_USED_CHECK)_count.log
+	! RESULTS_DIR=$(BASE_RESULTS) SPARES_USED= $(OPENROAD) $(SPARES_USED_CHECK)_count.tcl > $(SPARES_USED_CHECK)_count_unlisted.log 2>&1
+	grep -q 'spare_15_mux2/A0 is no longer tied' $(SPARES_USED_CHECK)_count_unlisted.log
+	! RESULTS_DIR=$(BASE_RESULTS) SPARES_USED=$(SPARES_USED_CHECK)_other.csv $(OPENROAD) $(SPARES_USED_CHECK)_count.tcl > $(SPARES_USED_CHECK)_count_other.log 2>&1
+	grep -q 'spare_15_mux2/A0 is no longer tied' $(SPARES_USED_CHECK)_count_other.log
+	grep -q 'spare_30_buf2 is listed in .* but none of its inputs has left the tie nets' $(SPARES_USED_CHECK)_count_other.log
+	METRICS_ODB=$(SPARES_USED_CHECK).odb SPARES_USED=$(SPARES_TEST_LIST) $(OPENROAD) scripts/metrics/spare_reach.tcl > $(SPARES_USED_CHECK)_reach.log 2>&1
+	grep -q '^PASS spare reach' $(SPARES_USED_CHECK)_reach.log
+	grep -q "^MISS used up: mux2 clk_core .*spare_15_mux2 taken" $(SPARES_USED_CHECK)_reach.log
+	! METRICS_ODB=$(SPARES_USED_CHECK).odb SPARES_USED= $(OPENROAD) scripts/metrics/spare_reach.tcl > $(SPARES_USED_CHECK)_reach_unlisted.log 2>&1
+	grep -q 'spare_15_mux2 is used (inputs not all tied) but is not on a list of used spares' $(SPARES_USED_CHECK)_reach_unlisted.log
+	SPARE_LIST_ODB=$(SPARES_USED_CHECK).odb SPARE_LIST_CSV=$(SPARES_USED_CHECK)_list.csv SPARES_USED=$(SPARES_TEST_LIST) $(OPENROAD) scripts/spare_list.tcl
+	test "$$(grep -c ',yes$$' $(SPARES_USED_CHECK)_list.csv)" = 1
+	grep -q '^spare_15_mux2,sg13g2_mux2_1,.*,yes$$' $(SPARES_USED_CHECK)_list.csv
+	! SPARE_LIST_ODB=$(SPARES_USED_CHECK).odb SPARE_LIST_CSV=$(SPARES_USED_CHECK)_list_unlisted.csv SPARES_USED= $(OPENROAD) scripts/spare_list.tcl > $(SPARES_USED_CHECK)_list_unlisted.log 2>&1
+	grep -q 'spare_15_mux2 is used (inputs not all tied) but is not on a list of used spares' $(SPARES_USED_CHECK)_list_unlisted.log
+	@echo "the spare count, the reach and the hand-off list follow the list of used spares, and fail without it, as they must"
+
 # The hand-off list of spare cells, committed beside the schedule
-spare-list: $(RESULTS)/6_final.odb
-	SPARE_LIST_ODB=$(RESULTS)/6_final.odb SPARE_LIST_CSV=constraints/spare_cells.csv SPARE_LIST_RUN="$(RUN)" $(OPENROAD) scripts/spare_list.tcl
+spare-list: $(FINAL)/6_final.odb
+	SPARE_LIST_ODB=$(FINAL)/6_final.odb SPARES_USED=$(SPARES_USED) SPARE_LIST_CSV=constraints/spare_cells.csv SPARE_LIST_RUN="$(RUN)" $(OPENROAD) scripts/spare_list.tcl
 
 metrics:
 	@failed=""; \
@@ -233,8 +326,8 @@ metrics:
 	echo "Measurements met: $(METRIC_STEPS)"
 
 # A timed gate-level run of the final netlist, with the reset edges moved across a clock period
-reset-race: $(RESULTS)/6_final.odb
-	scripts/reset_race build/reset_race
+reset-race: $(FINAL)/6_final.odb
+	RACE_RESULTS=$(FINAL) scripts/reset_race build/reset_race
 
 # CHECKS
 bench:
@@ -242,7 +335,7 @@ bench:
 
 # The working RTL against a release, output for output in every cycle. It reads the release from the git
 # history, so it needs a clone with that commit.
-LOCKSTEP_REV ?= 5ee6918
+LOCKSTEP_REV ?= 5e05517
 lockstep:
 	scripts/lockstep/run $(LOCKSTEP_REV)
 
@@ -252,11 +345,12 @@ latency-plant:
 	scripts/lockstep/planted_delay
 
 # Each unit whose clock gating changed in release 1.1, proved against release 1.0 from the git history, with
-# the gates taken as enables. The planted faults must each be found.
+# the gates taken as enables, and stream_out of release 1.3 against release 1.2 and alone. The planted faults
+# must each be found.
 equiv-units:
 	scripts/equiv/run
 	! scripts/equiv/run --planted > build/equiv/planted.log 2>&1
-	grep 'planted faults found with a counterexample: 13 of 13' build/equiv/planted.log
+	grep 'planted faults found with a counterexample: 15 of 15' build/equiv/planted.log
 
 # Mutants and coverage repeat the bench many times, so they get their own folder
 mutants:
@@ -320,11 +414,13 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed: $(CI_STEPS)"
 
-# The whole sign-off: the flow to GDS with its ECO, the views, the command and the project's measurements
+# The whole sign-off: the release 1.2 base, the metal-only change, the views, the mask list, the command and
+# the project's measurements
 signoff:
-	$(MAKE) final
-	$(MAKE) eco
+	$(MAKE) base
+	$(MAKE) fix
 	$(MAKE) views
+	$(MAKE) masks
 	signoff run $(CONFIG) --out build/signoff/full; status=$$?; \
 	$(MAKE) metrics || status=1; exit $$status
 

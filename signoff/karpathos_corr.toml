@@ -4,9 +4,15 @@ design = "design.json"
 patience = 2
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/karpathos_corr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/karpathos_corr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/karpathos_corr/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/6_final.gds"
+
+# Release 1.3 changes release 1.2's database in the metal and via layers alone. The start is release 1.2
+# rebuilt from its own sources and held to run route-9's checksums.
+[frozen]
+start = "build/release-1.2/results/6_final.odb"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"
@@ -33,6 +39,14 @@ plusargs = [
   "+test=gaps",
   "+test=gaps +seed=2"
 ]
+
+# PADDED_WORDS driven to its saturation at 65535 by core resets in dumps, read over the ring, then cleared
+# by rst_rd_n alone
+[[extra_bench]]
+top = "karpathos_saturate_tb"
+files = ["tb/karpathos_tb_pkg.sv", "tb/axis_checker.sv", "tests/saturate/karpathos_saturate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=saturate"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,14 +4,14 @@ design = "design.json"
 patience = 2
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/karpathos_corr/base/1_2_yosys.v"
+synth = "build/release-1.2/results/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/karpathos_corr/rehearsal/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/karpathos_corr/rehearsal/6_final.gds"
 
 # A spare buffer's input joined to a signal net in the metal layers alone. Every cell, filler cells
 # included, must stand where the base run put it.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/karpathos_corr/base/6_final.odb"
+start = "build/release-1.2/results/6_final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
