@@ -20,7 +20,7 @@ FINAL := $(FLOW_WORK)/results/ihp-sg13g2/karpathos_corr/$(FIX)
 SPARES_USED := $(CURDIR)/eco/$(FIX)/spares_used.csv
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) base fix masks check-instances check-instances-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) base fix masks check-masks-fails check-instances check-instances-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -107,6 +107,15 @@ masks: $(FINAL)/6_final.gds $(BASE_RESULTS)/6_final.gds
 	@mkdir -p build/masks
 	$(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(BASE_RESULTS)/6_final.gds $(FINAL)/6_final.gds \
 	  --csv build/masks/mask_list.csv > build/masks/mask_list.log 2>&1; status=$$?; tail -40 build/masks/mask_list.log; exit $$status
+
+# The mask list must fail on a copy of release 1.2's GDS with one Activ box added.
+check-masks-fails: $(BASE_RESULTS)/6_final.gds
+	@mkdir -p build/masks/bad
+	$(or $(PYTHON_EXE),python3) tests/cases/mask_bad.py $(BASE_RESULTS)/6_final.gds build/masks/bad/activ_added.gds
+	! $(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(BASE_RESULTS)/6_final.gds build/masks/bad/activ_added.gds \
+	  > build/masks/bad/activ_added.log 2>&1
+	grep -q 'MASKS FAIL: base layers differ: Activ.drawing (1/0)' build/masks/bad/activ_added.log
+	@echo "the mask list rejects the copy with an Activ box added, as it must"
 
 # LAYOUT PICTURES
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
