@@ -372,7 +372,7 @@ Lockstep against a release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make lockstep`` (``scripts/lockstep/run``) reads the RTL of a release
-from the git history, release 1.1 (commit 5ee6918) unless another commit
+from the git history, release 1.2 (commit 5e05517) unless another commit
 is given, renames its modules and builds it with Verilator beside the
 working RTL. Both get the same inputs on all three clocks and resets, and
 every output bit is compared at the falling edge of its clock in every
@@ -498,6 +498,75 @@ copies pass. By reasoning, which no proof backs:
   taken one ``clk_core`` cycle early. That is within the 8-cycle limit,
   but it takes one cycle of margin off the crossing of the shadow
   settings, which zero-delay simulation cannot see.
+
+Saturation of ``PADDED_WORDS`` in release 1.3
+----------------------------------------------
+
+Release 1.3 makes ``PADDED_WORDS`` saturate at 65535 and changes nothing
+else. The released bench is locked and passes unchanged, since no run of it
+comes near 65,535 padded words. Four checks were added for the change.
+
+Saturation bench
+~~~~~~~~~~~~~~~~
+
+``tests/saturate/karpathos_saturate_tb.sv`` is an extra bench of the
+sign-off configuration, run on the RTL, on both netlists and under the
+mutants. It works through the ports alone. The settings stay at their reset
+values (L = 1), and each channel gets one frame of a constant sample, so
+every dump word is a nonzero product and a zero word on ``m_axis`` can only
+be padding. Each cut holds ``m_axis_tready`` low on a dump word, holds
+``rst_core_n`` low for 400 ns, and then requires the held word, zero words
+up to word 575 and ``tlast`` on word 575 only. The bench counts the padded
+words that it sees, so the expected count is its own.
+
+=========================================  =========================================
+step                                       ``PADDED_WORDS`` read over the ring
+=========================================  =========================================
+114 cuts of 574 words, one of 98           65,534
+one cut of 1 word                          65,535
+cuts of 574 and 275 words                  65,535 (66,384 padded words seen)
+``rst_core_n`` with no dump on the port    65,535
+``rst_rd_n`` alone                         0, ``DROPPED_FRAMES`` kept
+``rst_rd_n`` in a stalled dump             0, ``DROPPED_WORDS`` 519
+a last cut of 475 words                    475, ``DROPPED_WORDS`` 0
+=========================================  =========================================
+
+``WORDS``, ``FRAMES`` and ``STATUS`` are read 16 times in all, each against
+exact values, eight of them on the way up (9,184 to 65,436). One dropped
+frame goes into every integration read, so ``DROPPED_FRAMES`` shows that
+each core reset cleared it. The run simulates 739 us and takes about 1.4 s
+under Verilator, so with the released bench (22 s) and the wake-up bench
+(2.2 s) the bench runs stay within their 40 s. On release 1.2's
+``stream_out`` it fails with ``BENCH FAIL 713646.1 ns: ring reply (CMD 00
+ADDR 44): PADDED_WORDS is 573, expected 65535``. It also fails on four
+mutants of the saturation condition, made by hand (``!padded_full`` stuck at
+1, and bit 0, 7 or 15 of ``&padded_binary`` inverted).
+
+Unit proofs
+~~~~~~~~~~~
+
+``make equiv-units`` gained two one-step proofs (run record equiv-2). From
+any state that both copies share with the count below 65535, and for any
+inputs, release 1.3's ``stream_out`` gives the same outputs and next state
+as release 1.2's. From any state of release 1.3 alone, a step without a
+reset never lowers the count, changes at most one bit of its Gray code,
+and holds 65535. Each fails on a planted fault (15 of 15 found).
+
+Lockstep against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lockstep`` now runs against release 1.2 (commit 5e05517) and also
+compares ``padded_gray`` in every ``clk_rd`` cycle. All 12 seeds pass. The
+random traffic reaches at most 1,247 padded words (seed 5), about 2% of the
+saturation count, so it shows only that nothing else changed.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The release is a metal-only change of release 1.2's database, and sign-off's
+``equiv`` and ``rtl`` compare its final netlist with the resynthesized RTL
+of release 1.3 and with the RTL itself. The derivation is in run record
+padded-words-1.
 
 Results
 -------
@@ -706,6 +775,18 @@ Known weaknesses
   ``m_axis_tvalid`` is low happens for only 0 to 4 ``clk_rd`` cycles a
   seed. Saturated counters and discarded frames are probably never
   reached there; that was not measured.
+- The locked bench still models ``PADDED_WORDS`` as a count that wraps
+  (it compares modulo 65,536). It never comes near the count, so it passes
+  on release 1.3, but its model is out of date there.
+- The saturation bench cuts every dump with the readout stalled, reads
+  ``WORDS`` only while the count is still, and never reads it during
+  padding or while a change crosses into the core. It runs at one clock
+  phase relation.
+- Sign-off's mutant draw holds no mutant of the saturation condition that
+  only the saturation bench catches. Its value against such mutants rests
+  on the four copies made by hand.
+- The unit proofs model a reset cycle by cycle. The crossing of the count
+  into ``config_xfer``, and the jump to 0 at ``rst_rd_n``, were not proved.
 - The wake-up bench has no ``rst_core_n`` or ``rst_ring_n`` after start-up,
   its status reads are judged only in quiet spells or stalls, and its second
   seed changes data and clock phases but not the gap schedule.
