@@ -168,29 +168,17 @@ if {$markers} { error "eco: detailed route left $markers markers" }
 
 # RESTORE
 # Every held net gets its original wire back. The router rewrites the wires of the nets whose rules were
-# set aside, so a rewritten wire with another length or extent is listed apart: the new wiring was routed
-# against that copy, and the sign-off DRC must then show that the original still clears it.
-proc extent {wire} {
-  set box [$wire getBBox]
-  return [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set rewritten {}
-set reshaped {}
+# set aside, and the new wiring was routed against those copies, so the sign-off routing and DRC checks
+# must show that the originals still clear it.
+set rewritten 0
 dict for {net wire} $originals {
   set copy [$net getWire]
-  if {$copy eq "NULL"} {
-    lappend reshaped [$net getName]
-  } elseif {[wire_data $copy] ne [wire_data $wire]} {
-    lappend rewritten [$net getName]
-    if {[extent $copy] ne [extent $wire]} { lappend reshaped [$net getName] }
-  }
+  if {$copy eq "NULL" || [wire_data $copy] ne [wire_data $wire]} { incr rewritten }
   if {$copy ne "NULL"} { odb::dbWire_destroy $copy }
   $wire attach $net
 }
 dict for {net rule} $rules { $net setNonDefaultRule $rule }
-puts "eco: the router rewrote [llength $rewritten] held wires, [llength $reshaped] of them with another length or extent"
-foreach name [lrange $reshaped 0 19] { puts "eco:   reshaped $name" }
-puts "eco: every held net has its original wire and rule again"
+puts "eco: the router rewrote $rewritten held wires; every held net has its original wire and rule again"
 
 foreach net $changed {
   if {[$net getITermCount] > 1 && [$net getWire] eq "NULL"} { error "eco: [$net getName] has no wire after routing" }
