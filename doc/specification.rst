@@ -861,7 +861,22 @@ A project script lists every spare from the final database with its cell,
 its centre in um, the unit of the nearest other register (its instance
 path, one level down inside ``u_core``) and that register's clock. The
 list is committed as ``constraints/spare_cells.csv`` and names the
-database that it was generated from.
+database that it was generated from. Its last column marks the spares
+that a fix has taken.
+
+Spares taken by a fix
+~~~~~~~~~~~~~~~~~~~~~
+
+A fix commits the spares that it takes in a list of its own (instance,
+cell, cluster and use), for example ``eco/padded_words/spares_used.csv`` of
+release 1.3, and the change script reads its spares from there. The stage
+count, the reach measurement and the hand-off list read the same list
+through ``SPARES_USED``. A listed spare must keep its cell and cluster and
+have left its tie net. A spare off its tie net that the list leaves out is
+an error. The reach is measured over the spares still free. A kind that
+goes over 230 um only because the fix took a spare of that kind is printed
+as a miss of its own, marked as used up, and does not fail the measurement.
+Any other kind over the limit still fails it.
 
 First synthesis
 ---------------

@@ -12,8 +12,8 @@ karpathos_corr,exceptions,24
 karpathos_corr,hold_slack_ns,0.053659
 karpathos_corr,max_delays_ns,7
 karpathos_corr,period_ns,7.2727
-karpathos_corr,power_mw,38.9488
+karpathos_corr,power_mw,38.949
 karpathos_corr,setup_slack_ns,0.236193
-karpathos_corr,synth_cells,32986
+karpathos_corr,synth_cells,32971
 karpathos_corr,timed_endpoints,26411
-karpathos_corr,wire_length_um,2.75658e+06
+karpathos_corr,wire_length_um,2.75706e+06
