@@ -251,23 +251,24 @@ that way.
      - an uncommitted ``LENGTH`` of 6 is not taken, so four frames at
        L = 1 close the integration
 
-On the netlists of runs route-6 (release 1.0), route-8 (release 1.1) and
-route-9 (release 1.2) all three corners pass (``RACE PASS``, 78 us
-simulated at each corner):
+On the netlists of runs route-6 (release 1.0), route-8 (release 1.1),
+route-9 (release 1.2) and padded-words-1 (release 1.3) all three corners
+pass (``RACE PASS``, 78 us simulated at each corner):
 
-======  ===========  ===========  ===========  ======
-corner  route-6      route-8      route-9      result
-======  ===========  ===========  ===========  ======
-slow    2.450 ns     3.050 ns     3.070 ns     pass
-typ     1.490 ns     1.830 ns     1.820 ns     pass
-fast    0.950 ns     1.150 ns     1.120 ns     pass
-======  ===========  ===========  ===========  ======
+======  ===========  ===========  ===========  ==============  ======
+corner  route-6      route-8      route-9      padded-words-1  result
+======  ===========  ===========  ===========  ==============  ======
+slow    2.450 ns     3.050 ns     3.070 ns     3.070 ns        pass
+typ     1.490 ns     1.830 ns     1.820 ns     1.820 ns        pass
+fast    0.950 ns     1.150 ns     1.120 ns     1.120 ns        pass
+======  ===========  ===========  ===========  ==============  ======
 
 The figures are the delay of ``s_axis_tready`` after its ``clk_core``
 edge. It is longer from route-8 on, whose cause was not looked into;
 sign-off times the port against its budget, and that passes. From route-9
 on, the spare gates have their inputs on one tie net, so Icarus matches no
-delay path from their second input (413 at each corner). The script counts
+delay path from their second input (413 at each corner, 412 on
+padded-words-1, whose used spare has its inputs on signal nets). The script counts
 those and fails a corner on any other delay path that the SDF cannot give.
 That rule was seen to fail once, on a copy of the typical SDF with one
 instance renamed.

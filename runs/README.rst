@@ -7,40 +7,41 @@ fast corners unless a sign-off run is named. Area is the standard-cell area
 without fill. A run with a record of its own has its name in bold in the
 notes.
 
-============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
-run           stage reached  WNS (ns)    TNS (ns)    hold (ns)    overflow  DRC         area (um2)  notes
-============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
-place-1       placement      -0.28       -2.83       not read     not run   not run     693,358     ideal clocks, ``runs/placed.png``
-pdn-m5        floorplan      not run     not run     not run      not run   not run     not read    **pdn-m5**, PDN-0179 in 5 trials
-cts-stub      clock tree     met         0           +0.050       not run   not run     790,741     **cts-stub**, 1,021 hold buffers
-cts-trials    clock tree     not read    not read    not read     not run   not run     not read    **cts-trials**, insertion 2.30 ns
-cts-1         clock tree     +0.115      0           +0.051       not run   not run     767,673     **cts-1**, 35 hold buffers
-grt-1         global route   not read    not read    not read     1 to 2    not run     not read    **grt-1**, stopped, not converging
-route-1       final, GDS     -2.592 (s)  -40.1 (s)   -0.130 (s)   0         0 (router)  771,539     **route-1**
-route-2       global route   not read    not read    -0.068       0         not run     not read    stopped, superseded by route-3
-route-3b      final, GDS     -0.220 (s)  -1.726 (s)  +0.036 (s)   0         0 (s)       770,890     **route-3**, without the ECO, ``runs/final.png``
-route-3       final, GDS     -0.209 (s)  -0.419 (s)  met (s)      0         9,742 (s)   771,583     **route-3**, with the ECO, minimum-area markers
-gap-1         global route   -0.502      -8.57       not read     0         not run     not read    **gap-1**, 100 um column gap, probe before repair
-gap-1f        global route   -2.102      -76.8       not read     0         not run     not read    **gap-1**, fenced bank channels, dropped
-route-4       final, GDS     met (s)     0 (s)       -0.0007 (s)  0         0 (router)  740,108     **route-4**, RTL of c42bead, no ECO
-eco-1         final, GDS     -0.459      -0.478      +0.055       0         0 (router)  not read    **eco-1**, incremental ECO on route-3b
-route-5       final, GDS     +0.406      0           +0.052       0         0 (router)  not read    RTL with D2 and the readout gate, with the ECO
-route-6       final, GDS     +0.379 (s)  0 (s)       +0.054 (s)   0         0 (s)       742,393     **route-6**, SIGNOFF PASS, **release-1.0**
-clean-1       final, GDS     +0.379 (s)  0 (s)       +0.054 (s)   0         0 (s)       742,393     **clean-1**, ``make signoff`` from a clone, equals route-6
-clean-2       final, GDS     +0.379 (s)  0 (s)       +0.054 (s)   0         0 (s)       742,393     **clean-1**, the same at f905edf with the present bench
-cts-a         clock tree     not read    not read    not read     not run   not run     not read    **power-2**, control registers gated, 9.87% at the tree
-cts-b         clock tree     not read    not read    not read     not run   not run     not read    **power-2**, one gate over all core gates, dropped
-cts-c         clock tree     not read    not read    not read     not run   not run     not read    **power-2**, cts-a with a second gate level, 7.58%
-route-7       final, GDS     +0.274 (s)  0 (s)       +0.050 (s)   0         0 (s)       744,969     **power-2**, SIGNOFF PASS, core smaller than 1.0's
-route-8       final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **power-2**, SIGNOFF PASS, **release-1.1**
-clean-5       final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **clean-5**, ``make signoff`` from a clone, equals route-8
-grt-t1        global route   not read    not read    not read     not read  not run     not read    **margins-1**, balance unscaled, 1,102 delay buffers, dropped
-grt-t2        global route   not read    not read    not read     not read  not run     not read    **margins-1**, leaves only, 524 delay buffers
-grt-t3        global route   not read    not read    not read     not read  not run     not read    **margins-1**, gates first, 234 delay buffers
-route-9       final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **margins-1**, **spares-1**, SIGNOFF PASS, **release-1.2**
-rehearsal-1   final, GDS     +0.230 (s)  0 (s)       +0.054 (s)   0         0 (s)       not read    **rehearsal-1**, metal-only spare hookup on route-9, not released
-clean-7       final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **release-1.2**, ``make signoff`` from a clone, equals route-9
-============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
+==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
+run             stage reached  WNS (ns)    TNS (ns)    hold (ns)    overflow  DRC         area (um2)  notes
+==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
+place-1         placement      -0.28       -2.83       not read     not run   not run     693,358     ideal clocks, ``runs/placed.png``
+pdn-m5          floorplan      not run     not run     not run      not run   not run     not read    **pdn-m5**, PDN-0179 in 5 trials
+cts-stub        clock tree     met         0           +0.050       not run   not run     790,741     **cts-stub**, 1,021 hold buffers
+cts-trials      clock tree     not read    not read    not read     not run   not run     not read    **cts-trials**, insertion 2.30 ns
+cts-1           clock tree     +0.115      0           +0.051       not run   not run     767,673     **cts-1**, 35 hold buffers
+grt-1           global route   not read    not read    not read     1 to 2    not run     not read    **grt-1**, stopped, not converging
+route-1         final, GDS     -2.592 (s)  -40.1 (s)   -0.130 (s)   0         0 (router)  771,539     **route-1**
+route-2         global route   not read    not read    -0.068       0         not run     not read    stopped, superseded by route-3
+route-3b        final, GDS     -0.220 (s)  -1.726 (s)  +0.036 (s)   0         0 (s)       770,890     **route-3**, without the ECO, ``runs/final.png``
+route-3         final, GDS     -0.209 (s)  -0.419 (s)  met (s)      0         9,742 (s)   771,583     **route-3**, with the ECO, minimum-area markers
+gap-1           global route   -0.502      -8.57       not read     0         not run     not read    **gap-1**, 100 um column gap, probe before repair
+gap-1f          global route   -2.102      -76.8       not read     0         not run     not read    **gap-1**, fenced bank channels, dropped
+route-4         final, GDS     met (s)     0 (s)       -0.0007 (s)  0         0 (router)  740,108     **route-4**, RTL of c42bead, no ECO
+eco-1           final, GDS     -0.459      -0.478      +0.055       0         0 (router)  not read    **eco-1**, incremental ECO on route-3b
+route-5         final, GDS     +0.406      0           +0.052       0         0 (router)  not read    RTL with D2 and the readout gate, with the ECO
+route-6         final, GDS     +0.379 (s)  0 (s)       +0.054 (s)   0         0 (s)       742,393     **route-6**, SIGNOFF PASS, **release-1.0**
+clean-1         final, GDS     +0.379 (s)  0 (s)       +0.054 (s)   0         0 (s)       742,393     **clean-1**, ``make signoff`` from a clone, equals route-6
+clean-2         final, GDS     +0.379 (s)  0 (s)       +0.054 (s)   0         0 (s)       742,393     **clean-1**, the same at f905edf with the present bench
+cts-a           clock tree     not read    not read    not read     not run   not run     not read    **power-2**, control registers gated, 9.87% at the tree
+cts-b           clock tree     not read    not read    not read     not run   not run     not read    **power-2**, one gate over all core gates, dropped
+cts-c           clock tree     not read    not read    not read     not run   not run     not read    **power-2**, cts-a with a second gate level, 7.58%
+route-7         final, GDS     +0.274 (s)  0 (s)       +0.050 (s)   0         0 (s)       744,969     **power-2**, SIGNOFF PASS, core smaller than 1.0's
+route-8         final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **power-2**, SIGNOFF PASS, **release-1.1**
+clean-5         final, GDS     +0.015 (s)  0 (s)       +0.055 (s)   0         0 (s)       739,428     **clean-5**, ``make signoff`` from a clone, equals route-8
+grt-t1          global route   not read    not read    not read     not read  not run     not read    **margins-1**, balance unscaled, 1,102 delay buffers, dropped
+grt-t2          global route   not read    not read    not read     not read  not run     not read    **margins-1**, leaves only, 524 delay buffers
+grt-t3          global route   not read    not read    not read     not read  not run     not read    **margins-1**, gates first, 234 delay buffers
+route-9         final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **margins-1**, **spares-1**, SIGNOFF PASS, **release-1.2**
+rehearsal-1     final, GDS     +0.230 (s)  0 (s)       +0.054 (s)   0         0 (s)       not read    **rehearsal-1**, metal-only spare hookup on route-9, not released
+clean-7         final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **release-1.2**, ``make signoff`` from a clone, equals route-9
+padded-words-1  final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,142     **padded-words-1**, metal-only change of route-9, 4 nets rerouted, SIGNOFF PASS, **release-1.3**
+==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
 marked (s). Figures marked (s) come from a sign-off run on that database, with

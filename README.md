@@ -11,14 +11,33 @@ byte-wide register ring loads phases, rates and the integration length.
 The block is one flat level of about 31,000 cells plus the eight SRAMs,
 with three asynchronous clocks and an early clock on the SRAMs.
 
-![placed cells of run route-9, coloured by unit](runs/units.png)
+![placed cells of run padded-words-1, coloured by unit](runs/units.png)
 
-The picture shows the placed cells of run route-9 coloured by unit: the
-four SRAM rows at the east with the two bank channels between them, the
-middle band with the phase bank, crossbars, lanes and FIFO, the front end
-at the west, and the spare-cell clusters in green.
+The picture shows the placed cells of run padded-words-1 (release 1.3)
+coloured by unit: the four SRAM rows at the east with the two bank
+channels between them, the middle band with the phase bank, crossbars,
+lanes and FIFO, the front end at the west, and the spare-cell clusters in
+green.
 
-**Status.** Release 1.2 is signed off. The whole sign-off (`signoff run signoff/karpathos_corr.toml`) on run route-9 gives SIGNOFF PASS with 29 checks passed, recorded in `runs/signoff.csv`, and its release run (`--release`) gives SIGNOFF PASS with 30 checks (run record release-1.2). Release 1.2 is commit 5e05517 with the database of run route-9. It adds 944 spare cells in 59 clusters for metal-only fixes (run record spares-1, list in `constraints/spare_cells.csv`), and brings skew outside the schedule from 0.594 to 0.397 ns and setup in shift mode from +0.015 to +1.773 ns at their causes (run record margins-1), with no change of function. Every project measurement (`make metrics`) passes, and no item stands open (there is no `signoff/pending`). `make signoff` from a clean clone of 07c2a4b rebuilds the same database (`6_final.odb`, `6_final.v`, `5_2_route.odb` and `4_cts.odb` byte for byte) and gives SIGNOFF PASS with every measurement met (run clean-7, 97 minutes on 8 threads).
+**Status.** Release 1.3 is signed off on run padded-words-1. It is a
+metal-only change of release 1.2: `PADDED_WORDS` now saturates at 65535
+like the other event counters, made on release 1.2's database with one
+spare cell (`spare_50_mux2`) and new wiring in Metal1 to Metal4 and Via1 to
+Via3 alone (run record padded-words-1). The whole sign-off on it gives
+SIGNOFF PASS with 30 checks, with the base layers, placement, pins and
+clock tree frozen against release 1.2 and 4 nets rerouted, recorded in
+`runs/signoff.csv`; its release run is in run record release-1.3. Every
+project measurement (`make metrics`) passes, and no item stands open
+(there is no `signoff/pending`). `make signoff` rebuilds release 1.2 from
+its own sources in the history, checks it byte for byte against run
+route-9, applies the change and signs it off (run record release-1.3 gives
+the clean-checkout run).
+
+Release 1.2 stays buildable from commit 5e05517 and is the base of release
+1.3: run route-9, SIGNOFF PASS with 30 checks in its release run, setup
++0.236 ns (func) and +1.773 ns (shift), hold +0.054 ns, insertion 2.15 ns,
+skew outside the schedule 0.397 ns, idle power 7.14% (2.81 of 39.30 mW),
+944 spare cells (run records margins-1, spares-1 and release-1.2).
 
 Release 1.1 stays buildable from commit 5ee6918: run route-8, SIGNOFF PASS with 30 checks in its release run, setup +0.315 ns (func) and +0.015 ns (shift), hold +0.055 ns, insertion 2.36 ns, skew outside the schedule 0.594 ns, idle power 7.43% (2.90 of 39.00 mW), release 1.0's outline (run records power-2, release-1.1 and clean-5).
 
@@ -26,10 +45,12 @@ Release 1.0 stays buildable from commit 064087d: run route-6, SIGNOFF PASS with 
 
 ## Targets and results
 
-Figures are from run route-9, the hand-off database of release 1.2, made
-with the flow of commit 8f4d5c0: sign-off figures from `signoff run
-signoff/karpathos_corr.toml` (`build/signoff/full`, recorded in
-`runs/signoff.csv`), project figures from `make metrics`.
+Figures are from run padded-words-1, the hand-off database of release
+1.3, made by `make signoff` at commit 5949962: sign-off figures from
+`signoff run signoff/karpathos_corr.toml` (`build/signoff/full`, recorded
+in `runs/signoff.csv`), project figures from `make metrics`. The change
+touches no base layer, so the figures that the layout sets are those of
+run route-9 within a picosecond.
 
 | target | limit | measured | source | met |
 |---|---|---|---|---|
@@ -57,13 +78,17 @@ signoff/karpathos_corr.toml` (`build/signoff/full`, recorded in
 | control outputs known after reset | pass | pass (RTL, synthesized and final netlists) | `make metric-reset` | yes |
 | cells | about 31,000 | 31,069 logic cells, buffers and ties aside | sign-off size | yes |
 | spare cells (hand-off) | every register within 230 um of a spare of each kind | 944 cells in 59 clusters, farthest register 228.7 um | `make metric-spares` | yes |
+| metal-only change (release 1.3) | base layers, placement, pins and clock tree of release 1.2 kept | 0 cells added, removed, resized or moved, 4 nets rerouted, no clock net | sign-off frozen | yes |
+| mask list (release 1.3) | no base layer differs | Metal1 to Metal4 and Via1 to Via3 differ, no other layer | `make masks` | yes |
+| `PADDED_WORDS` | saturates at 65535, cleared by `rst_rd_n` alone | 65,535 after 66,384 padded words, 0 after `rst_rd_n` | saturation bench | yes |
 | frame latency | 16 + N cycles with no dump in progress, and the interface's bound behind a dump-delayed frame | RTL assertion holds in every bench run and 12 lockstep seeds | bench, `make lockstep`, `make latency-plant` | yes |
 
 Sign-off leaves the kit's extra DRC rules out, as a release of over
 10,000 cells does. They ran on route-9 in a configuration of their own
 (`signoff/karpathos_corr_extra_drc.toml`, `--only drc`) and found no
 marker in the main or the extra rules, in 110 minutes (run record
-release-1.2).
+release-1.2). Their run on padded-words-1 is given in run record
+release-1.3.
 Density rules were not checked. The limits give
 62,000 cells where the requirements estimate about 31,000, so the size
 check allows twice the design. No check fails on it.
@@ -81,7 +106,22 @@ with release 1.0's in every cycle of random traffic, and a wake-up bench
 idle spells. `make equiv-units` proves each changed unit against release
 1.0 with the gates taken as enables (run record equiv-1). Release 1.2
 changes the RTL only in the latency assertion of `corr_ctrl`, which
-synthesis removes.
+synthesis removes. Release 1.3 changes `stream_out` alone, so that
+`PADDED_WORDS` saturates, and is checked by a saturation bench (an extra
+bench of the sign-off), two unit proofs against release 1.2 and `make
+lockstep` against release 1.2 (run record equiv-2 and *Karpathos-CORR
+verification*).
+
+Release 1.3 is made the way a block is changed after its base masks: the
+base is release 1.2's database, rebuilt from its sources and checked byte
+for byte, and a script (`eco/padded_words/padded_words.tcl`) turns one
+spare mux2 into `D15 = Q15 | D15` of the count's top bit, which equals the
+new RTL in every state (run record padded-words-1). The detailed router
+found 1,125 markers in release 1.2's clean wiring, every one on a clock
+net's non-default spacing at a pin landing that it had itself drawn at
+default spacing, and ripped up those nets. The script sets the rules aside
+while it routes and gives every other net its original wire back, so only
+the four nets of the change are rerouted and no clock net changes.
 
 Route-8 left two margins thin, and route-9 restores both at their causes
 (run record margins-1). The registers ahead of the latest hung from the
@@ -95,11 +135,16 @@ smallest buffers; the flow now times it against 6.5 ns.
 
 Nothing fails, and none of these is a limit of the specification.
 
-- The spare reach is 228.7 um against 230 um. The farthest registers sit
-  in the bank channels beside the column gap, which takes no cells, and
-  more clusters within 2% of the area do not bring it much below 200 um.
+- The spare reach is 228.7 um against 230 um, unchanged by release 1.3.
+  The farthest registers sit in the bank channels beside the column gap,
+  which takes no cells, and more clusters within 2% of the area do not
+  bring it much below 200 um. Release 1.3 took `spare_50_mux2`; no kind is
+  used up near the change (mux2 still within 227.5 um), while taking the
+  nearer `spare_15_mux2` would have left mux2 at 261.9 um.
 - The clock-pin slew at the typical corner is 146.0 ps against 150 ps
   (route-8 140.2 ps), at a `clk_rd` register; the rise was not traced.
+  Functional setup is +0.236 ns. Both live in the base layers, which
+  release 1.3 keeps.
 - The skew of route-9 rests on the ECO's leaf rule: global routing judged
   the FIFO word leaves on time, and extraction found them early.
 - The frame latency bound is decided and holds (see *Karpathos-CORR
@@ -107,15 +152,18 @@ Nothing fails, and none of these is a limit of the specification.
   have no bound, and random traffic reaches the queued case only rarely, so
   `make latency-plant` drives it directly.
 - `make equiv-units` proves the units under interface conditions; their
-  composition through `corr_core` was not proved.
+  composition through `corr_core` was not proved. The crossing of
+  `PADDED_WORDS` into the core was not proved either.
+- The locked bench still models `PADDED_WORDS` as wrapping; it never comes
+  near the count. The saturation bench cuts every dump with the readout
+  stalled and reads the count only while it is still.
+- In release 1.3 the router's copies of 349 held wires were rewritten, and
+  the new wiring was routed against those copies. The originals are put
+  back, and sign-off's routing and DRC checks pass on them; the copies
+  were not compared with the originals shape by shape.
 - The limits give 62,000 cells where the requirements estimate about
   31,000, so the size check allows twice the design.
-- The metal-only rehearsal (run record rehearsal-1) passed every check,
-  the frozen base layers among them, except the record, which has no row
-  for its configuration since it is not released. Its final report ran
-  without the spare count, which stops on the used buffer, and the router
-  redrew the pin landings of 517 nets, 215 of them clock nets, to reach a
-  one-net change.
+- Density rules are not checked.
 
 ## Documents
 
@@ -140,18 +188,21 @@ run repeats exactly only at that count.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, unit equivalence of the gating change, the latency bench with its planted delay, mutants and coverage, the flow through detailed placement with the spare cells, the placed-design and floorplan checks, `signoff --early` |
+| `make ci` | the test command: bench, the unit proofs, the latency bench with its planted delay, mutants and coverage, the flow through detailed placement with the spare cells, the placed-design and floorplan checks, `signoff --early` |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to each stage |
-| `make eco` | the timing and clock ECO on the routed database, a stage of its own |
-| `make signoff` | the whole flow to GDS with the ECO, the hand-off views (`make views`), the whole sign-off and the project's own measurements |
+| `make eco` | the timing and clock ECO on the routed database of the working flow, a stage of its own |
+| `make signoff` | release 1.2 rebuilt from its sources and checked (`make base`), the metal-only change of release 1.3 (`make fix`), the hand-off views, the mask list, the whole sign-off and the project's own measurements |
+| `make base`, `make fix` | release 1.2's database from the git history, held to run route-9's checksums; the release 1.3 change on it, its final report and GDS, and the instance check |
+| `make masks`, `make check-masks-fails` | the layer-by-layer XOR of the release GDS against release 1.2's, failing on any base layer; and that check failing on a planted Activ box |
+| `make check-instances-fails`, `make check-spares-used-fails` | the instance check failing on a copy with one moved cell; the spare count, reach and list failing on a used spare left off the list |
 | `make views`, `make check-views` | the hand-off views, and the macro model timed against the block |
 | `make metrics` | the project's own measurements on the final layout |
 | `make reset-race` | a timed gate-level run of the final netlist at the slow, typical and fast corners, with the reset edges swept |
-| `make lockstep` | the working RTL beside release 1.1 (from the git history) on random traffic, every output compared in every cycle |
+| `make lockstep` | the working RTL beside release 1.2 (from the git history) on random traffic, every output compared in every cycle |
 | `make latency-plant` | a frame queued behind a dump-delayed frame in a bench of its own, and the latency assertion failing on a planted one-cycle delay |
-| `make equiv-units` | each unit whose gating changed in release 1.1, proved against release 1.0, and the planted enable faults found |
+| `make equiv-units` | each unit whose gating changed in release 1.1, proved against release 1.0, `stream_out` of release 1.3 against release 1.2 and its count alone, and the planted faults found |
 | `make spare-list`, `make check-spares-fails` | the hand-off list of spare cells, and the reach check failing without one cluster |
 | `signoff run signoff/karpathos_corr_extra_drc.toml --only drc --out build/signoff/extra_drc` | the kit's extra DRC rules on the final layout (about two hours) |
-| `make rehearsal` | a metal-only rehearsal on a copy of the final layout: one spare buffer joined to a signal net, routed in metal alone, signed off with the base layers frozen (not released) |
+| `make rehearsal` | a metal-only rehearsal on a copy of release 1.2's layout: one spare buffer joined to a signal net, routed in metal alone, signed off with the base layers frozen (not released) |
 
 `.ci/run` calls `make ci`.
