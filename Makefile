@@ -20,7 +20,7 @@ FINAL := $(FLOW_WORK)/results/ihp-sg13g2/karpathos_corr/$(FIX)
 SPARES_USED := $(CURDIR)/eco/$(FIX)/spares_used.csv
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) base fix masks check-masks-fails check-instances check-instances-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) gatesim-extra gatesim-extra-fails base fix masks check-masks-fails check-instances check-instances-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -100,6 +100,20 @@ check-instances-fails: $(BASE_RESULTS)/6_final.odb
 	  > $(INSTANCES)/bad/check.log 2>&1
 	grep -q '^FAIL: 1 instances differ from the base' $(INSTANCES)/bad/check.log
 	@echo "the instance comparison rejects the copy with one moved cell, as it must"
+
+# GATE-LEVEL RUNS OF THE SATURATION BENCH
+# Sign-off simulates extra benches on the RTL alone, so the saturation bench is run here on the synthesized
+# and final netlists of release 1.3, and must fail on release 1.2's final netlist, which wraps.
+gatesim-extra: $(FINAL)/6_final.v $(FINAL)/1_2_yosys.v
+	scripts/gatesim_extra $(FINAL)/1_2_yosys.v
+	scripts/gatesim_extra $(FINAL)/6_final.v
+
+gatesim-extra-fails: $(BASE_RESULTS)/6_final.v
+	@mkdir -p build/gatesim_extra
+	! scripts/gatesim_extra $(BASE_RESULTS)/6_final.v --work build/gatesim_extra/release-1.2 \
+	  > build/gatesim_extra/release-1.2.log 2>&1
+	grep -q 'PADDED_WORDS is 573, expected 65535' build/gatesim_extra/release-1.2.log
+	@echo "the saturation bench fails on release 1.2's final netlist, as it must"
 
 # MASK LIST
 # Layer by layer, the release's GDS against release 1.2's. No base layer may differ.
@@ -431,7 +445,8 @@ signoff:
 	$(MAKE) views
 	$(MAKE) masks
 	signoff run $(CONFIG) --out build/signoff/full; status=$$?; \
-	$(MAKE) metrics || status=1; exit $$status
+	$(MAKE) metrics || status=1; \
+	$(MAKE) gatesim-extra || status=1; exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK) $(CHECKS) build/signoff
