@@ -511,8 +511,11 @@ Saturation bench
 ~~~~~~~~~~~~~~~~
 
 ``tests/saturate/karpathos_saturate_tb.sv`` is an extra bench of the
-sign-off configuration, run on the RTL, on both netlists and under the
-mutants. It works through the ports alone. The settings stay at their reset
+sign-off configuration. Sign-off runs extra benches on the RTL alone, under
+its coverage and mutants, so ``make gatesim-extra``
+(``scripts/gatesim_extra``) runs it on the synthesized and final netlists,
+with cells from Liberty and no delays, from all ones and from three random
+starts, as sign-off does with the released bench. It works through the ports alone. The settings stay at their reset
 values (L = 1), and each channel gets one frame of a constant sample, so
 every dump word is a nonzero product and a zero word on ``m_axis`` can only
 be padding. Each cut holds ``m_axis_tready`` low on a dump word, holds
@@ -541,7 +544,15 @@ under Verilator, so with the released bench (22 s) and the wake-up bench
 ``stream_out`` it fails with ``BENCH FAIL 713646.1 ns: ring reply (CMD 00
 ADDR 44): PADDED_WORDS is 573, expected 65535``. It also fails on four
 mutants of the saturation condition, made by hand (``!padded_full`` stuck at
-1, and bit 0, 7 or 15 of ``&padded_binary`` inverted).
+1, and bit 0, 7 or 15 of ``&padded_binary`` inverted). On both netlists of
+run padded-words-1 all four starts pass, and on release 1.2's final netlist
+all four fail with the same line (``make gatesim-extra-fails``). The first
+gate-level runs failed from random starts with ``m_axis: tvalid high while
+its domain is in reset`` at the first ``clk_rd`` edge. A register whose
+reset net starts low sees no falling edge of it, so the Liberty cell model
+keeps its random start value until its first clock edge, and the checker
+sampled that edge. The bench's protocol
+checkers now start two edges into the reset.
 
 Unit proofs
 ~~~~~~~~~~~

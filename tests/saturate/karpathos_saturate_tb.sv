@@ -84,9 +84,9 @@ module karpathos_saturate_tb;
   );
 
   // PROTOCOL CHECKERS
-  // In a netlist from a random start, a register behind a closed clock gate keeps its start value until the
-  // first clock edge with its reset low, so the checkers' clocks start once two edges of each clock have
-  // passed in reset.
+  // In a netlist from a random start, a register whose reset net starts low sees no falling edge and keeps
+  // its start value until its first clock edge, so the checkers' clocks start once two edges of each clock
+  // have passed in reset.
   bit     checkers_on = 0;
   wire    checker_core_clock = clk_core & checkers_on;
   wire    checker_rd_clock   = clk_rd & checkers_on;

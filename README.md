@@ -80,7 +80,7 @@ run route-9 within a picosecond.
 | spare cells (hand-off) | every register within 230 um of a spare of each kind | 944 cells in 59 clusters, farthest register 228.7 um | `make metric-spares` | yes |
 | metal-only change (release 1.3) | base layers, placement, pins and clock tree of release 1.2 kept | 0 cells added, removed, resized or moved, 4 nets rerouted, no clock net | sign-off frozen | yes |
 | mask list (release 1.3) | no base layer differs | Metal1 to Metal4 and Via1 to Via3 differ, no other layer | `make masks` | yes |
-| `PADDED_WORDS` | saturates at 65535, cleared by `rst_rd_n` alone | 65,535 after 66,384 padded words, 0 after `rst_rd_n` | saturation bench | yes |
+| `PADDED_WORDS` | saturates at 65535, cleared by `rst_rd_n` alone | 65,535 after 66,384 padded words, 0 after `rst_rd_n`, on the RTL and both netlists | saturation bench, `make gatesim-extra` | yes |
 | frame latency | 16 + N cycles with no dump in progress, and the interface's bound behind a dump-delayed frame | RTL assertion holds in every bench run and 12 lockstep seeds | bench, `make lockstep`, `make latency-plant` | yes |
 
 Sign-off leaves the kit's extra DRC rules out, as a release of over
@@ -191,8 +191,9 @@ run repeats exactly only at that count.
 | `make ci` | the test command: bench, the unit proofs, the latency bench with its planted delay, mutants and coverage, the flow through detailed placement with the spare cells, the placed-design and floorplan checks, `signoff --early` |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to each stage |
 | `make eco` | the timing and clock ECO on the routed database of the working flow, a stage of its own |
-| `make signoff` | release 1.2 rebuilt from its sources and checked (`make base`), the metal-only change of release 1.3 (`make fix`), the hand-off views, the mask list, the whole sign-off and the project's own measurements |
+| `make signoff` | release 1.2 rebuilt from its sources and checked (`make base`), the metal-only change of release 1.3 (`make fix`), the hand-off views, the mask list, the whole sign-off, the project's own measurements and the saturation bench on both netlists |
 | `make base`, `make fix` | release 1.2's database from the git history, held to run route-9's checksums; the release 1.3 change on it, its final report and GDS, and the instance check |
+| `make gatesim-extra`, `make gatesim-extra-fails` | the saturation bench on the synthesized and final netlists (sign-off runs extra benches on the RTL alone), and the same bench failing on release 1.2's final netlist |
 | `make masks`, `make check-masks-fails` | the layer-by-layer XOR of the release GDS against release 1.2's, failing on any base layer; and that check failing on a planted Activ box |
 | `make check-instances-fails`, `make check-spares-used-fails` | the instance check failing on a copy with one moved cell; the spare count, reach and list failing on a used spare left off the list |
 | `make views`, `make check-views` | the hand-off views, and the macro model timed against the block |
