@@ -21,38 +21,10 @@ apply {{stage} {
   if {![dict size $expected]} { error "spares: $list_file lists no spare" }
 
   # USED SPARES
-  # A fix commits the spares that it takes and names the list in SPARES_USED. A relative path is taken
-  # from the project folder, since the flow runs in the flow scripts' own folder.
-  set used {}
-  set used_file ""
-  if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
-    set used_file $::env(SPARES_USED)
-    if {[file pathtype $used_file] eq "relative" && [info exists ::env(PROJECT_DIR)]} {
-      set used_file [file join $::env(PROJECT_DIR) $used_file]
-    }
-    if {![file readable $used_file]} { error "spares: the list of used spares $used_file is missing" }
-    set channel [open $used_file]
-    set lines [split [string map {\r {}} [read $channel]] "\n"]
-    close $channel
-    set header 0
-    foreach line $lines {
-      if {[string trim $line] eq ""} continue
-      if {!$header} {
-        if {$line ne "instance,cell,cluster,use"} { error "spares: $used_file does not start with instance,cell,cluster,use" }
-        set header 1
-        continue
-      }
-      set fields [split $line ,]
-      lassign $fields name master cluster use
-      if {[llength $fields] != 4 || [string first \" $line] >= 0 || [string trim $use] eq "" || $master eq ""
-          || ![regexp {^spare_([0-9]+)_[a-z0-9_]+$} $name -> number] || $number ne $cluster} {
-        error "spares: line not understood in $used_file: $line"
-      }
-      if {[dict exists $used $name]} { error "spares: $name is listed twice in $used_file" }
-      dict set used $name [list $master $cluster]
-    }
-    if {![dict size $used]} { error "spares: $used_file lists no spare" }
-  }
+  # A fix commits the spares that it takes and names the list in SPARES_USED.
+  source [file join [file dirname [info script]] .. scripts spares_used.tcl]
+  if {[catch {read_spares_used} result]} { error "spares: $result" }
+  lassign $result used_file used
 
   # CHECK
   # A listed spare keeps its master and cluster and has at least one input off the tie nets. Every other

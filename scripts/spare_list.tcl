@@ -11,35 +11,9 @@ source [file join [file dirname [info script]] register_clock.tcl]
 
 # USED SPARES
 # SPARES_USED names the list that a fix commits of the spares that it takes. Unset or empty, none is taken.
-set used {}
-set used_file ""
-if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
-  set used_file $::env(SPARES_USED)
-  if {[file pathtype $used_file] eq "relative" && [info exists ::env(PROJECT_DIR)]} {
-    set used_file [file join $::env(PROJECT_DIR) $used_file]
-  }
-  if {![file readable $used_file]} { error "spare list: the list of used spares $used_file is missing" }
-  set channel [open $used_file]
-  set lines [split [string map {\r {}} [read $channel]] "\n"]
-  close $channel
-  set header 0
-  foreach line $lines {
-    if {[string trim $line] eq ""} continue
-    if {!$header} {
-      if {$line ne "instance,cell,cluster,use"} { error "spare list: $used_file does not start with instance,cell,cluster,use" }
-      set header 1
-      continue
-    }
-    set fields [split $line ,]
-    lassign $fields name master cluster use
-    if {[llength $fields] != 4 || [string first \" $line] >= 0 || [string trim $use] eq "" || $master eq ""
-        || ![regexp {^spare_([0-9]+)_[a-z0-9_]+$} $name -> number] || $number ne $cluster || [dict exists $used $name]} {
-      error "spare list: line not understood in $used_file: $line"
-    }
-    dict set used $name $master
-  }
-  if {![dict size $used]} { error "spare list: $used_file lists no spare" }
-}
+source [file join [file dirname [info script]] spares_used.tcl]
+if {[catch {read_spares_used} result]} { error "spare list: $result" }
+lassign $result used_file used
 
 # The unit is the instance path above the register, one level down inside u_core.
 proc unit_of {name} {
@@ -76,7 +50,7 @@ foreach entry $spares {
     if {$net eq "NULL" || ![string match spare_* [$net getName]]} { incr untied }
   }
   if {[dict exists $used $name]} {
-    if {[[$inst getMaster] getName] ne [dict get $used $name]} { error "spare list: $name is [[$inst getMaster] getName], not [dict get $used $name] as $used_file lists it" }
+    if {[[$inst getMaster] getName] ne [lindex [dict get $used $name] 0]} { error "spare list: $name is [[$inst getMaster] getName], not [lindex [dict get $used $name] 0] as $used_file lists it" }
     if {!$untied} { error "spare list: $name is listed in $used_file but none of its inputs has left the tie nets" }
   } elseif {$untied} {
     error "spare list: $name is used (inputs not all tied) but is not on a list of used spares"

@@ -20,45 +20,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # USED SPARES
 # SPARES_USED names the list that a fix commits of the spares that it takes. Unset or empty, none is taken.
-set used {}
-set used_file ""
-if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
-  set used_file $::env(SPARES_USED)
-  if {[file pathtype $used_file] eq "relative" && [info exists ::env(PROJECT_DIR)]} {
-    set used_file [file join $::env(PROJECT_DIR) $used_file]
-  }
-  if {![file readable $used_file]} {
-    puts "FAIL spare reach: the list of used spares $used_file is missing"
-    exit 1
-  }
-  set channel [open $used_file]
-  set lines [split [string map {\r {}} [read $channel]] "\n"]
-  close $channel
-  set header 0
-  foreach line $lines {
-    if {[string trim $line] eq ""} continue
-    if {!$header} {
-      if {$line ne "instance,cell,cluster,use"} {
-        puts "FAIL spare reach: $used_file does not start with instance,cell,cluster,use"
-        exit 1
-      }
-      set header 1
-      continue
-    }
-    set fields [split $line ,]
-    lassign $fields name master cluster use
-    if {[llength $fields] != 4 || [string first \" $line] >= 0 || [string trim $use] eq "" || $master eq ""
-        || ![regexp {^spare_([0-9]+)_[a-z0-9_]+$} $name -> number] || $number ne $cluster || [dict exists $used $name]} {
-      puts "FAIL spare reach: line not understood in $used_file: $line"
-      exit 1
-    }
-    dict set used $name $master
-  }
-  if {![dict size $used]} {
-    puts "FAIL spare reach: $used_file lists no spare"
-    exit 1
-  }
+source [file join [file dirname [info script]] .. spares_used.tcl]
+if {[catch {read_spares_used} result]} {
+  puts "FAIL spare reach: $result"
+  exit 1
 }
+lassign $result used_file used
 
 source [file join [file dirname [info script]] .. register_clock.tcl]
 
@@ -81,7 +48,7 @@ foreach inst [$block getInsts] {
     }
     if {[dict exists $used $name]} {
       set master [[$inst getMaster] getName]
-      if {$master ne [dict get $used $name]} { fail "$name is $master, not [dict get $used $name] as $used_file lists it" }
+      if {$master ne [lindex [dict get $used $name] 0]} { fail "$name is $master, not [lindex [dict get $used $name] 0] as $used_file lists it" }
       if {!$untied} { fail "$name is listed in $used_file but none of its inputs has left the tie nets" }
     } elseif {$untied} {
       fail "$name is used (inputs not all tied) but is not on a list of used spares"
