@@ -78,6 +78,11 @@ Notes on runs without a record of their own:
   record of route-9. It gave SIGNOFF PASS with 29 checks, the record among
   them, and every measurement met in 97 minutes. Its ``6_final.odb``,
   ``6_final.v``, ``5_2_route.odb`` and ``4_cts.odb`` equal route-9's byte
-  for byte. Its GDS has the same length and differs in 1,386 bytes, which
-  we take to be the date stamps of its records; that was not checked
-  further.
+  for byte. Its GDS has the same length and differs in 1,386 bytes. A
+  later comparison (run record padded-words-1) found no layer that differs
+  and 231 records that differ only in the time of the write (one BGNLIB,
+  230 BGNSTR).
+- padded-words-1 was ``make signoff`` in the working tree at 5949962. Its
+  base is release 1.2 rebuilt from 5e05517 (55 minutes, equal to route-9's
+  checksums), and its change is a script on that base. The figures are
+  sign-off's on the changed database.

@@ -19,14 +19,20 @@ channels between them, the middle band with the phase bank, crossbars,
 lanes and FIFO, the front end at the west, and the spare-cell clusters in
 green.
 
-**Status.** Release 1.3 is signed off on run padded-words-1. It is a
+**Status.** Release 1.3 is signed off: commit 3c0fad3 with the database
+of run padded-words-1. It is a
 metal-only change of release 1.2: `PADDED_WORDS` now saturates at 65535
 like the other event counters, made on release 1.2's database with one
 spare cell (`spare_50_mux2`) and new wiring in Metal1 to Metal4 and Via1 to
 Via3 alone (run record padded-words-1). The whole sign-off on it gives
 SIGNOFF PASS with 30 checks, with the base layers, placement, pins and
 clock tree frozen against release 1.2 and 4 nets rerouted, recorded in
-`runs/signoff.csv`; its release run is in run record release-1.3. Every
+`runs/signoff.csv`; its release run (`--release`, SIGNOFF PASS with 31
+checks) is in run record release-1.3. The commits after 3c0fad3 change
+documents, start the saturation bench's checkers two edges into the reset
+for its gate-level runs, add those runs to `make signoff`
+(`make gatesim-extra`) and share one reader of the used-spare list; none
+changes the database. Every
 project measurement (`make metrics`) passes, and no item stands open
 (there is no `signoff/pending`). `make signoff` rebuilds release 1.2 from
 its own sources in the history, checks it byte for byte against run
