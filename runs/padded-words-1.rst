@@ -110,21 +110,21 @@ Run padded-words-1 is ``make signoff`` in the working tree at commit
 5949962, with OpenROAD on 4 threads for the change and 8 for the base. Its
 steps:
 
-===============================  =========  =============================================
-step                             wall time  result
-===============================  =========  =============================================
-``make base``                    55 min     release 1.2 rebuilt from 5e05517 by its own
-                                            ``make final`` and ``make eco``; ``6_final.odb``,
-                                            ``.v`` and ``.sdc`` equal route-9's checksums
-release 1.3 synthesis            20 s       ``1_2_yosys.v`` of the new RTL, for ``equiv``
-change script                    4 min 22   0 markers, 0 antenna violations,
-                                            346,702 cells in place
-final report, GDS                2 min 17   spare count 943 free and 1 used
-instance check                   10 s       346,702 instances unchanged
-views, mask list                 4 min      7 metal and via layers differ
-sign-off (``--record``)          about 9    SIGNOFF PASS, 30 checks
-``make metrics``                            all met
-===============================  =========  =============================================
+===============================  ===========  =============================================
+step                             wall time    result
+===============================  ===========  =============================================
+``make base``                    55 min       release 1.2 rebuilt from 5e05517 by its own
+                                              ``make final`` and ``make eco``; ``6_final.odb``,
+                                              ``.v`` and ``.sdc`` equal route-9's checksums
+release 1.3 synthesis            20 s         ``1_2_yosys.v`` of the new RTL, for ``equiv``
+change script                    4 min 22 s   0 markers, 0 antenna violations,
+                                              346,702 cells in place
+final report, GDS                2 min 17 s   spare count 943 free and 1 used
+instance check                   10 s         346,702 instances unchanged
+views, mask list                 4 min        7 metal and via layers differ
+sign-off (``--record``)          9 min        SIGNOFF PASS, 30 checks
+``make metrics``                 19 min       all met
+===============================  ===========  =============================================
 
 The base was built once beforehand in ``build/release-1.2``, so the
 ``make base`` of the run found it there and checked it. The change script
@@ -151,8 +151,8 @@ um and 300,100 vias), and the pass still reported 1,125 markers:
 Every one of the 1,125 markers names at least one of the 355 nets that
 carry the clock tree's non-default rule (``CTS_NDR_*``: double spacing,
 0.42 um on Metal2 to Metal5 and 0.36 um on Metal1), and 240 of those nets
-appear. 1,096 of them lie on Metal1 and Metal2, where the wiring lands on
-cell pins, and their boxes are 0.1 to 0.33 um across, below the rule's
+appear. 1,096 of them lie on Metal1 and Metal2, the layers on which the
+wiring lands on cell pins, and their boxes are 0.1 to 0.33 um across, below the rule's
 spacing. The router drew that wiring itself, tapered to default rules near
 the pins; read back from the database, it most likely applies the rule's
 spacing along the whole net, so wiring that keeps the LEF's 0.21 um is
