@@ -125,5 +125,27 @@ With the changed bench, ``signoff run ... --only mutants,coverage`` passed
 again: 27 of 30 and 20 of 20 mutants, lines 99.6% and branches 99.2%, the
 saturation bench passing on the RTL as ``bench2``.
 
+Density
+-------
+
+Sign-off leaves the kit's density rules out unless they are asked for. We
+ran them once on padded-words-1 in a configuration of their own
+(``signoff run signoff/karpathos_corr_density.toml --only drc``, 698 s).
+The deck gave 69 markers, every one a minimum-density rule:
+
+.. code-block:: text
+
+   fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+   fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+   fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio
+        for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+   fail rule/M2Fil.h: 15 of '5.18. M2Fil.h: ...'   (and M3Fil.h, M4Fil.h, M5Fil.h, 15 each)
+   fail rule/M2.j, M3.j, M4.j, M5.j, TM1.c, TM2.c: 1 each, global density
+
+The block carries no Activ or metal fill, and nothing on TopMetal2, which
+is left to the chip. No maximum-density rule fired. The fill has to be
+added before tape-out, at the chip or in a fill step of the block; that is
+open, and it is written in the README and the integration notes.
+
 Not checked in this run: the kit's extra DRC rules and density, which a
 release of this size leaves out, and the inside of the SRAMs.

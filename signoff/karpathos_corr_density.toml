@@ -1,0 +1,27 @@
+# The kit's density rules on the hand-off layout, which the release run leaves out:
+# signoff run signoff/karpathos_corr_density.toml --only drc --out build/signoff/density
+include = "signoff/karpathos_corr.limits.toml"
+design = "design.json"
+name = "karpathos_corr_density"
+# A generous time-out, as for the extra rules on this core
+patience = 8
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[decks]
+extra_rules = false
+density = true

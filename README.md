@@ -95,7 +95,8 @@ Sign-off leaves the kit's extra DRC rules out, as a release of over
 marker in the main or the extra rules, in 110 minutes (run record
 release-1.2). Their run on padded-words-1 is given in run record
 release-1.3.
-Density rules were not checked. The limits give
+Density rules fail on the block alone, which has no fill (see the open
+items). The limits give
 62,000 cells where the requirements estimate about 31,000, so the size
 check allows twice the design. No check fails on it.
 
@@ -169,7 +170,14 @@ Nothing fails, and none of these is a limit of the specification.
   were not compared with the originals shape by shape.
 - The limits give 62,000 cells where the requirements estimate about
   31,000, so the size check allows twice the design.
-- Density rules are not checked.
+- The kit's density rules fail on the block alone: the block carries no
+  Activ or metal fill and nothing on TopMetal2, so all 69 markers of
+  `signoff/karpathos_corr_density.toml` (`--only drc`, run once on
+  padded-words-1, 12 minutes) are minimum-density rules: global Activ,
+  Metal1 to Metal5, TopMetal1 and TopMetal2 density, and the 25% coverage
+  of 800 x 800 um windows on Metal1 to Metal5. The release run leaves
+  density out. Fill has to be added, at the chip or in a fill step of the
+  block, before tape-out.
 
 ## Documents
 
