@@ -140,7 +140,8 @@ smallest buffers; the flow now times it against 6.5 ns.
 
 ## Open items and known weaknesses
 
-Nothing fails, and none of these is a limit of the specification.
+The whole sign-off passes, and none of these is a limit of the specification.
+The kit's density rules, which it leaves out, fail on the block alone (below).
 
 - The spare reach is 228.7 um against 230 um, unchanged by release 1.3.
   The farthest registers sit in the bank channels beside the column gap,
