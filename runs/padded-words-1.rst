@@ -244,6 +244,7 @@ What broke
 - A trial copy with ``spare_15_mux2`` taken left mux2 at 261.9 um from the
   far ``u_dump_ctrl`` registers, so the fix took ``spare_50_mux2``.
 
-Not checked: the kit's extra DRC rules and density, which the release run
-also leaves out (run record release-1.3 gives the extra rules' run), and
-the inside of the SRAM macros.
+The kit's extra DRC rules and its density rules, which the release run
+leaves out, ran separately on this database (run record release-1.3): the
+extra rules found no marker, and density fails for want of fill. The inside
+of the SRAM macros was not checked.

@@ -125,6 +125,20 @@ With the changed bench, ``signoff run ... --only mutants,coverage`` passed
 again: 27 of 30 and 20 of 20 mutants, lines 99.6% and branches 99.2%, the
 saturation bench passing on the RTL as ``bench2``.
 
+Extra rules
+-----------
+
+The kit's extra DRC rules, which a release of this size leaves out, ran on
+padded-words-1 in their own configuration (``signoff run
+signoff/karpathos_corr_extra_drc.toml --only drc``, patience 8)::
+
+   PASS  drc          3 of 3 items passed, 5885 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+No marker in the main or the extra rules, as on route-9 (110 minutes
+there, 98 here, on a shared machine).
+
 Density
 -------
 
@@ -147,5 +161,5 @@ is left to the chip. No maximum-density rule fired. The fill has to be
 added before tape-out, at the chip or in a fill step of the block; that is
 open, and it is written in the README and the integration notes.
 
-Not checked in this run: the kit's extra DRC rules and density, which a
-release of this size leaves out, and the inside of the SRAMs.
+Not checked: the inside of the SRAMs, which DRC and LVS take as black
+boxes. The fill that density needs is open.

@@ -93,8 +93,8 @@ Sign-off leaves the kit's extra DRC rules out, as a release of over
 10,000 cells does. They ran on route-9 in a configuration of their own
 (`signoff/karpathos_corr_extra_drc.toml`, `--only drc`) and found no
 marker in the main or the extra rules, in 110 minutes (run record
-release-1.2). Their run on padded-words-1 is given in run record
-release-1.3.
+release-1.2), and again on padded-words-1, with the same result in 98
+minutes (run record release-1.3).
 Density rules fail on the block alone, which has no fill (see the open
 items). The limits give
 62,000 cells where the requirements estimate about 31,000, so the size
