@@ -41,6 +41,7 @@ route-9         final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 
 rehearsal-1     final, GDS     +0.230 (s)  0 (s)       +0.054 (s)   0         0 (s)       not read    **rehearsal-1**, metal-only spare hookup on route-9, not released
 clean-7         final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **release-1.2**, ``make signoff`` from a clone, equals route-9
 padded-words-1  final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,142     **padded-words-1**, metal-only change of route-9, 4 nets rerouted, SIGNOFF PASS, **release-1.3**
+clean-8         final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,142     **release-1.3**, ``make signoff`` from a clone, equals padded-words-1
 ==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
@@ -86,3 +87,11 @@ Notes on runs without a record of their own:
   base is release 1.2 rebuilt from 5e05517 (55 minutes, equal to route-9's
   checksums), and its change is a script on that base. The figures are
   sign-off's on the changed database.
+- clean-8 was ``make signoff`` from a clean clone of 71160b5 with an empty
+  home folder. It rebuilt release 1.2 from 5e05517 in 65 minutes, equal to
+  route-9's checksums, made the change, and gave SIGNOFF PASS with 30
+  checks, the record and ``frozen`` among them (``lock`` had nothing to
+  compare in the clone), every measurement met and the saturation bench
+  passing on both netlists, in 117 minutes. Its ``6_final.odb`` and
+  ``6_final.v`` equal padded-words-1's byte for byte; its GDS differs only
+  in the date stamps of 231 records.

@@ -125,6 +125,28 @@ With the changed bench, ``signoff run ... --only mutants,coverage`` passed
 again: 27 of 30 and 20 of 20 mutants, lines 99.6% and branches 99.2%, the
 saturation bench passing on the RTL as ``bench2``.
 
+From a clean clone
+------------------
+
+Run clean-8 was ``make signoff`` in a clean clone of 71160b5 (the release
+with the bench and script changes above) with an empty home folder:
+
+.. code-block:: text
+
+   BASE PASS: 5e05517 rebuilt in 65 min, equal to release-1.2.md5
+   PASS: all 346702 instances keep their master, location, orientation and status
+   MASKS PASS: 7 metal layers differ, no base layer differs
+   SIGNOFF PASS karpathos_corr: 30 passed; not applicable: lock, rebuilt, levels, faults
+   Measurements met: metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
+   GATESIM PASS: karpathos_saturate_tb, 4 runs on 1_2_yosys.v
+   GATESIM PASS: karpathos_saturate_tb, 4 runs on 6_final.v
+
+It exited 0 in 117 minutes. ``lock`` had nothing to compare, since the
+clone has no locked copy beside it; the working tree's release run above
+passed it. The ``6_final.odb`` and ``6_final.v`` of clean-8 equal those of
+padded-words-1 byte for byte, and ``scripts/mask_diff.py --records`` finds
+the two GDS files different only in the date stamps of 231 records.
+
 Extra rules
 -----------
 

@@ -36,8 +36,9 @@ changes the database. Every
 project measurement (`make metrics`) passes, and no item stands open
 (there is no `signoff/pending`). `make signoff` rebuilds release 1.2 from
 its own sources in the history, checks it byte for byte against run
-route-9, applies the change and signs it off (run record release-1.3 gives
-the clean-checkout run).
+route-9, applies the change and signs it off: from a clean clone of
+71160b5 it gave SIGNOFF PASS, every measurement met and the same database
+byte for byte in 117 minutes (run clean-8, run record release-1.3).
 
 Release 1.2 stays buildable from commit 5e05517 and is the base of release
 1.3: run route-9, SIGNOFF PASS with 30 checks in its release run, setup
