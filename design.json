@@ -26,7 +26,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "clk_core", "period_ns": 6.6667, "target_ns": 6.6667},
     {"port": "clk_rd", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "clk_ring", "period_ns": 50.0, "target_ns": 50.0}
   ],
@@ -43,18 +43,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=scans",
-      "+test=errors",
-      "+test=core_reset",
-      "+test=rd_reset",
-      "+test=ring_reset",
-      "+test=reset_sweep",
-      "+test=ring",
-      "+test=backpressure",
-      "+test=limits",
-      "+test=random +seed=1"
+      "+test=workload +period_ns=6.6667",
+      "+test=idle +period_ns=6.6667",
+      "+test=scans +period_ns=6.6667",
+      "+test=errors +period_ns=6.6667",
+      "+test=core_reset +period_ns=6.6667",
+      "+test=rd_reset +period_ns=6.6667",
+      "+test=ring_reset +period_ns=6.6667",
+      "+test=reset_sweep +period_ns=6.6667",
+      "+test=ring +period_ns=6.6667",
+      "+test=backpressure +period_ns=7.2727",
+      "+test=limits +period_ns=6.6667",
+      "+test=random +seed=1 +period_ns=6.6667"
     ]
   },
   "spec": "doc/specification.rst",

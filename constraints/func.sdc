@@ -1,9 +1,9 @@
 # CLOCKS
-create_clock -name clk_core -period 7.2727 [get_ports clk_core]
+create_clock -name clk_core -period 6.6667 [get_ports clk_core]
 create_clock -name clk_rd -period 10.0 [get_ports clk_rd]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
 
-set_clock_uncertainty -setup 0.2182 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.2000 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_rd]
 set_clock_uncertainty -setup 1.5 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -79,26 +79,30 @@ set_output_delay {*}$read_edge -min 0.0 $read_tails
 # RESETS
 set reset_pins [get_ports {rst_core_n rst_rd_n rst_ring_n}]
 # The reset pins are asynchronous to every clock and reach only the reset synchronizers and the far
-# domains' two-flop samplers, so the path is bounded like a crossing instead of timed against an edge.
-set_max_delay 7.0 -ignore_clock_latency -from $reset_pins
+# domains' two-flop samplers, so the path is bounded like a crossing instead of timed against an edge,
+# at the crossings' 6.0 ns.
+set_max_delay 6.0 -ignore_clock_latency -from $reset_pins
 # A hold check against an unrelated edge has no meaning for an asynchronous pin.
 set_false_path -hold -from $reset_pins
 
 # CLOCK DOMAIN CROSSINGS
+# Every crossing bound is 6.0 ns: below one period of the fastest clock (clk_core, 6.6667 ns), so that two
+# changes of a Gray pointer launched one core cycle apart arrive in their order, and below the two receiving
+# periods (13.3 ns in the core, 20 ns in readout) that qualified words have before their qualifier is through.
 # Core to readout: Gray write pointer into its synchronizer, FIFO words qualified by it. The bound keeps the
-# word skew under one readout cycle.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
+# word skew under one core cycle.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
 # Core to readout: asynchronous clocks, so the hold check has no fixed edge to refer to.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rd]
 # Readout to core: Gray read pointer and the readout reset into core synchronizers.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
 # Readout to core: asynchronous clocks, no hold relation.
 set_false_path -hold -from [get_clocks clk_rd] -to [get_clocks clk_core]
 # Ring to core: commit and status toggles into synchronizers, shadow settings held stable until acknowledge.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Ring to core: asynchronous clocks, no hold relation.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Core to ring: acknowledge toggles into synchronizers, status snapshot qualified by its acknowledge.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Core to ring: asynchronous clocks, no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -79,7 +79,7 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
 set reset_pins [get_ports {rst_core_n rst_rd_n rst_ring_n}]
 # The reset pins stay asynchronous in shift, where they reach every register directly. They are bounded
 # like a crossing instead of timed against a clock edge.
-set_max_delay 7.0 -ignore_clock_latency -from $reset_pins
+set_max_delay 6.0 -ignore_clock_latency -from $reset_pins
 # A hold check against an unrelated edge has no meaning for an asynchronous pin.
 set_false_path -hold -from $reset_pins
 
@@ -87,18 +87,18 @@ set_false_path -hold -from $reset_pins
 # The three domains keep their functional crossings in shift, but chains never mix domains and the tester
 # may skew the three clock pins. Every functional crossing keeps its bound.
 # Core to readout: Gray write pointer and the FIFO words
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
 # Core to readout: no hold relation between independently driven clock pins
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rd]
 # Readout to core: Gray read pointer and the readout reset
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
 # Readout to core: no hold relation
 set_false_path -hold -from [get_clocks clk_rd] -to [get_clocks clk_core]
 # Ring to core: commit and status toggles, shadow settings
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Ring to core: no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Core to ring: acknowledge toggles and the status snapshot
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Core to ring: no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -31,7 +31,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_estimates.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7272.7
+export ABC_CLOCK_PERIOD_IN_PS = 6666.7
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN

@@ -13,8 +13,14 @@ set_false_path -hold -from [get_ports scan_en]
 
 # RESET BYPASS
 # In shift, test_mode takes each reset pin past its synchronizer, straight to the registers and to the
-# ring's shadow clear, under the 7.0 ns reset bound. With test_mode held at 0 the flow never timed that
-# path, and repair left the shadow clear as chains of the smallest buffers. The flow times both settings,
-# and keeps 0.5 ns of the bound back for what extraction adds.
+# ring's shadow clear, under the 6.0 ns reset bound. With test_mode held at 0 the flow never timed that
+# path, and repair left the shadow clear as chains of the smallest buffers. The flow times both settings.
 unset_case_analysis [get_ports test_mode]
-set_max_delay 6.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_rd_n rst_ring_n}]
+
+# CROSSING BOUNDS
+# The flow keeps 0.5 ns of each 6.0 ns bound of the sign-off constraints back for what extraction adds.
+set_max_delay 5.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_rd_n rst_ring_n}]
+set_max_delay 5.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
+set_max_delay 5.5 -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
+set_max_delay 5.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 5.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -9,8 +9,9 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# A crossing's bound stays below one period of its fastest clock, 6.6667 ns from release 2.0 on
 [timing]
-max_delay_ns = 7.0
+max_delay_ns = 6.0
 
 # CLOCKS
 [[timing.clock]]
@@ -19,11 +20,12 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# Release 2.0 is the 150 MHz speed grade; releases 1.0 to 1.3 were closed at 137.5 MHz (7.2727 ns)
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 7.2727
-uncertainty_ns = [0.05, 0.2182]
+period_ns = 6.6667
+uncertainty_ns = [0.05, 0.2000]
 
 [[timing.clock]]
 name = "clk_rd"
