@@ -9,18 +9,22 @@ CHECKS := build/checks
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 OPENROAD := openroad -exit -no_splash -no_init
 
-# Release 1.3 is release 1.2's database with a metal-only change. The base is rebuilt from release 1.2's own
-# sources, and the hand-off views, pictures and measurements come from the changed database.
+# Release 2.0 is built from the RTL by the flow in flow/, with its timing ECO on the routed database, and
+# its hand-off views, pictures and measurements come from that database.
+FINAL := $(RESULTS)
+
+# Release 1.2, rebuilt from its own sources, is the database that the spare-cell and rehearsal checks run
+# on, and the base of release 1.3. Release 1.3, rebuilt from its own commit, gives the footprint that
+# release 2.0 keeps.
 BASE_REV := 5e05517
 BASE := build/release-1.2
 BASE_RESULTS := $(BASE)/results
-BASE_FLOW := $(BASE)/tree/build/flow/results/ihp-sg13g2/karpathos_corr/base
-FIX := padded_words
-FINAL := $(FLOW_WORK)/results/ihp-sg13g2/karpathos_corr/$(FIX)
-SPARES_USED := $(CURDIR)/eco/$(FIX)/spares_used.csv
+RELEASE_13_REV := 3c0fad3
+RELEASE_13 := build/release-1.3
+RELEASE_13_RESULTS := $(RELEASE_13)/results
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) gatesim-extra gatesim-extra-fails base fix masks check-masks-fails check-instances check-instances-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) gatesim-extra gatesim-extra-fails backpressure-fails base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -55,55 +59,31 @@ eco: $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/6_* $(ECO_OBJECTS)/klayout.lyt $(ECO_OBJECTS)/klayout_tech.lef
 	$(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# RELEASE 1.2 BASE
-# Rebuilt from release 1.2's sources by its own make final and make eco, and held byte for byte to the
-# checksums of run route-9 (eco/release-1.2.md5, written by md5sum from that run's results folder).
+# RELEASE 1.2 AND RELEASE 1.3
+# Release 1.2 is rebuilt by its own make final and make eco, and held byte for byte to the checksums of run
+# route-9 (eco/release-1.2.md5, written by md5sum from that run's results folder). Release 1.3 is rebuilt by
+# its own make fix on that base, and held to the checksums of run padded-words-1 (eco/release-1.3.md5).
 base:
 	scripts/base_release $(BASE_REV) eco/release-1.2.md5 $(BASE)
 
-# RELEASE 1.3: PADDED_WORDS SATURATES, METAL ONLY
-# The new RTL is synthesized by the flow's own synthesis for the equivalence checks. The change itself is a
-# script on the base database (eco/padded_words/padded_words.tcl), followed by the flow's final report and
-# GDS in the variant's folders. The spare count of the final report learns the taken spare from the list.
-FIX_ORFS := $(ORFS) FLOW_VARIANT=$(FIX) NUM_CORES=4 SPARES_USED=$(SPARES_USED)
-FIX_FOLDERS := $(foreach folder,results objects logs reports,$(FLOW_WORK)/$(folder)/ihp-sg13g2/karpathos_corr/$(FIX))
+release-1.3: base
+	scripts/release_13 $(RELEASE_13_REV) eco/release-1.3.md5 $(BASE) $(RELEASE_13)
 
-fix: base
-	rm -rf $(FIX_FOLDERS)
-	$(ORFS) FLOW_VARIANT=$(FIX) synth
-	for kind in odb sdc; do cp $(BASE_RESULTS)/6_final.$$kind $(FINAL)/base_6_final.$$kind; done
-	cp $(BASE_RESULTS)/spares.txt $(FINAL)/spares.txt
-	$(FIX_ORFS) RUN_SCRIPT=$(CURDIR)/eco/$(FIX)/$(FIX).tcl RUN_LOG_NAME_STEM=6_0_$(FIX) run
-	$(FIX_ORFS) do-6_report do-gds
-	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
-	$(MAKE) --no-print-directory check-instances
+# FOOTPRINT
+# Sign-off's frozen check holds release 2.0's ports, pins, pin order and outline to release 1.3's. It must
+# fail on a copy of the final database with one pin moved by one track.
+FOOTPRINT_CHECK := $(CHECKS)/footprint
+check-footprint-fails: $(FINAL)/6_final.odb $(RELEASE_13_RESULTS)/6_final.odb
+	@mkdir -p $(FOOTPRINT_CHECK)
+	MOVED_FROM=$(FINAL)/6_final.odb MOVED_TO=$(FOOTPRINT_CHECK)/6_final.odb $(OPENROAD) tests/cases/moved_pin.tcl
+	! signoff run $(CONFIG) -D final=$(FOOTPRINT_CHECK) --only frozen --out build/signoff/moved_pin > $(FOOTPRINT_CHECK)/check.log 2>&1
+	grep -q 'FAIL  frozen' $(FOOTPRINT_CHECK)/check.log
+	grep 'm_axis_tlast' $(FOOTPRINT_CHECK)/check.log | head -3
+	@echo "the frozen check rejects the copy with m_axis_tlast moved, as it must"
 
-# Every instance of the final database keeps the base's master, location, orientation and status.
-INSTANCES := build/checks/instances
-INSTANCES_TO := $(FINAL)/6_final.odb
-check-instances: $(INSTANCES_TO)
-	@mkdir -p $(INSTANCES)
-	INSTANCES_ODB=$(BASE_RESULTS)/6_final.odb INSTANCES_OUT=$(INSTANCES)/base.txt $(OPENROAD) eco/instances.tcl
-	INSTANCES_ODB=$(INSTANCES_TO) INSTANCES_OUT=$(INSTANCES)/final.txt $(OPENROAD) eco/instances.tcl
-	@if ! cmp -s $(INSTANCES)/base.txt $(INSTANCES)/final.txt; then \
-	  diff $(INSTANCES)/base.txt $(INSTANCES)/final.txt | head -10; \
-	  echo "FAIL: $$(diff $(INSTANCES)/base.txt $(INSTANCES)/final.txt | grep -c '^>') instances differ from the base, so the change is not metal-only"; \
-	  exit 1; \
-	fi
-	@echo "PASS: all $$(wc -l < $(INSTANCES)/final.txt) instances keep their master, location, orientation and status"
-
-# The instance comparison must reject a copy of the base with one cell moved by one site.
-check-instances-fails: $(BASE_RESULTS)/6_final.odb
-	@mkdir -p $(INSTANCES)/bad
-	MOVED_FROM=$(BASE_RESULTS)/6_final.odb MOVED_TO=$(INSTANCES)/bad/moved.odb $(OPENROAD) tests/cases/moved_cell.tcl
-	! $(MAKE) --no-print-directory check-instances INSTANCES=$(INSTANCES)/bad INSTANCES_TO=$(INSTANCES)/bad/moved.odb \
-	  > $(INSTANCES)/bad/check.log 2>&1
-	grep -q '^FAIL: 1 instances differ from the base' $(INSTANCES)/bad/check.log
-	@echo "the instance comparison rejects the copy with one moved cell, as it must"
-
-# GATE-LEVEL RUNS OF THE SATURATION BENCH
+# GATE-LEVEL RUNS OF THE EXTRA BENCHES
 # Sign-off simulates extra benches on the RTL alone, so the saturation bench is run here on the synthesized
-# and final netlists of release 1.3, and must fail on release 1.2's final netlist, which wraps.
+# and final netlists, and must fail on release 1.2's final netlist, which wraps.
 gatesim-extra: $(FINAL)/6_final.v $(FINAL)/1_2_yosys.v
 	scripts/gatesim_extra $(FINAL)/1_2_yosys.v
 	scripts/gatesim_extra $(FINAL)/6_final.v
@@ -115,21 +95,23 @@ gatesim-extra-fails: $(BASE_RESULTS)/6_final.v
 	grep -q 'PADDED_WORDS is 573, expected 65535' build/gatesim_extra/release-1.2.log
 	@echo "the saturation bench fails on release 1.2's final netlist, as it must"
 
-# MASK LIST
-# Layer by layer, the release's GDS against release 1.2's. No base layer may differ.
-masks: $(FINAL)/6_final.gds $(BASE_RESULTS)/6_final.gds
-	@mkdir -p build/masks
-	$(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(BASE_RESULTS)/6_final.gds $(FINAL)/6_final.gds \
-	  --csv build/masks/mask_list.csv > build/masks/mask_list.log 2>&1; status=$$?; tail -40 build/masks/mask_list.log; exit $$status
+# BACK-PRESSURE THRESHOLD
+# The back-pressure bench holds the figures of the 150 MHz core clock, so it must fail at 7.2727 ns, where
+# L = 10 runs with no hold.
+BACKPRESSURE := build/backpressure
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+RTL_FILES = $(shell $(or $(PYTHON_EXE),python3) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The mask list must fail on a copy of release 1.2's GDS with one Activ box added.
-check-masks-fails: $(BASE_RESULTS)/6_final.gds
-	@mkdir -p build/masks/bad
-	$(or $(PYTHON_EXE),python3) tests/cases/mask_bad.py $(BASE_RESULTS)/6_final.gds build/masks/bad/activ_added.gds
-	! $(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(BASE_RESULTS)/6_final.gds build/masks/bad/activ_added.gds \
-	  > build/masks/bad/activ_added.log 2>&1
-	grep -q 'MASKS FAIL: base layers differ: Activ.drawing (1/0)' build/masks/bad/activ_added.log
-	@echo "the mask list rejects the copy with an Activ box added, as it must"
+backpressure-fails:
+	@mkdir -p $(BACKPRESSURE)
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module karpathos_backpressure_tb --Mdir $(BACKPRESSURE)/obj -o bench $(KIT_MODELS) $(RTL_FILES) \
+	  tb/karpathos_tb_pkg.sv tb/axis_checker.sv tests/backpressure/karpathos_backpressure_tb.sv > $(BACKPRESSURE)/build.log 2>&1
+	$(BACKPRESSURE)/obj/bench +test=backpressure +period_ns=7.2727 > $(BACKPRESSURE)/period_7.2727.log 2>&1 || true
+	! grep -q '^BENCH PASS' $(BACKPRESSURE)/period_7.2727.log
+	grep '^BENCH FAIL .*: L = 10 takes 792.00 cycles per integration' $(BACKPRESSURE)/period_7.2727.log
+	@echo "the back-pressure bench fails at 137.5 MHz, as it must"
 
 # LAYOUT PICTURES
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -138,9 +120,9 @@ IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
 
 images: runs/placed.png runs/final.png runs/units.png
 
-runs/placed.png: $(BASE_FLOW)/3_place.odb flow/layout_image.py
+runs/placed.png: $(RESULTS)/3_place.odb flow/layout_image.py
 	@mkdir -p $(FLOW_WORK)/images
-	echo "read_db $(BASE_FLOW)/3_place.odb; write_def $(FLOW_WORK)/images/3_place.def" | $(OPENROAD) > $(FLOW_WORK)/images/def.log
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(FLOW_WORK)/images/3_place.def" | $(OPENROAD) > $(FLOW_WORK)/images/def.log
 	klayout -zz -rd input=$(FLOW_WORK)/images/3_place.def -rd lefs="$(IMAGE_LEFS)" -rd output=$@ -r flow/layout_image.py
 
 runs/final.png: $(FINAL)/6_final.gds flow/layout_image.py
@@ -257,9 +239,9 @@ rehearsal: $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_RESULT
 METRICS := build/metrics
 METRIC_STEPS := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
 
-metric-utilization: $(BASE_FLOW)/2_1_floorplan.odb
+metric-utilization: $(RESULTS)/2_1_floorplan.odb
 	@mkdir -p $(METRICS)
-	METRICS_ODB=$(BASE_FLOW)/2_1_floorplan.odb $(OPENROAD) scripts/metrics/utilization.tcl > $(METRICS)/utilization.log 2>&1; \
+	METRICS_ODB=$(RESULTS)/2_1_floorplan.odb $(OPENROAD) scripts/metrics/utilization.tcl > $(METRICS)/utilization.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(METRICS)/utilization.log | tail -5; exit $$status
 
 # The flow's extraction is sign-off's typical one, and the slow corner scales its capacitance by 1.12 as
@@ -279,7 +261,7 @@ metric-hold: $(FINAL)/6_final.odb
 
 metric-scan: $(FINAL)/6_final.v
 	@mkdir -p $(METRICS)
-	scripts/metrics/scan_shift $(FINAL)/6_final.v --chains $(BASE_RESULTS)/scan_chains.txt \
+	scripts/metrics/scan_shift $(FINAL)/6_final.v --chains $(FLOW_WORK)/reports/ihp-sg13g2/karpathos_corr/base/scan_chains.txt \
 	  > $(METRICS)/scan.log 2>&1; status=$$?; tail -15 $(METRICS)/scan.log; exit $$status
 
 metric-reset: $(FINAL)/6_final.v
@@ -294,7 +276,7 @@ metric-power: $(FINAL)/6_final.v
 
 metric-spares: $(FINAL)/6_final.odb
 	@mkdir -p $(METRICS)
-	METRICS_ODB=$(FINAL)/6_final.odb SPARES_USED=$(SPARES_USED) $(OPENROAD) scripts/metrics/spare_reach.tcl > $(METRICS)/spares.log 2>&1; \
+	METRICS_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/metrics/spare_reach.tcl > $(METRICS)/spares.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(METRICS)/spares.log | tail -40; exit $$status
 
 # The reach measurement must reject a copy of the final database with one spare cluster taken out.
@@ -337,7 +319,7 @@ check-spares-used-fails: $(BASE_RESULTS)/6_final.odb
 
 # The hand-off list of spare cells, committed beside the schedule
 spare-list: $(FINAL)/6_final.odb
-	SPARE_LIST_ODB=$(FINAL)/6_final.odb SPARES_USED=$(SPARES_USED) SPARE_LIST_CSV=constraints/spare_cells.csv SPARE_LIST_RUN="$(RUN)" $(OPENROAD) scripts/spare_list.tcl
+	SPARE_LIST_ODB=$(FINAL)/6_final.odb SPARE_LIST_CSV=constraints/spare_cells.csv SPARE_LIST_RUN="$(RUN)" $(OPENROAD) scripts/spare_list.tcl
 
 metrics:
 	@failed=""; \
@@ -358,7 +340,7 @@ bench:
 
 # The working RTL against a release, output for output in every cycle. It reads the release from the git
 # history, so it needs a clone with that commit.
-LOCKSTEP_REV ?= 5e05517
+LOCKSTEP_REV ?= 3c0fad3
 lockstep:
 	scripts/lockstep/run $(LOCKSTEP_REV)
 
@@ -427,7 +409,7 @@ $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb:
 	$(ORFS) place
 
 # Every step runs, and the failed ones are listed at the end.
-CI_STEPS := bench equiv-units latency-plant mutants place check-placed check-placed-fails early check-floorplan check-floorplan-fails
+CI_STEPS := bench backpressure-fails equiv-units latency-plant mutants place check-placed check-placed-fails early check-floorplan check-floorplan-fails
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -437,13 +419,14 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed: $(CI_STEPS)"
 
-# The whole sign-off: the release 1.2 base, the metal-only change, the views, the mask list, the command and
-# the project's measurements
+# The whole sign-off: release 2.0 from the RTL with its ECO, while release 1.3 is rebuilt beside it for the
+# footprint, then the views, the command and the project's measurements
 signoff:
-	$(MAKE) base
-	$(MAKE) fix
+	@mkdir -p build
+	{ $(MAKE) release-1.3 > build/release-1.3.log 2>&1; echo $$? > build/release-1.3.status; } & \
+	$(MAKE) final && $(MAKE) eco; status=$$?; wait; \
+	tail -3 build/release-1.3.log; [ "$$(cat build/release-1.3.status)" = 0 ] && [ $$status = 0 ]
 	$(MAKE) views
-	$(MAKE) masks
 	signoff run $(CONFIG) --out build/signoff/full; status=$$?; \
 	$(MAKE) metrics || status=1; \
 	$(MAKE) gatesim-extra || status=1; exit $$status

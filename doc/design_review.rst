@@ -73,7 +73,8 @@ Findings
      - The back-pressure threshold was put at 11 frames per channel, but
        the 72 dump slots stretch 40 frames to 792 cycles, so it is 10.
      - minor
-     - The specification states 10 frames per channel.
+     - The specification states 10 frames per channel. At 150 MHz
+       (release 2.0) the threshold is 11 (S1).
      - test=backpressure
    * - R7
      - A core reset at dump word 300 left the readout with 299 words and
@@ -230,3 +231,88 @@ Findings
 The ``test=`` entries are runs of the top-level testbench, and their
 results are those of the sign-off bench check. Entries marked planned
 have no run yet.
+
+Findings for release 2.0
+------------------------
+
+The plan for the 150 MHz speed grade (release 2.0, ``clk_core`` at
+6.6667 ns) was read once, and five faults were found, S1 to S5. Rows S1 and
+S3 are fixed in the documents and the constraints. The fixes of S2, S4 and
+S5 are decided from the trial layout, and those columns are open until
+then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - A dump of 576 words at 10 ns is 5.76 us, 864 ``clk_core`` cycles at
+       150 MHz against 792 at 137.5 MHz. An integration of 10 frames per
+       channel (4 x 10 x 18 + 72 = 792 cycles) therefore waits 72 cycles
+       for every dump and holds the input. ``test=backpressure`` run once at
+       ``+period_ns=6.6667`` failed with ``BENCH FAIL 248819.8 ns: L = 10
+       takes 862.2 cycles per integration, 792 expected with no hold``
+       (L = 9: 862.0 cycles).
+     - moderate
+     - At 150 MHz the threshold is L >= 11 (72 L >= 792), and at L = 11
+       both sides equal 864. The swap margin is redone at 150 MHz, 24
+       words or 36 core cycles less about 7 for the synchronizers, about 29
+       cycles (estimate). *Karpathos-CORR specification*, section
+       "Throughput", *Karpathos-CORR interface*, section "Integrations and
+       settings", and *Karpathos-CORR integration notes*, section
+       "Release 2.0 at 150 MHz", give 11 at 150 MHz. The 137.5 MHz
+       threshold of releases 1.x stays 10.
+     - The bench ``tests/backpressure`` at the 2.0 clocks: L = 11 with no
+       hold, L = 10 held near 864 cycles. No result of it is recorded
+       yet. ``test=backpressure`` keeps its 137.5 MHz figure and runs at
+       the bench's default period of 7.2727 ns in sign-off, and its failure
+       at 6.6667 ns above stays recorded.
+   * - S2
+     - Runs that were timed at the 137.5 MHz period would judge the new
+       clock wrongly. Every timed or clock-ratio run (reset race, reset
+       X-check, gate-level runs of the extra benches, wake-up and
+       saturation benches, power ratio) must take the core period from
+       one place, the first clock of ``design.json``, and print it.
+     - moderate
+     - open
+     - open
+   * - S3
+     - The 7.0 ns crossing bound of releases 1.x is longer than a
+       6.6667 ns core period, so two changes of a Gray pointer launched
+       one core cycle apart could arrive in reverse order and the far side
+       could sample a pointer value that was never sent.
+     - serious
+     - Every crossing and reset-pin bound in both modes is derived again
+       from 6.6667 ns. Sign-off bounds them at 6.0 ns, below one period of
+       the fastest clock, so Gray changes one core cycle apart keep their
+       order. Qualified data still has at least two receiving periods
+       (13.3 ns in the core, 20 ns in readout) before its qualifier is
+       through. The flow's copy bounds them at 5.5 ns. In ``shift``,
+       where ``test_mode`` takes each reset pin past its synchronizer to
+       every register and to the ring's shadow clear of about 1,300
+       loads, the same 6.0 ns bound applies.
+     - Sign-off timing of ``func`` and ``shift`` against the 6.0 ns
+       bounds, and the worst crossing path at every corner in the run
+       record of release 2.0. Neither result is recorded yet.
+   * - S4
+     - The front-end clock-gate enables take ``s_axis_tvalid`` and the
+       handshake from the 2.9 ns port budget to a gate clock pin that
+       arrives early. Release 1.3's worst ``clk_core`` port slack,
+       +0.573 ns, less the 0.606 ns shorter period leaves about -0.03 ns.
+     - serious
+     - open
+     - open
+   * - S5
+     - The latency bound (16 cycles plus the product slots, 34 at eight
+       lanes) and the one-cycle accumulate add are the specification's,
+       with 3 cycles of margin (31 of 34). A stage added for timing must
+       fit inside that margin or move no cycle that the ports see, or
+       the 150 MHz layout breaks a limit of the specification.
+     - moderate
+     - open
+     - open

@@ -11,6 +11,45 @@ Every measured figure below was read on padded-words-1. Figures that rest on the
 SRAM's Liberty, an abstract timing model whose power is read at typical
 only, are marked as estimates.
 
+Release 2.0 at 150 MHz
+----------------------
+
+Release 2.0 runs ``clk_core`` at 150 MHz (6.6667 ns). It has release 1.3's
+function in a new layout with the same outline and pins. ``clk_rd`` stays
+at 10 ns, ``clk_ring`` at 50 ns and the scan clock at 40 ns, and every port
+budget in ns is unchanged. The sections after this one still describe the
+layout of release 1.3 and will be written again from the 2.0 layout. Two
+changes that concern the chip are known now.
+
+The readout still drains one word per 10 ns, so a dump of 576 words takes
+864 core cycles at 150 MHz, against 792 at 137.5 MHz. An integration runs
+without holding the input stream only from L = 11 frames per channel
+(4L x 18 + 72 >= 864), where releases 1.0 to 1.3 needed 10. At L = 10 every
+integration waits for the dump and takes about 864 cycles in place of 792. The
+derivation is in *Karpathos-CORR specification*, section "Throughput".
+
+Every clock crossing and the three reset pins are bounded by
+``set_max_delay -ignore_clock_latency 6.0`` with a hold false path, in
+``func`` and in ``shift``, in place of the 7.0 ns of release 1.3. The bound
+stays below the 6.6667 ns core period, so two changes of a Gray pointer one
+core cycle apart keep their order. The flow places and routes against
+5.5 ns, which keeps 0.5 ns for extraction. The chip SDC should keep the
+6.0 ns bounds and must not put the clocks in exclusive or asynchronous
+groups.
+
+==========================  ===========  ============  ========================
+ports                       clock        release 1.3   release 2.0
+==========================  ===========  ============  ========================
+``s_axis_*``                clk_core     2.9 ns        2.9 ns
+``m_axis_*``                clk_rd       5.0 ns        5.0 ns
+``ring_*``                  clk_ring     20 ns         20 ns
+``scan_in``, ``scan_out``   chain's own  2.9 ns        2.9 ns
+``rst_*``                   none         7.0 ns bound  6.0 ns bound, both modes
+==========================  ===========  ============  ========================
+
+The budgets are those of ``func``. In ``shift`` every port's budget stays
+10 ns against the 40 ns scan clock.
+
 Release 1.3
 -----------
 

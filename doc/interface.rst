@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 137.5 MHz (7.2727 ns)
+     - core clock, 150 MHz (6.6667 ns)
    * - ``clk_rd``
      - in
      - 1
@@ -277,9 +277,14 @@ integrations that kept at most one frame each.
 When an integration closes, its sums are dumped once its last frame's
 products are written. No further frame is needed for that. If the dump
 of the previous integration is still running, the next integration's
-frames wait in the frame buffer and then at the input, so integrations
-shorter than 10 frames per channel (40 frames, 720 cycles, against the
-792 cycles of a dump) hold the input stream.
+frames wait in the frame buffer and then at the input. A dump takes 864
+``clk_core`` cycles with ``m_axis_tready`` high, and an integration of
+``L`` frames per channel takes ``4 * L * 18`` cycles at full rate plus 72
+dump slots,
+so integrations shorter than 11 frames per channel hold the input stream.
+At L = 11 both come to 864 cycles. In releases 1.0 to 1.3, with
+``clk_core`` at 137.5 MHz, a dump took 792 cycles and the threshold was
+10 frames per channel.
 
 Ring writes go to shadow registers, which the core does not use. A write
 of ``CONTROL`` with ``COMMIT`` set makes the commit pending. It is

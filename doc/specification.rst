@@ -14,9 +14,11 @@ sizes and the budgets behind it.
 
 The block is one flat level, ``karpathos_corr``, in IHP SG13G2. It holds
 about 31,000 standard cells (estimate) and eight
-RM_IHPSG13_2P_256x32_c2_bm_bist macros. The core clock runs at 137.5 MHz,
+RM_IHPSG13_2P_256x32_c2_bm_bist macros. The core clock runs at 150 MHz,
 the readout clock at 100 MHz and the ring clock at 20 MHz, all three
-asynchronous. The 16 SRAM clock pins are clocked early on a planned skew
+asynchronous. Release 2.0 is this speed grade, a new layout of release 1.3's
+function on the same footprint and pins. Releases 1.0 to 1.3 ran the core
+at 137.5 MHz. The 16 SRAM clock pins are clocked early on a planned skew
 schedule. We close the block from RTL to GDS in the functional mode
 (``func``) and the scan shift mode (``shift``).
 
@@ -31,7 +33,7 @@ and scan rules.
 =========================  ==============================================================
 item                       target
 =========================  ==============================================================
-clocks in ``func``         ``clk_core`` 7.2727 ns (137.5 MHz), ``clk_rd`` 10 ns (100 MHz),
+clocks in ``func``         ``clk_core`` 6.6667 ns (150 MHz), ``clk_rd`` 10 ns (100 MHz),
                            ``clk_ring`` 50 ns (20 MHz), asynchronous to each other
 clocks in ``shift``        the 25 MHz scan clock (40 ns) on all three clock ports, under
                            the same names
@@ -39,7 +41,7 @@ modes                      ``func`` with ``test_mode`` = 0 and ``scan_en`` = 0, 
                            with both at 1
 corners                    setup at slow_1p08V_125C, hold at slow_1p08V_125C and
                            fast_1p32V_m40C, power and IR drop at typ_1p20V_25C
-uncertainty                setup 3% of the period (0.2182 ns, 0.30 ns and 1.5 ns in
+uncertainty                setup 3% of the period (0.2000 ns, 0.30 ns and 1.5 ns in
                            ``func``, 1.2 ns in ``shift``), hold 0.05 ns
 on-chip variation          5% early and late derate on cells and nets
 port budgets in ``func``   ``s_axis_*`` 2.9 ns in and out, ``m_axis_*`` 5.0 ns, ``ring_*``
@@ -49,8 +51,8 @@ port budgets in ``shift``  10 ns in and out on all ports
 drivers and loads          sg13g2_buf_8 on the clock ports and sg13g2_buf_4 on the other
                            inputs, 50 fF on the ``m_axis_*`` outputs and 10 fF on the
                            others
-clock crossings            ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with
-                           ``set_false_path -hold``, and no clock groups
+clock crossings and        ``set_max_delay -ignore_clock_latency`` of at most 6.0 ns in
+reset pins                 both modes with ``set_false_path -hold``, and no clock groups
 insertion delay            at most 2.7 ns per clock
 skew outside the schedule  at most 0.6 ns
 scheduled offsets          each within 150 ps of its planned value, none larger than 1.5 ns
@@ -177,23 +179,43 @@ it takes 576 / 8 = 72 dump slots. In a dump slot all lanes stall for one
 cycle, and each bank loses one product slot to the dump read.
 
 The FIFO drains at one word per ``clk_rd`` cycle, so a dump takes 576 x 10
-ns = 5.76 us, which is 792 ``clk_core`` cycles. An integration of L frames
-per channel lasts 4L x 18 cycles plus the 72 dump slots of the previous
-dump. The next half swap waits for that dump, so the input is not held when
+ns = 5.76 us, which is 864 ``clk_core`` cycles at 150 MHz. An integration of
+L frames per channel lasts 4L x 18 cycles plus the 72 dump slots of the
+previous dump. The next half swap waits for that dump, so the input is not
+held when
 
 .. code-block:: text
 
-   4L x 18 + 72 >= 792,   so 72 L >= 720,   so L >= 10
+   4L x 18 + 72 >= 864,   so 72 L >= 792,   so L >= 11
 
-Integrations shorter than 10 frames per channel therefore back-pressure the
-input stream. At L = 10 both sides equal 792. The swap waits only until the
-last dump slot of the previous dump has read the banks, and that slot comes
-about 24 words (16 in the FIFO and 8 in the dump buffer) ahead of the last
-word on ``m_axis``. This is about 33 ``clk_core`` cycles. The three-flop
-pointer synchronizers take back about 7 of them, which leaves about 26
-cycles of margin at L = 10 (estimate). At L = 9 the integration is 72 cycles
-short. The threshold assumes that ``m_axis_tready`` stays high. A slower
-readout stretches the dumps and raises it.
+Integrations shorter than 11 frames per channel therefore back-pressure the
+input stream. At L = 11 both sides equal 864. In releases 1.0 to 1.3, with
+the core at 137.5 MHz, a dump was 792 cycles and the threshold 10 frames
+per channel.
+
+The swap waits only until the last dump slot of the previous dump has read
+the banks, and that slot comes about 24 words (16 in the FIFO and 8 in the
+dump buffer) ahead of the last word on ``m_axis``. That is 240 ns, or 36
+``clk_core`` cycles. The three-flop pointer synchronizers take back about 7
+of them, which leaves about 29 cycles of margin at L = 11 (estimate). At
+L = 10 the integration is 72 cycles short. The threshold assumes that
+``m_axis_tready`` stays high. A slower readout stretches the dumps and
+raises it.
+
+``test=backpressure`` of the top-level testbench still checks L = 10
+against L = 9 with the 137.5 MHz figure, and sign-off runs it at the
+bench's default period of 7.2727 ns. One run of it at
+``+period_ns=6.6667`` failed as the derivation above predicts, with L = 10
+held by the dumps:
+
+.. code-block:: text
+
+   BENCH FAIL 248819.8 ns: L = 10 takes 862.2 cycles per integration, 792 expected with no hold
+
+L = 9 took 862.0 cycles in the same run. The threshold at 150 MHz has a
+bench of its own, ``tests/backpressure``, which expects L = 11 to run with
+no hold and L = 10 to be held near 864 cycles per integration. No result
+of it is recorded yet (finding S1 in *Design review*).
 
 Memories
 --------
@@ -242,11 +264,23 @@ Clocks, resets and crossings
 ----------------------------
 
 The three clocks are asynchronous. Each crossing is bounded by
-``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path
--hold``. The bound keeps the skew between the bits of a Gray count below one
-period of its source clock (7.27 ns at the least). Qualified data has at
-least two periods of the receiving clock (14.5 ns in the core) before its
-qualifier has passed the synchronizer.
+``set_max_delay -ignore_clock_latency`` of 6.0 ns with ``set_false_path
+-hold``, in both modes. The bound must stay below one period of the fastest
+clock, 6.6667 ns of ``clk_core``, so that two changes of a Gray pointer
+launched one core cycle apart arrive in the order in which they left.
+Qualified data has at least two periods of the receiving clock (13.3 ns in
+the core, 20 ns in readout) before its qualifier has passed the
+synchronizer, well above the 6.0 ns of its own path.
+
+The 7.0 ns bound of releases 1.0 to 1.3 is longer than the 150 MHz core
+period, so two Gray changes one core cycle apart could arrive in reverse
+order, and every bound was derived again from 6.6667 ns (finding S3 in
+*Design review*). The reset pins are asynchronous too and take the same
+6.0 ns bound in both modes. In ``func`` they reach only the reset
+synchronizers and the far domains' two-flop samplers, so they are bounded
+like a crossing. In ``shift`` the path is longer, as the section "Scan"
+describes. The flow's own constraints bound every crossing and the reset
+pins at 5.5 ns and keep 0.5 ns of each bound back for what extraction adds.
 
 =====================================  ===============  ===================================
 crossing                               from, to         scheme
@@ -576,7 +610,7 @@ channels from their west ends. The middle band holds the phase bank in its
 west part, the shadow registers and ``config_xfer`` in the middle, and the
 FIFO and the readout toward the east pins. Only 2 x 8 phase bits and the
 frame timing cross from the phase bank to the rotators, and the shadow copy
-is a crossing bounded at 7.0 ns, so neither needs to be close to its reader.
+is a crossing bounded at 6.0 ns, so neither needs to be close to its reader.
 The phase bank and the shadow registers together would fill about three
 quarters of the band's west half, so the shadow registers take the middle.
 
@@ -692,10 +726,14 @@ neighbours share a leaf branch and need little hold repair in ``shift``. No
 chain ends on the first stage of a synchronizer. ``test_mode`` bypasses the
 reset synchronizers, so the reset pins drive the register resets directly,
 and ``scan_en`` opens all clock gates. In shift the reset pins are bounded
-at 7.0 ns to every register and to the logic that they feed, the ring's
-shadow clear of about 1,300 loads among them. The flow times that bypass
-too, with ``test_mode`` left free and the bound at 6.5 ns, and builds the
-fanout of the clear for it (run record margins-1). The macros are not on any chain and
+at 6.0 ns to every register and to the logic that they feed, the ring's
+shadow clear of about 1,300 loads among them. This is the crossings' bound
+and lies far inside the 40 ns scan period. The flow times that bypass too,
+with ``test_mode`` left free and the bound at 5.5 ns, and builds the fanout
+of the clear for it. Run record margins-1 shows how that fanout was built
+for the 7.0 ns bound of releases 1.x. The clear is timed again against
+6.0 ns at sign-off, and its worst path at each corner will be reported in
+the run record of release 2.0. The macros are not on any chain and
 their BIST ports are tied off. The scan ports stand in the RTL with
 ``scan_out`` tied low and are listed as inserted. A project script simulates
 a shift through all chains.

@@ -3,16 +3,20 @@ design = "design.json"
 # A whole run on this 2.7 mm2 core takes over an hour; the DRC tiles set the pace
 patience = 2
 
-[files]
-synth = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/6_final.gds"
+# check-footprint-fails points final at a copy with one pin moved
+[vars]
+final = "build/flow/results/ihp-sg13g2/karpathos_corr/base"
 
-# Release 1.3 changes release 1.2's database in the metal and via layers alone. The start is release 1.2
-# rebuilt from its own sources and held to run route-9's checksums.
+[files]
+synth = "$final/1_2_yosys.v"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
+
+# Release 2.0 is a new layout in release 1.3's footprint, so that it drops into the same place on the chip.
+# The start is release 1.3 rebuilt from its own commit and held to run padded-words-1's checksums.
 [frozen]
-start = "build/release-1.2/results/6_final.odb"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/release-1.3/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -47,6 +51,14 @@ top = "karpathos_saturate_tb"
 files = ["tb/karpathos_tb_pkg.sv", "tb/axis_checker.sv", "tests/saturate/karpathos_saturate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturate"]
+
+# The back-pressure threshold at the 150 MHz core clock: L = 11 runs with no hold and L = 10 is held near
+# the 864 cycles of a dump. The locked bench's own case keeps the 137.5 MHz figure.
+[[extra_bench]]
+top = "karpathos_backpressure_tb"
+files = ["tb/karpathos_tb_pkg.sv", "tb/axis_checker.sv", "tests/backpressure/karpathos_backpressure_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=backpressure"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,9 +7,9 @@ name = "karpathos_corr_density"
 patience = 8
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/karpathos_corr/padded_words/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/karpathos_corr/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/karpathos_corr/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/karpathos_corr/base/6_final.gds"
 
 [[mode]]
 name = "func"

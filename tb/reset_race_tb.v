@@ -7,9 +7,17 @@ module reset_race_tb;
   reg clk_rd   = 1'b0;
   reg clk_ring = 1'b0;
 
+  // The sweep against clk_core steps by an eighth of its period, cut to
+  // whole ps, which keeps the 0.909 ns steps of the default period.
+  real core_period_ns;
+  real sweep_step_ns;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.2727;
+    sweep_step_ns = $floor(core_period_ns * 125.0) / 1000.0;
+    $display("clk_core period %0.4f ns, sweep step %0.3f ns", core_period_ns, sweep_step_ns);
     #1.37;
-    forever #3.636 clk_core = ~clk_core;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
@@ -234,7 +242,7 @@ module reset_race_tb;
       ring_access(8'h00, 8'h42, 32'h0);
       closes_before = reply_data[31:16];
       @(posedge clk_core);
-      #(0.909 * step);
+      #(sweep_step_ns * step);
       rst_ring_n = 1'b0;
       #400.0;
       rst_ring_n = 1'b1;
@@ -244,7 +252,7 @@ module reset_race_tb;
       ring_access(8'h00, 8'h42, 32'h0);
       if (reply_data[31:16] !== closes_before + 1 || reply_data[1] !== 1'b0)
         complain("integration of L = 1 not closed after rst_ring_n against clk_core");
-      $display("rst_ring_n %0.2f ns after a clk_core edge: STATUS %h", 0.909 * step, reply_data);
+      $display("rst_ring_n %0.2f ns after a clk_core edge: STATUS %h", sweep_step_ns * step, reply_data);
       ring_access(8'h01, 8'h41, 32'h1);
     end
 

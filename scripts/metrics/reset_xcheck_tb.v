@@ -7,9 +7,13 @@ module reset_xcheck_tb;
   reg clk_rd   = 1'b0;
   reg clk_ring = 1'b0;
 
+  real core_period_ns;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.2727;
+    $display("clk_core period %0.4f ns", core_period_ns);
     #1.37;
-    forever #3.63635 clk_core = ~clk_core;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
   initial begin

@@ -637,6 +637,7 @@ module karpathos_saturate_tb;
   initial begin : run
     void'($value$plusargs("test=%s", test_name));
     #0.002;
+    note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period_ns));
     if (test_name == "saturate") run_saturate();
     else fail($sformatf("unknown test %s", test_name));
     verdict();

@@ -831,6 +831,7 @@ module karpathos_wake_tb;
   initial begin : run
     void'($value$plusargs("test=%s", test_name));
     #0.002;
+    note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period_ns));
     if (seed != 0) source.seed(seed);
     case (test_name)
       "first_frame":     test_first_frame();
