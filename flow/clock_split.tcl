@@ -5,6 +5,13 @@ set block [ord::get_db_block]
 # stays as built. A leaf whose registers lie on both sides of an SRAM row reaches the far ones through the column gap
 # (0.2 pF, 180 ps of clock slew at the typical corner on bank 5). The far registers get a buffer of
 # their own, of the leaf's size and on the leaf's input, placed at their centre.
+#
+# LONG LEAVES
+# A leaf can also reach registers that placement drew far from the rest of their domain, such as a reset
+# synchronizer beside the logic that it feeds. On release 1.3 one clk_rd leaf ran 750 um west to three such
+# registers and gave them 146 ps of clock slew at the typical corner. Registers over split_reach from the
+# leaf buffer get a buffer of their own in the same way.
+set split_reach [expr {300.0 * [$block getDbUnitsPerMicron]}]
 set split_rows {}
 set array_west ""
 foreach inst [$block getInsts] {
@@ -41,6 +48,7 @@ foreach net [$block getNets] {
   lassign [$leaf getLocation] lx ly
   set home [split_side $ly $split_rows]
   set far {}
+  set long {}
   foreach iterm $loads {
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
@@ -49,9 +57,17 @@ foreach net [$block getNets] {
     }
     lassign [$iterm getAvgXY] found x y
     if {[split_side $y $split_rows] != $home} { lappend far [list $iterm $x $y] }
+    if {abs($x - $lx) + abs($y - $ly) > $split_reach} { lappend long [list $iterm $x $y] }
   }
-  if {![llength $far] || [llength $far] == [llength $loads]} continue
-  if {min($lx, [tcl::mathfunc::min {*}[lmap item $far { lindex $item 1 }]]) < $array_west} continue
+  if {[llength $far] && [llength $far] < [llength $loads]
+      && min($lx, [tcl::mathfunc::min {*}[lmap item $far { lindex $item 1 }]]) >= $array_west} {
+    set reason "across an SRAM row"
+  } elseif {[llength $long] && [llength $long] < [llength $loads]} {
+    set far $long
+    set reason "over [expr {round($split_reach / [$block getDbUnitsPerMicron])}] um away"
+  } else {
+    continue
+  }
   if {$siblings >= 8} {
     # With no room for a twin on the leaf's input, the far registers' buffer hangs one level higher, on
     # the input of the leaf's parent. It saves that stage, which the longer wire to it partly takes back,
@@ -68,7 +84,7 @@ foreach net [$block getNets] {
       if {[$iterm isInputSignal]} { incr siblings }
     }
     if {$siblings >= 8} {
-      puts "clock_split: [$net getName] crosses an SRAM row, but the nets above it already drive 8 loads"
+      puts "clock_split: [$net getName] has loads $reason, but the nets above it already drive 8 loads"
       continue
     }
   }
@@ -87,7 +103,7 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $output
   }
-  puts "clock_split: [$net getName], [llength $far] of [llength $loads] loads across an SRAM row moved to [$buffer getName]"
+  puts "clock_split: [$net getName], [llength $far] of [llength $loads] loads $reason moved to [$buffer getName]"
   incr splits
 }
-puts "clock_split: $splits leaves split at an SRAM row"
+puts "clock_split: $splits leaves split"

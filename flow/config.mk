@@ -83,6 +83,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# At 6.6667 ns the trial layout (run record trial-2.0) reached global route 0.13 ns short on a lane product
+# and on the dropped-word count, where repair had stopped at zero slack after the tree. Repair aims
+# 0.1 ns past zero so that global routing starts with margin.
+export SETUP_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

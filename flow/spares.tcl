@@ -19,7 +19,7 @@ set tie_fanout 8
 
 # GRID
 set pitch_rows 38
-set pitch_sites 560
+set pitch_sites 480
 
 # Control units that get a cluster of their own at the centre of their flip-flops. The bank control is
 # taken per channel and per SRAM column.

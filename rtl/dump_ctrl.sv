@@ -48,6 +48,7 @@ module dump_ctrl
   logic        finish;
   logic [9:0]  drop_amount;
   logic [16:0] drop_sum;
+  logic        drop_taken;
   logic [1:0]  buffer_clock;
   logic        queue_clock;
   logic        queue_enable;
@@ -250,18 +251,21 @@ module dump_ctrl
   assign dump_valid = queue_valid[0] & !rd_in_reset;
 
   // DROPPED WORDS
-  // A dump cut by the readout reset loses the words that the FIFO has not taken
-  assign drop_amount = abort ? 10'(DUMP_WORDS) - accepted
-                     : (swap && rd_in_reset) ? 10'(DUMP_WORDS) : 10'd0;
+  // A dump cut by the readout reset loses the words that the FIFO has not taken. The sum comes from
+  // registers alone and the swap, which arrives late through the dump arbitration, only selects it.
+  assign drop_amount = abort ? 10'(DUMP_WORDS) - accepted : 10'(DUMP_WORDS);
   assign drop_sum    = {1'b0, dropped_words} + {7'd0, drop_amount};
+  assign drop_taken  = abort | (swap & rd_in_reset);
 
   always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       dropped_words <= '0;
-    end else if (drop_sum[16]) begin
-      dropped_words <= 16'hffff;
-    end else begin
-      dropped_words <= drop_sum[15:0];
+    end else if (drop_taken) begin
+      if (drop_sum[16]) begin
+        dropped_words <= 16'hffff;
+      end else begin
+        dropped_words <= drop_sum[15:0];
+      end
     end
   end
 
