@@ -350,12 +350,13 @@ latency-plant:
 	scripts/lockstep/planted_delay
 
 # Each unit whose clock gating changed in release 1.1, proved against release 1.0 from the git history, with
-# the gates taken as enables, and stream_out of release 1.3 against release 1.2 and alone. The planted faults
+# the gates taken as enables, stream_out of release 1.3 against release 1.2 and alone, and dump_ctrl of release
+# 2.0 against release 1.3. The planted faults
 # must each be found.
 equiv-units:
 	scripts/equiv/run
 	! scripts/equiv/run --planted > build/equiv/planted.log 2>&1
-	grep 'planted faults found with a counterexample: 15 of 15' build/equiv/planted.log
+	grep 'planted faults found with a counterexample: 16 of 16' build/equiv/planted.log
 
 # Mutants and coverage repeat the bench many times, so they get their own folder
 mutants:
