@@ -351,8 +351,7 @@ latency-plant:
 
 # Each unit whose clock gating changed in release 1.1, proved against release 1.0 from the git history, with
 # the gates taken as enables, stream_out of release 1.3 against release 1.2 and alone, and dump_ctrl of release
-# 2.0 against release 1.3. The planted faults
-# must each be found.
+# 2.0 against release 1.3. The planted faults must each be found.
 equiv-units:
 	scripts/equiv/run
 	! scripts/equiv/run --planted > build/equiv/planted.log 2>&1
