@@ -373,19 +373,23 @@ A_BM has the same tables as A_DIN. It is tied high, so no register launches
 into it and its checks see no path. For the launching registers we take
 sg13g2_sdfrbpq_1, the scan flop that replaces each flop. Its clock to output
 is 0.37 ns at the slow corner and 0.17 ns at the fast corner, and its setup
-at the slow corner is 0.34 ns. Below, T = 7.2727 ns and the setup
-uncertainty is 0.2182 ns. All slacks in this section rest on the macro's
-Liberty and are estimates.
+at the slow corner is 0.34 ns. Below, T = 6.6667 ns and the setup
+uncertainty is 0.2000 ns, the figures of release 2.0. All slacks in this
+section rest on the macro's Liberty and are estimates.
 
 The read path runs from B_CLK to the read-data register. With 5.5 ns of
 access, which covers the table up to a clock slew of 0.35 ns and 64 fF:
 
 .. code-block:: text
 
-   slack = T + 0.8 - 0.2182 - 5.5 x 1.05 - 0.3          = 1.78 ns
-   with the scan flop's setup, 0.34 + 0.05 wire         = 1.69 ns
+   slack = T + 0.8 - 0.2000 - 5.5 x 1.05 - 0.3          = 1.19 ns
+   with the scan flop's setup, 0.34 + 0.05 wire         = 1.10 ns
    with 5% derate on the clock branches past their common point,
-   0.05 x (0.9 + 1.7)                                   = 1.56 ns (estimate)
+   0.05 x (0.9 + 1.7)                                   = 0.97 ns (estimate)
+
+Without the offset the read path would keep about 0.17 ns at 150 MHz. At
+137.5 MHz (T = 7.2727 ns, 0.2182 ns of uncertainty) the same lines gave
+1.56 ns.
 
 The add-to-write path runs from the read-data register through the 16-bit
 add and the first-frame select to A_DIN. A ripple carry at the slow corner
@@ -395,9 +399,16 @@ for the select and 0.2 ns of wire:
 .. code-block:: text
 
    arrival  = 1.05 x (0.37 + 2.3 + 0.2 + 0.2)           = 3.22 ns
-   required = T - 0.8 - 0.2182 + 0.84 - 0.13            = 6.96 ns
-   slack                                                = 3.7 ns (estimate)
-   slack with the macro's setup taken as 0              = 2.9 ns
+   required = T - 0.8 - 0.2000 + 0.84 - 0.13            = 6.38 ns
+   slack                                                = 3.2 ns (estimate)
+   slack with the macro's setup taken as 0              = 2.3 ns
+
+The mapped path is longer than this estimate. On the trial layout of
+release 2.0 (run record trial-2.0) it starts at the first-frame flag,
+takes 22 cell stages and kept +0.335 ns at global route, against +1.329 ns
+for the read path. Moving the offset toward zero would trade read slack for
+add slack one for one and give every input hold check of the macros the
+same amount less, so the plan of -0.8 ns stands at 150 MHz.
 
 Hold at the macro's inputs counts from the early SRAM clock. The derate on
 the clock branches past their common point costs 0.13 ns at the slow corner
