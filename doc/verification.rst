@@ -18,6 +18,12 @@ is low the bench drives random bytes on ``ring_in_data``, except in
 ``test=workload`` and ``test=idle``, whose activity the power ratio is
 taken from. There the ring is quiet and its data lines hold.
 
+The core period is a plusarg (``+period_ns``, 7.2727 ns by default), and
+every run prints it. Sign-off appends ``+period_ns`` of the first clock of
+``design.json`` to every run, and the bench takes the first value given.
+In release 2.0 every run but ``test=backpressure`` is at 6.6667 ns (see
+"Release 2.0 at 150 MHz").
+
 ==============================  ================================================================
 run                             what it covers
 ==============================  ================================================================
@@ -48,7 +54,7 @@ run                             what it covers
                                 and in core reset (C5), truncated packets, other nodes, a status
                                 read behind one for another node at three clock phases
 ``test=backpressure``           random m_axis_tready, three integrations after a long idle
-                                spell (R3), L = 10 against L = 9 (R6)
+                                spell (R3), L = 10 against L = 9 (R6), at 7.2727 ns
 ``test=limits``                 L = 1 and 256, phase wrap both ways, full-scale samples, a
                                 channel with no frames, every phase carrying into its top byte
 ``test=random,seed=1``          random frames, channels, errors, gaps, back-pressure, commits,
@@ -144,8 +150,10 @@ the span to its end, so every cycle of the source and the destination
 clock receives one step. Words leave ``m_axis`` at one per ``clk_rd``
 cycle, so the 100 ns of the ``fifo`` span hold the whole way of a word
 into the FIFO, out on ``m_axis`` and its read pointer back. The step
-counts come from ``test=reset_sweep`` in the sign-off run given under
-results.
+counts are those of ``test=reset_sweep`` in the release 1.x sign-off run
+given under results, measured at 7.2727 ns. The four crossing parts step
+on every ``clk_core`` edge, so they take more steps at 6.6667 ns. Release
+2.0's counts are in the run record of release 2.0.
 
 Each reset is held for its minimum length. After ``rst_ring_n`` the bench
 starts a ``CONTROL`` read whose first byte meets the third ``clk_ring``
@@ -191,9 +199,11 @@ drives the reply's CMD byte, 8 cycles after the CMD byte arrived, which is
 the latest moment the node can have executed the write. After
 ``rst_core_n`` with a beat waiting, the count runs to the rise of
 ``s_axis_tready``, and so includes the crossing and the register of
-``s_axis_tready``. It must be 8 or less. At all eight phases (the first
-``clk_core`` edge came 0.4 to 5.9 ns after the executing edge) it took 5
-cycles (``FIGURE commit_cycles 5``, ``test=reset_sweep``).
+``s_axis_tready``. It must be 8 or less. In the release 1.x sign-off run
+given under results, measured at 7.2727 ns, it took 5 cycles at all eight
+phases (``FIGURE commit_cycles 5``), with the first ``clk_core`` edge 0.4
+to 5.9 ns after the executing edge. Release 2.0's figure is in the run
+record of release 2.0.
 
 Status read behind another node's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,8 +212,9 @@ Status read behind another node's
 ahead of one for this node, drops a frame between the two ``ADDR`` bytes,
 and expects ``FRAMES`` to count it. The check runs three times: at the
 bench's starting phase, and after one high phase of ``clk_ring`` is
-stretched by 2.43 ns and then by 4.87 ns, which moves its edges by about a
-third and two thirds of a ``clk_core`` period.
+stretched by 2.43 ns and then by 4.87 ns. At 7.2727 ns this moves its
+edges by about a third and two thirds of a ``clk_core`` period, and at
+6.6667 ns by 0.36 and 0.73 of a period.
 
 Gate-level reset race
 ---------------------
@@ -225,6 +236,13 @@ which Icarus does not support. The bench also checks that
 ``s_axis_tready`` follows ``clk_core`` with a delay, so a run in which the
 SDF did not take effect fails.
 
+The script takes the ``clk_core`` period from the first clock of
+``design.json``, prints it and passes it to the bench as ``+period_ns``.
+The bench prints the period that it runs at, and a corner fails when that
+is another one. This was seen once, on a copy of the bench that ignored
+the plusarg (``corner typ: RACE FAIL, the bench ran at clk_core 7.2727 ns,
+not 6.6667 ns``).
+
 The bench drives its inputs 3.5 ns after a ``clk_core`` edge and 5 ns after
 a ``clk_ring`` edge. The port budgets count from each clock's mean arrival
 at its registers, which is 2.3 ns after the port at slow, so an input that
@@ -245,15 +263,15 @@ that way.
      - a ``PHASE`` write that the node executes after the assertion is
        done and not refused, reads back, and ``CONTROL`` shows neither
        ``PENDING`` nor ``REFUSED``
-   * - ``rst_ring_n`` moved across one ``clk_core`` period in steps of
-       0.91 ns
+   * - ``rst_ring_n`` moved across one ``clk_core`` period in steps of an
+       eighth of it (0.909 ns at 7.2727 ns, 0.833 ns at 6.6667 ns)
      - 8
      - an uncommitted ``LENGTH`` of 6 is not taken, so four frames at
        L = 1 close the integration
 
 On the netlists of runs route-6 (release 1.0), route-8 (release 1.1),
 route-9 (release 1.2) and padded-words-1 (release 1.3) all three corners
-pass (``RACE PASS``, 78 us simulated at each corner):
+pass at 7.2727 ns (``RACE PASS``, 78 us simulated at each corner):
 
 ======  ===========  ===========  ===========  ==============  ======
 corner  route-6      route-8      route-9      padded-words-1  result
@@ -271,7 +289,8 @@ delay path from their second input (413 at each corner, 412 on
 padded-words-1, whose used spare has its inputs on signal nets). The script counts
 those and fails a corner on any other delay path that the SDF cannot give.
 That rule was seen to fail once, on a copy of the typical SDF with one
-instance renamed.
+instance renamed. The results of release 2.0 on its own layout are in the
+run record of release 2.0.
 
 Both checks fail on an RTL copy without the mask in question, with the
 bench's present input timing (see below). The run is not part of
@@ -281,7 +300,8 @@ Planted faults
 --------------
 
 Each new check was run once against a copy of the RTL with one small
-fault, outside the repository. The copies are not kept.
+fault, outside the repository. The copies are not kept. These runs were
+made at the 7.2727 ns period of releases 1.x.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +393,7 @@ Lockstep against a release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make lockstep`` (``scripts/lockstep/run``) reads the RTL of a release
-from the git history, release 1.2 (commit 5e05517) unless another commit
+from the git history, release 1.3 (commit 3c0fad3) unless another commit
 is given, renames its modules and builds it with Verilator beside the
 working RTL. Both get the same inputs on all three clocks and resets, and
 every output bit is compared at the falling edge of its clock in every
@@ -381,11 +401,13 @@ cycle, valid or not. The traffic is random:
 good, short, long and mislabelled frames, ring writes, commits, restarts
 and status reads, packets for other nodes, ``m_axis_tready`` stalls,
 resets of each domain at random times, and idle spells of 1,500 to
-20,000 cycles, with clock periods moved by up to 2.5% and random phases.
+20,000 cycles, with each clock period moved by up to 2.5% per seed and
+random phases. The nominal ``clk_core`` period comes from the first clock
+of ``design.json`` and is printed.
 Every variable starts from a random value, so the two designs must agree
 once reset has acted. It needs a clone that holds the release's commit.
-Every row of the table below except the third was run against release
-1.0 (commit 064087d).
+The table below was run at a nominal ``clk_core`` of 7.2727 ns, and every
+row except the third against release 1.0 (commit 064087d).
 
 =====================================================  ===================================
 design                                                 result
@@ -513,7 +535,8 @@ Saturation bench
 ``tests/saturate/karpathos_saturate_tb.sv`` is an extra bench of the
 sign-off configuration. Sign-off runs extra benches on the RTL alone, under
 its coverage and mutants, so ``make gatesim-extra``
-(``scripts/gatesim_extra``) runs it on the synthesized and final netlists,
+(``scripts/gatesim_extra``) runs it on the synthesized and final netlists
+at the ``clk_core`` period of ``design.json``,
 with cells from Liberty and no delays, from all ones and from three random
 starts, as sign-off does with the released bench. It works through the ports alone. The settings stay at their reset
 values (L = 1), and each channel gets one frame of a constant sample, so
@@ -538,8 +561,8 @@ a last cut of 475 words                    475, ``DROPPED_WORDS`` 0
 ``WORDS``, ``FRAMES`` and ``STATUS`` are read 16 times in all, each against
 exact values, eight of them on the way up (9,184 to 65,436). One dropped
 frame goes into every integration read, so ``DROPPED_FRAMES`` shows that
-each core reset cleared it. The run simulates 739 us and takes about 1.4 s
-under Verilator, so with the released bench (22 s) and the wake-up bench
+each core reset cleared it. At 7.2727 ns the run simulates 739 us and
+takes about 1.4 s under Verilator, so with the released bench (22 s) and the wake-up bench
 (2.2 s) the bench runs stay within their 40 s. On release 1.2's
 ``stream_out`` it fails with ``BENCH FAIL 713646.1 ns: ring reply (CMD 00
 ADDR 44): PADDED_WORDS is 573, expected 65535``. It also fails on four
@@ -567,8 +590,9 @@ and holds 65535. Each fails on a planted fault (15 of 15 found).
 Lockstep against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make lockstep`` now runs against release 1.2 (commit 5e05517) and also
-compares ``padded_gray`` in every ``clk_rd`` cycle. All 12 seeds pass. The
+For release 1.3, ``make lockstep`` ran against release 1.2 (commit
+5e05517) at a nominal 7.2727 ns, and it also compares ``padded_gray`` in
+every ``clk_rd`` cycle. All 12 seeds passed. The
 random traffic reaches at most 1,247 padded words (seed 5), about 2% of the
 saturation count, so it shows only that nothing else changed.
 
@@ -580,8 +604,112 @@ The release is a metal-only change of release 1.2's database, and sign-off's
 of release 1.3 and with the RTL itself. The derivation is in run record
 padded-words-1.
 
+Release 2.0 at 150 MHz
+----------------------
+
+Release 2.0 runs ``clk_core`` at 6.6667 ns (150 MHz) in place of
+7.2727 ns. ``clk_rd`` (10 ns) and ``clk_ring`` (50 ns) are unchanged. The
+RTL changes in ``dump_ctrl`` alone. The dropped-word sum is now formed
+from registers alone, and the swap, which arrives late, only selects
+whether it is loaded (run record trial-2.0). The registers and cycles are
+the same.
+
+Core period
+~~~~~~~~~~~
+
+Every timed or clock-ratio run takes the core period from the first clock
+of ``design.json`` and prints it:
+
+- the gate-level reset race, whose ``rst_ring_n`` sweep steps by an eighth
+  of the period
+- the reset X-check
+- the gate-level runs of the extra benches (``scripts/gatesim_extra``)
+- the wake-up, saturation and back-pressure benches, to which sign-off
+  appends ``+period_ns`` of the first clock
+- the power ratio
+- ``make lockstep`` and ``make latency-plant``
+
+The reset race and the reset X-check fail when their bench reports another
+period. Each was seen to fail once, on a copy of its bench that ignored
+the plusarg:
+
+.. code-block:: text
+
+   corner typ: RACE FAIL, the bench ran at clk_core 7.2727 ns, not 6.6667 ns
+   FAIL reset check rtl: the bench ran at clk_core 7.2727 ns, not 6.6667 ns
+
+Locked bench
+~~~~~~~~~~~~
+
+The released bench is locked. Every run is at ``+period_ns=6.6667`` except
+``test=backpressure``, which keeps the 137.5 MHz threshold (L = 10 with no
+hold) and runs at ``+period_ns=7.2727``, which its entry names ahead of
+the period that sign-off appends. At 6.6667 ns it fails as finding S1 of
+*Karpathos-CORR design review* predicts (see "Misses").
+
+Back-pressure bench
+~~~~~~~~~~~~~~~~~~~
+
+``tests/backpressure/karpathos_backpressure_tb.sv`` is an extra bench of
+the sign-off configuration and checks the threshold at 150 MHz, where a
+dump takes 864 ``clk_core`` cycles. An integration runs free from L = 11
+and is held by the dumps at L = 10. The bench runs L = 11 and then L = 10,
+seven integrations each at full input rate with ``m_axis_tready`` high,
+and takes the mean interval over the last four.
+
+=======  ==========================================  ==============================
+length   check                                       result at 6.6667 ns
+=======  ==========================================  ==============================
+L = 11   mean 864 +- 0.1 cycles, longest input wait  864.00 cycles, longest wait 4
+         at most 7 cycles
+L = 10   mean 864 +- 1 cycle, longest input wait     864.00 cycles, longest wait 82
+         above 7 cycles
+=======  ==========================================  ==============================
+
+The bench passes at 6.6667 ns (``BENCH PASS``). At 7.2727 ns L = 10 runs
+free, and it fails with ``BENCH FAIL 162142.8 ns: L = 10 takes 792.00
+cycles per integration, the dumps should hold it at 864``. ``make
+backpressure-fails`` runs it at 7.2727 ns and requires that failure. It is
+part of CI.
+
+Lockstep and latency plant
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lockstep`` runs against release 1.3 (commit 3c0fad3), with both
+designs on the same clocks and the nominal ``clk_core`` of 6.6667 ns
+spread by up to 2.5% per seed. All 12 seeds of 250,000 cycles pass
+(``LOCKSTEP PASS``) with the ``dump_ctrl`` change in the working RTL.
+``make latency-plant`` at 6.6667 ns catches the planted one-cycle delay
+(``PLANTED DELAY CAUGHT at clk_core 6.6667 ns``) with the same cycle
+figures as at 7.2 ns (``direct`` 18 and 34, ``close`` 19 and 35, see
+"Misses").
+
+Unit proof of ``dump_ctrl``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-units`` proves ``dump_ctrl`` of release 2.0 equal to that of
+release 1.3 in one step from every state that both share, on all 7
+outputs and all 18 registers (smtbmc with z3, proved in 1 s). A copy that
+takes the swap without ``rd_in_reset`` fails it. The script also checks
+that releases 1.2 and 1.3 differ in ``stream_out`` alone, and release 1.3
+and the working tree in ``dump_ctrl`` alone. The target now runs 16 proofs
+and finds 16 of 16 planted faults.
+
+Later runs
+~~~~~~~~~~
+
+The reset race on the release 2.0 layout, the gate-level runs of the extra
+benches on its netlists, the power ratio at 150 MHz, and coverage and
+mutants of the bench at 2.0 come from later runs. Their results are in the
+run record of release 2.0. Where this document gives figures of these,
+they are those of releases 1.x, measured at 7.2727 ns.
+
 Results
 -------
+
+Sign-off's bench check of release 2.0 passes 17 of 17 items at 6.6667 ns,
+with ``frame_cycles`` 18 and ``dump_slots`` 72. The rest of this section
+gives the figures of releases 1.x, measured at 7.2727 ns.
 
 The figures come from ``signoff run signoff/karpathos_corr.toml --only
 lock,design,bench`` and ``--only mutants,coverage`` on the RTL of commit
@@ -717,7 +845,20 @@ the token window.
 
 The script runs the first three rows and prints ``PLANTED DELAY CAUGHT``
 only if the working RTL passes both cases and the planted copy fails the
-assertion. The last two rows were run once outside the script.
+assertion. The last two rows were run once outside the script. The
+table's runs had ``clk_core`` at 7.2 ns. The script now takes the period
+from ``design.json`` (see "Release 2.0 at 150 MHz").
+
+``test=backpressure`` of the locked bench fails at 6.6667 ns, as finding
+S1 predicts, because L = 10 is held by the dumps at 150 MHz (L = 9 took
+862.0 cycles):
+
+.. code-block:: text
+
+   BENCH FAIL 248819.8 ns: L = 10 takes 862.2 cycles per integration, 792 expected with no hold
+
+The run keeps its 137.5 MHz figure and stays in at 7.2727 ns. The
+back-pressure bench checks the threshold at 150 MHz.
 
 Known weaknesses
 ----------------
@@ -804,3 +945,10 @@ Known weaknesses
   seed changes data and clock phases but not the gap schedule.
 - Ten planted enable faults pass both new checks. The reasons above are
   reasoning only.
+- At L = 11 a hold of 1 or 2 cycles that falls exactly on a dump slot
+  could escape both checks of the back-pressure bench. This is reasoning
+  and was not tested.
+- The ``dump_ctrl`` proof of release 2.0 starts from every state that both
+  copies share, some of which may be unreachable. That is stronger than
+  needed. Its clock gates are taken as enables, and the composition
+  through ``corr_core`` was not proved.
