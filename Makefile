@@ -24,7 +24,7 @@ RELEASE_13 := build/release-1.3
 RELEASE_13_RESULTS := $(RELEASE_13)/results
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) gatesim-extra gatesim-extra-fails backpressure-fails base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -82,15 +82,15 @@ check-footprint-fails: $(FINAL)/6_final.odb $(RELEASE_13_RESULTS)/6_final.odb
 	@echo "the frozen check rejects the copy with m_axis_tlast moved, as it must"
 
 # GATE-LEVEL RUNS OF THE EXTRA BENCHES
-# Sign-off simulates extra benches on the RTL alone, so the saturation bench is run here on the synthesized
-# and final netlists, and must fail on release 1.2's final netlist, which wraps.
+# Sign-off simulates extra benches on the RTL alone, so every extra bench is run here on the synthesized and
+# final netlists. The saturation bench must fail on release 1.2's final netlist, which wraps.
 gatesim-extra: $(FINAL)/6_final.v $(FINAL)/1_2_yosys.v
 	scripts/gatesim_extra $(FINAL)/1_2_yosys.v
 	scripts/gatesim_extra $(FINAL)/6_final.v
 
 gatesim-extra-fails: $(BASE_RESULTS)/6_final.v
 	@mkdir -p build/gatesim_extra
-	! scripts/gatesim_extra $(BASE_RESULTS)/6_final.v --work build/gatesim_extra/release-1.2 \
+	! scripts/gatesim_extra $(BASE_RESULTS)/6_final.v --top karpathos_saturate_tb --work build/gatesim_extra/release-1.2 \
 	  > build/gatesim_extra/release-1.2.log 2>&1
 	grep -q 'PADDED_WORDS is 573, expected 65535' build/gatesim_extra/release-1.2.log
 	@echo "the saturation bench fails on release 1.2's final netlist, as it must"
@@ -329,6 +329,16 @@ metrics:
 	done; \
 	if [ -n "$$failed" ]; then echo "Measurements missed:$$failed"; exit 1; fi; \
 	echo "Measurements met: $(METRIC_STEPS)"
+
+# Setup paths of the final layout by unit and class, with the port paths into every gate enable, at the slow
+# corner with sign-off's capacitance scaling
+timing-classes: $(FINAL)/6_final.odb
+	@mkdir -p $(METRICS)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(FINAL)/6_final.spef > $(METRICS)/6_final_slow.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(METRICS)/6_final_slow.spef
+	CLASSES_ODB=$(FINAL)/6_final.odb CLASSES_SPEF=$(METRICS)/6_final_slow.spef CLASSES_OUT=$(METRICS)/timing_classes.csv \
+	  $(OPENROAD) -threads 4 scripts/timing_classes.tcl > $(METRICS)/timing_classes.log 2>&1
+	grep -v '^\[' $(METRICS)/timing_classes.log | tail -3
 
 # A timed gate-level run of the final netlist, with the reset edges moved across a clock period
 reset-race: $(FINAL)/6_final.odb

@@ -1,6 +1,7 @@
 # Setup paths of a placed or globally routed database at the slow corner, grouped by unit and class.
-# CLASSES_ODB names the database, CLASSES_OUT the table (CSV). With CLASSES_GRT=1 the wires are those of
-# the global route stored in the database, else placement estimates.
+# CLASSES_ODB names the database, CLASSES_OUT the table (CSV). CLASSES_SPEF gives extracted parasitics of the
+# slow corner; else with CLASSES_GRT=1 the wires are those of the global route stored in the database, and
+# otherwise placement estimates.
 define_corners slow fast
 set lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -18,7 +19,9 @@ if {[info exists ::env(CLASSES_SDC)]} {
   read_sdc $project/constraints/func.sdc
 }
 source $project/flow/rc_estimates.tcl
-if {[info exists ::env(CLASSES_GRT)] && $::env(CLASSES_GRT)} {
+if {[info exists ::env(CLASSES_SPEF)]} {
+  read_spef -corner slow $::env(CLASSES_SPEF)
+} elseif {[info exists ::env(CLASSES_GRT)] && $::env(CLASSES_GRT)} {
   set ::env(MIN_ROUTING_LAYER) Metal2
   set ::env(MAX_ROUTING_LAYER) Metal5
   source $project/flow/fastroute.tcl

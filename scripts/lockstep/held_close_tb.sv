@@ -8,11 +8,8 @@ module held_close_tb;
 
   // RUN SETTINGS
   // +case=direct puts frame B straight behind frame A, +case=close puts a restart's close token between.
-  string run_case = "direct";
-
-  initial begin
-    void'($value$plusargs("case=%s", run_case));
-  end
+  string run_case  = "direct";
+  real   period_ns = 7.2;         // clk_core period
 
   // CORE
   logic        clk           = 1'b0;
@@ -28,7 +25,12 @@ module held_close_tb;
   logic [31:0] dump_data;
   logic        dump_valid;
 
-  always #3.6 clk = ~clk;
+  initial begin
+    void'($value$plusargs("case=%s", run_case));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("HELD CLOSE %s: clock period %0.4f ns", run_case, period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   corr_core u_core (
     .clk                     (clk),

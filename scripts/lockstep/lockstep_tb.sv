@@ -6,6 +6,7 @@ module lockstep_tb;
   // RUN SETTINGS
   int     seed       = 1;
   longint run_cycles = 250000;    // clk_core cycles
+  real    period_ns  = 7.2727;    // nominal clk_core period
 
   beat_source clock_random  = new;
   beat_source stream_random = new;
@@ -16,6 +17,7 @@ module lockstep_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("period_ns=%f", period_ns));
     clock_random.seed(seed * 8 + 1);
     stream_random.seed(seed * 8 + 2);
     ring_random.seed(seed * 8 + 3);
@@ -49,7 +51,7 @@ module lockstep_tb;
 
   initial begin
     #0;
-    core_half_ps   = spread_half(3636, 25);
+    core_half_ps   = spread_half(int'(period_ns * 500.0), 25);
     read_half_ps   = spread_half(5000, 25);
     ring_half_ps   = spread_half(25000, 25);
     core_phase_ps  = 4 * clock_random.random_range(50, 2000);
@@ -58,8 +60,8 @@ module lockstep_tb;
     core_period_ns = 2.0 * core_half_ps / 1000.0;
     read_period_ns = 2.0 * read_half_ps / 1000.0;
     ring_period_ns = 2.0 * ring_half_ps / 1000.0;
-    $display("LOCKSTEP seed %0d: clk_core %0.3f ns, clk_rd %0.3f ns, clk_ring %0.3f ns, first edges at %0d, %0d, %0d ps",
-             seed, core_period_ns, read_period_ns, ring_period_ns, core_phase_ps, read_phase_ps, ring_phase_ps);
+    $display("LOCKSTEP seed %0d: clk_core %0.3f ns (nominal %0.4f ns), clk_rd %0.3f ns, clk_ring %0.3f ns, first edges at %0d, %0d, %0d ps",
+             seed, core_period_ns, period_ns, read_period_ns, ring_period_ns, core_phase_ps, read_phase_ps, ring_phase_ps);
     fork
       begin
         #(core_phase_ps / 1000.0);

@@ -102,13 +102,19 @@ module karpathos_backpressure_tb;
   );
 
   // PROTOCOL CHECKERS
+  // In a netlist from a random start, a register whose reset net starts low sees no falling edge and keeps
+  // its start value until its first clock edge, so the checkers' clocks start once two edges of each clock
+  // have passed in reset.
+  bit     checkers_on = 0;
+  wire    checker_core_clock = clk_core & checkers_on;
+  wire    checker_rd_clock   = clk_rd & checkers_on;
   int     input_errors;
   int     output_errors;
   longint input_transfers;
   longint output_transfers;
 
   axis_checker #(.NAME("s_axis"), .WIDTH(34), .PACKET_WORDS(0), .DUT_IS_MASTER(1'b0)) input_checker (
-    .clk       (clk_core),
+    .clk       (checker_core_clock),
     .rst_n     (rst_core_n),
     .tvalid    (s_axis_tvalid),
     .tready    (s_axis_tready),
@@ -119,7 +125,7 @@ module karpathos_backpressure_tb;
   );
 
   axis_checker #(.NAME("m_axis"), .WIDTH(32), .PACKET_WORDS(WORDS_PER_DUMP), .DUT_IS_MASTER(1'b1)) output_checker (
-    .clk       (clk_rd),
+    .clk       (checker_rd_clock),
     .rst_n     (rst_rd_n),
     .tvalid    (m_axis_tvalid),
     .tready    (m_axis_tready),
@@ -394,14 +400,21 @@ module karpathos_backpressure_tb;
     ring_drain();
   endtask
 
-  // Every reset falls before the first clock edge, so that registers with
-  // an asynchronous reset are cleared from any start state.
+  // Every reset is low before the first clock edge. The gate models clear a
+  // register only on a reset edge or on a clock edge in reset, so a register
+  // on a closed gate can keep its start state through the reset.
   task automatic start_up();
+    realtime start;
+    start = $realtime;
     rst_core_n = 1'b0;
     rst_rd_n   = 1'b0;
     rst_ring_n = 1'b0;
     armed      = 1;
-    #499.9;
+    repeat (2) @(posedge clk_rd);
+    repeat (2) @(posedge clk_core);
+    #1.0;
+    checkers_on = 1;
+    #(499.9 - ($realtime - start));
     rst_ring_n = 1'b1;
     #41.0;
     rst_rd_n   = 1'b1;

@@ -90,13 +90,19 @@ module karpathos_wake_tb;
   );
 
   // PROTOCOL CHECKERS
+  // In a netlist from a random start, a register whose reset net starts low sees no falling edge and keeps
+  // its start value until its first clock edge, so the checkers' clocks start once two edges of each clock
+  // have passed in reset.
+  bit     checkers_on = 0;
+  wire    checker_core_clock = clk_core & checkers_on;
+  wire    checker_rd_clock   = clk_rd & checkers_on;
   int     input_errors;
   int     output_errors;
   longint input_transfers;
   longint output_transfers;
 
   axis_checker #(.NAME("s_axis"), .WIDTH(34), .PACKET_WORDS(0), .DUT_IS_MASTER(1'b0)) input_checker (
-    .clk       (clk_core),
+    .clk       (checker_core_clock),
     .rst_n     (rst_core_n),
     .tvalid    (s_axis_tvalid),
     .tready    (s_axis_tready),
@@ -107,7 +113,7 @@ module karpathos_wake_tb;
   );
 
   axis_checker #(.NAME("m_axis"), .WIDTH(32), .PACKET_WORDS(WORDS_PER_DUMP), .DUT_IS_MASTER(1'b1)) output_checker (
-    .clk       (clk_rd),
+    .clk       (checker_rd_clock),
     .rst_n     (rst_rd_n),
     .tvalid    (m_axis_tvalid),
     .tready    (m_axis_tready),
@@ -520,12 +526,18 @@ module karpathos_wake_tb;
 
   // RESETS
   task automatic start_up();
+    realtime start;
+    start = $realtime;
     rst_core_n = 1'b0;
     rst_rd_n   = 1'b0;
     rst_ring_n = 1'b0;
     #1.0;
     armed = 1;
-    #499.0;
+    repeat (2) @(posedge clk_rd);
+    repeat (2) @(posedge clk_core);
+    #1.0;
+    checkers_on = 1;
+    #(500.0 - ($realtime - start));
     rst_ring_n = 1'b1;
     #41.0;
     rst_rd_n   = 1'b1;
