@@ -330,15 +330,22 @@ metrics:
 	if [ -n "$$failed" ]; then echo "Measurements missed:$$failed"; exit 1; fi; \
 	echo "Measurements met: $(METRIC_STEPS)"
 
-# Setup paths of the final layout by unit and class, with the port paths into every gate enable, at the slow
-# corner with sign-off's capacitance scaling
+# Setup paths of the final layout by unit and class, with the crossing and reset-pin bounds and the port paths
+# into every gate enable, in both modes at each corner with sign-off's capacitance scaling
+CLASS_CORNERS := slow:1.12 typ:1 fast:0.88
 timing-classes: $(FINAL)/6_final.odb
 	@mkdir -p $(METRICS)
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(FINAL)/6_final.spef > $(METRICS)/6_final_slow.spef
-	grep -q '^\*C_UNIT 1.12 PF$$' $(METRICS)/6_final_slow.spef
-	CLASSES_ODB=$(FINAL)/6_final.odb CLASSES_SPEF=$(METRICS)/6_final_slow.spef CLASSES_OUT=$(METRICS)/timing_classes.csv \
-	  $(OPENROAD) -threads 4 scripts/timing_classes.tcl > $(METRICS)/timing_classes.log 2>&1
-	grep -v '^\[' $(METRICS)/timing_classes.log | tail -3
+	for view in $(CLASS_CORNERS); do \
+	  corner=$${view%%:*}; scale=$${view#*:}; \
+	  sed "1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(FINAL)/6_final.spef > $(METRICS)/6_final_$$corner.spef; \
+	  grep -q "^\*C_UNIT $$scale PF$$" $(METRICS)/6_final_$$corner.spef || exit 1; \
+	  for mode in func shift; do \
+	    CLASSES_ODB=$(FINAL)/6_final.odb CLASSES_SPEF=$(METRICS)/6_final_$$corner.spef CLASSES_CORNER=$$corner \
+	      CLASSES_SDC=constraints/$$mode.sdc CLASSES_OUT=$(METRICS)/timing_classes_$${mode}_$$corner.csv \
+	      $(OPENROAD) -threads 4 scripts/timing_classes.tcl > $(METRICS)/timing_classes_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    echo "$$mode $$corner: $$(grep -v '^\[' $(METRICS)/timing_classes_$${mode}_$$corner.log | tail -1)"; \
+	  done; \
+	done
 
 # A timed gate-level run of the final netlist, with the reset edges moved across a clock period
 reset-race: $(FINAL)/6_final.odb

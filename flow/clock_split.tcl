@@ -28,64 +28,35 @@ proc split_side {y rows} {
   return $side
 }
 
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {$driver eq "" || [llength $loads] < 2} continue
+# A twin of a net's driving buffer, on the same input net and placed at the centre of the loads that it
+# takes over. Where the input net already drives 8 loads, the twin hangs one level higher, on the input of
+# the driver's parent. It saves that stage, which the longer wire to it partly takes back, so those loads
+# move a little earlier rather than later.
+proc twin_buffer {net driver far reason} {
+  global splits
+  set block [ord::get_db_block]
   set leaf [$driver getInst]
-  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
   set input [[$leaf findITerm A] getNet]
-  if {$input eq "NULL"} continue
+  if {$input eq "NULL"} { return "" }
   set siblings 0
   foreach iterm [$input getITerms] {
     if {[$iterm isInputSignal]} { incr siblings }
   }
-  lassign [$leaf getLocation] lx ly
-  set home [split_side $ly $split_rows]
-  set far {}
-  set long {}
-  foreach iterm $loads {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-      set far {}
-      break
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {[split_side $y $split_rows] != $home} { lappend far [list $iterm $x $y] }
-    if {abs($x - $lx) + abs($y - $ly) > $split_reach} { lappend long [list $iterm $x $y] }
-  }
-  if {[llength $far] && [llength $far] < [llength $loads]
-      && min($lx, [tcl::mathfunc::min {*}[lmap item $far { lindex $item 1 }]]) >= $array_west} {
-    set reason "across an SRAM row"
-  } elseif {[llength $long] && [llength $long] < [llength $loads]} {
-    set far $long
-    set reason "over [expr {round($split_reach / [$block getDbUnitsPerMicron])}] um away"
-  } else {
-    continue
-  }
   if {$siblings >= 8} {
-    # With no room for a twin on the leaf's input, the far registers' buffer hangs one level higher, on
-    # the input of the leaf's parent. It saves that stage, which the longer wire to it partly takes back,
-    # so those registers move a little earlier rather than later.
     set parent ""
     foreach iterm [$input getITerms] {
       if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
     }
-    if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
+    if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} { return "" }
     set input [[$parent findITerm A] getNet]
-    if {$input eq "NULL"} continue
+    if {$input eq "NULL"} { return "" }
     set siblings 0
     foreach iterm [$input getITerms] {
       if {[$iterm isInputSignal]} { incr siblings }
     }
     if {$siblings >= 8} {
       puts "clock_split: [$net getName] has loads $reason, but the nets above it already drive 8 loads"
-      continue
+      return ""
     }
   }
   set xs [lmap item $far { lindex $item 1 }]
@@ -103,7 +74,104 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $output
   }
-  puts "clock_split: [$net getName], [llength $far] of [llength $loads] loads $reason moved to [$buffer getName]"
+  puts "clock_split: [$net getName], [llength $far] loads $reason moved to [$buffer getName]"
   incr splits
+  return $buffer
 }
-puts "clock_split: $splits leaves split"
+
+proc net_ends {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return [list $driver $loads]
+}
+
+set ::splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lassign [net_ends $net] driver loads
+  if {$driver eq "" || [llength $loads] < 2} continue
+  set leaf [$driver getInst]
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+  lassign [$leaf getLocation] lx ly
+  set home [split_side $ly $split_rows]
+  set far {}
+  set long {}
+  set farthest ""
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      set far {}
+      set long {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[split_side $y $split_rows] != $home} { lappend far [list $iterm $x $y] }
+    set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$distance > $split_reach && ($farthest eq "" || $distance > [lindex $farthest 0])} {
+      set farthest [list $distance $x $y]
+    }
+  }
+  # The long registers that go together are those near the farthest one
+  if {$farthest ne "" && [llength $far] == 0} {
+    lassign $farthest distance fx fy
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $fx) + abs($y - $fy) <= $split_reach / 2} { lappend long [list $iterm $x $y] }
+    }
+  }
+  if {[llength $far] && [llength $far] < [llength $loads]
+      && min($lx, [tcl::mathfunc::min {*}[lmap item $far { lindex $item 1 }]]) >= $array_west} {
+    twin_buffer $net $driver $far "across an SRAM row"
+  } elseif {[llength $long] && [llength $long] < [llength $loads]} {
+    twin_buffer $net $driver $long "over [expr {round($split_reach / [$block getDbUnitsPerMicron])}] um away"
+  }
+}
+
+# SLOW CLOCK PINS
+# Register and gate clock pins that the routed tree left over the slew target at the typical corner
+# (flow/clock_slew.tcl, read before this ECO's edits). Where such a pin hangs on a net with other loads,
+# the slow loads of that net, buffers among them, get a twin of the net's driver. On route-10 this
+# was a lane product register on a level-3 net of the lane tree, at 157 ps.
+if {[info exists ::clock_slew_list]} {
+  set slow [dict create]
+  set clock_pins [dict create]
+  set channel [open $::clock_slew_list]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line " "] net_name inst_name term_name slew
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    dict lappend slow [$net getName] $iterm
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      dict set clock_pins [$net getName] 1
+    }
+  }
+  close $channel
+  dict for {net_name iterms} $slow {
+    # Nets made above already took these pins off their long wires
+    if {![dict exists $clock_pins $net_name] || [string match clock_split_net_* $net_name]} continue
+    set net [$block findNet $net_name]
+    lassign [net_ends $net] driver loads
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      puts "clock_split: $net_name has slow clock pins but no buffer to twin"
+      continue
+    }
+    if {[llength $iterms] >= [llength $loads]} {
+      puts "clock_split: every load of $net_name is slow, so a twin would not help"
+      continue
+    }
+    set far {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend far [list $iterm $x $y]
+    }
+    twin_buffer $net $driver $far "over the slew target"
+  }
+}
+puts "clock_split: $::splits nets split"

@@ -291,7 +291,14 @@ foreach net [$block getNets] {
   puts [format "eco: %s moved to its registers' centre, %.0f um from the farthest" [$buffer getName] [expr {double($reach) / $dbu}]]
 }
 
-# LEAVES ACROSS AN SRAM ROW
+# LEAVES ACROSS AN SRAM ROW, LONG LEAVES AND SLOW CLOCK PINS
+# Clock-pin slew binds at the typical corner, which this session does not load, so the routed database
+# is read there in a session of its own first.
+set ::clock_slew_list $::env(RESULTS_DIR)/5_2_route.clock_slew.txt
+exec env SLEW_ODB=$::env(RESULTS_DIR)/5_2_route.odb SLEW_SPEF=$::env(RESULTS_DIR)/5_2_route.spef SLEW_TARGET_PS=125 \
+  SLEW_OUT=$::clock_slew_list $::env(OPENROAD_EXE) -no_splash -no_init -exit $::env(PROJECT_DIR)/flow/clock_slew.tcl \
+  > $::env(LOG_DIR)/5_2_route.clock_slew.log 2>@1
+puts [exec tail -1 $::env(LOG_DIR)/5_2_route.clock_slew.log]
 source $::env(PROJECT_DIR)/flow/clock_split.tcl
 
 # REPAIR

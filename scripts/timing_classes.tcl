@@ -1,27 +1,39 @@
-# Setup paths of a placed or globally routed database at the slow corner, grouped by unit and class.
-# CLASSES_ODB names the database, CLASSES_OUT the table (CSV). CLASSES_SPEF gives extracted parasitics of the
-# slow corner; else with CLASSES_GRT=1 the wires are those of the global route stored in the database, and
-# otherwise placement estimates.
-define_corners slow fast
-set lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
-read_liberty -corner slow $lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
-read_db $::env(CLASSES_ODB)
+# Setup paths of a placed, globally routed or final database, grouped by unit and class. CLASSES_ODB names
+# the database, CLASSES_OUT the table (CSV) and CLASSES_SDC the constraints (func by default). CLASSES_SPEF
+# gives the extracted parasitics of one corner, CLASSES_CORNER (slow, typ or fast; slow by default). Without
+# it the wires are those of the global route stored in the database (CLASSES_GRT=1) or placement estimates,
+# at the slow corner.
 set project [file normalize [file dirname [info script]]/..]
 set ::env(PROJECT_DIR) $project
+set lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+set views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {[info exists ::env(CLASSES_SPEF)]} {
+  set corners [expr {[info exists ::env(CLASSES_CORNER)] ? $::env(CLASSES_CORNER) : "slow"}]
+} else {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $views $corner] cells macro
+  read_liberty -corner $corner ${lib}_$cells.lib
+  read_liberty -corner $corner ${sram}_$macro.lib
+}
+read_db $::env(CLASSES_ODB)
 set ::clock_tree_built 1
 if {[info exists ::env(CLASSES_SDC)]} {
   read_sdc $::env(CLASSES_SDC)
 } else {
   read_sdc $project/constraints/func.sdc
 }
-source $project/flow/rc_estimates.tcl
 if {[info exists ::env(CLASSES_SPEF)]} {
-  read_spef -corner slow $::env(CLASSES_SPEF)
+  read_spef $::env(CLASSES_SPEF)
 } elseif {[info exists ::env(CLASSES_GRT)] && $::env(CLASSES_GRT)} {
+  source $project/flow/rc_estimates.tcl
   set ::env(MIN_ROUTING_LAYER) Metal2
   set ::env(MAX_ROUTING_LAYER) Metal5
   source $project/flow/fastroute.tcl
@@ -29,6 +41,7 @@ if {[info exists ::env(CLASSES_SPEF)]} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 } else {
+  source $project/flow/rc_estimates.tcl
   estimate_parasitics -placement
 }
 report_worst_slack -max -digits 3
