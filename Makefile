@@ -283,7 +283,7 @@ metric-spares: $(FINAL)/6_final.odb
 check-spares-fails: $(BASE_RESULTS)/6_final.odb
 	@mkdir -p $(CHECKS)
 	SPARES_ODB=$(BASE_RESULTS)/6_final.odb BAD_ODB=$(CHECKS)/spares_bad.odb $(OPENROAD) tests/cases/spares_bad.tcl
-	! METRICS_ODB=$(CHECKS)/spares_bad.odb $(OPENROAD) scripts/metrics/spare_reach.tcl > $(CHECKS)/spares_bad.log 2>&1
+	! METRICS_ODB=$(CHECKS)/spares_bad.odb SPARE_REACH_LIMIT=230 $(OPENROAD) scripts/metrics/spare_reach.tcl > $(CHECKS)/spares_bad.log 2>&1
 	grep -q 'spare cluster 7 is missing' $(CHECKS)/spares_bad.log
 	@echo "spare_reach rejects the copy without cluster 7, as it must"
 
@@ -305,10 +305,10 @@ check-spares-used-fails: $(BASE_RESULTS)/6_final.odb
 	! RESULTS_DIR=$(BASE_RESULTS) SPARES_USED=$(SPARES_USED_CHECK)_other.csv $(OPENROAD) $(SPARES_USED_CHECK)_count.tcl > $(SPARES_USED_CHECK)_count_other.log 2>&1
 	grep -q 'spare_15_mux2/A0 is no longer tied' $(SPARES_USED_CHECK)_count_other.log
 	grep -q 'spare_30_buf2 is listed in .* but none of its inputs has left the tie nets' $(SPARES_USED_CHECK)_count_other.log
-	METRICS_ODB=$(SPARES_USED_CHECK).odb SPARES_USED=$(SPARES_TEST_LIST) $(OPENROAD) scripts/metrics/spare_reach.tcl > $(SPARES_USED_CHECK)_reach.log 2>&1
+	METRICS_ODB=$(SPARES_USED_CHECK).odb SPARES_USED=$(SPARES_TEST_LIST) SPARE_REACH_LIMIT=230 $(OPENROAD) scripts/metrics/spare_reach.tcl > $(SPARES_USED_CHECK)_reach.log 2>&1
 	grep -q '^PASS spare reach' $(SPARES_USED_CHECK)_reach.log
 	grep -q "^MISS used up: mux2 clk_core .*spare_15_mux2 taken" $(SPARES_USED_CHECK)_reach.log
-	! METRICS_ODB=$(SPARES_USED_CHECK).odb SPARES_USED= $(OPENROAD) scripts/metrics/spare_reach.tcl > $(SPARES_USED_CHECK)_reach_unlisted.log 2>&1
+	! METRICS_ODB=$(SPARES_USED_CHECK).odb SPARES_USED= SPARE_REACH_LIMIT=230 $(OPENROAD) scripts/metrics/spare_reach.tcl > $(SPARES_USED_CHECK)_reach_unlisted.log 2>&1
 	grep -q 'spare_15_mux2 is used (inputs not all tied) but is not on a list of used spares' $(SPARES_USED_CHECK)_reach_unlisted.log
 	SPARE_LIST_ODB=$(SPARES_USED_CHECK).odb SPARE_LIST_CSV=$(SPARES_USED_CHECK)_list.csv SPARES_USED=$(SPARES_TEST_LIST) $(OPENROAD) scripts/spare_list.tcl
 	test "$$(grep -c ',yes$$' $(SPARES_USED_CHECK)_list.csv)" = 1

@@ -19,7 +19,7 @@ set tie_fanout 8
 
 # GRID
 set pitch_rows 38
-set pitch_sites 480
+set pitch_sites 560
 
 # Control units that get a cluster of their own at the centre of their flip-flops. The bank control is
 # taken per channel and per SRAM column.
@@ -34,6 +34,9 @@ set units {
 }
 set search_x 100.0
 set search_rows 10
+# Reach from every register to a cluster at global placement, against the 225 um of the hand-off
+set cover_reach 190.0
+set cover_limit 40
 
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { error "spares: [$inst getName] already exists" }
@@ -232,17 +235,50 @@ proc place_cell {inst index x} {
   $inst setPlacementStatus PLACED
 }
 
+set centres {}
 set record [open $::env(RESULTS_DIR)/spares.txt w]
 puts $record "# instance master cluster unit"
 set untouchable {}
 set number 0
 set cells 0
 set area 0.0
-foreach point $points {
-  lassign $point label x y
+set next 0
+set added 0
+while {1} {
+  # COVERAGE
+  # Once the planned points are placed, a cluster goes beside the register farthest from every cluster
+  # until none is over cover_reach, which leaves room for the moves of later placement steps.
+  if {$next >= [llength $points]} {
+    set farthest ""
+    foreach flop $flops {
+      lassign $flop flop_name fx fy
+      set nearest ""
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($fx - $cx) + abs($fy - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+      }
+      if {$farthest eq "" || $nearest > [lindex $farthest 0]} { set farthest [list $nearest $flop_name $fx $fy] }
+    }
+    lassign $farthest distance flop_name fx fy
+    if {$distance <= $cover_reach * $dbu} break
+    if {$added >= $cover_limit} {
+      puts [format "spares: %s is still %.1f um from a cluster after %d added clusters" $flop_name [expr {double($distance) / $dbu}] $added]
+      break
+    }
+    lappend points [list cover $fx $fy]
+    incr added
+  }
+  lassign [lindex $points $next] label x y
+  incr next
   set spot [free_spot $x $y]
+  if {$spot eq "" && $label eq "cover"} {
+    puts [format "spares: no room for a cluster near %.1f %.1f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    break
+  }
   if {$spot eq ""} { error [format "spares: no room for a cluster near %.1f %.1f (%s)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $label] }
   lassign $spot index llx
+  lappend centres [list [expr {$llx + $width / 2}] [expr {$base_y + ($index + 1) * $row_height}]]
   set prefix spare_$number
   set members {}
 
@@ -321,5 +357,5 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-puts [format "spares: %d clusters, %d on the grid and %d at control units, %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
-  $number $grid_count [expr {$number - $grid_count}] $cells $area [expr {100 * $area / $cell_area}] $cell_area]
+puts [format "spares: %d clusters, %d on the grid, %d at control units and %d for coverage, %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+  $number $grid_count [expr {$number - $grid_count - $added}] $added $cells $area [expr {100 * $area / $cell_area}] $cell_area]

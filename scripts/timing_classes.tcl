@@ -72,6 +72,31 @@ proc kind_of {pin} {
   }
 }
 
+# Cell stages of a path and the share of its data delay spent in wires
+proc path_shape {path_end} {
+  set depth 0
+  set wire 0.0
+  set previous ""
+  set first ""
+  set last 0.0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$first eq ""} { set first $arrival }
+    if {$previous ne ""} {
+      if {[get_property $pin direction] eq "input" && ![$pin is_top_level_port]} {
+        set wire [expr {$wire + $arrival - $previous}]
+      } elseif {[get_property $pin direction] eq "output"} {
+        incr depth
+      }
+    }
+    set previous $arrival
+    set last $arrival
+  }
+  set span [expr {$last - $first}]
+  return [list $depth [expr {$span > 0 ? 100.0 * $wire / $span : 0.0}]]
+}
+
 # PATHS
 set threshold 0.2
 set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $threshold -sort_by_slack]
@@ -86,27 +111,7 @@ foreach path_end $ends {
   set end_name [get_full_name $end]
   set key "[unit_of $end_name],[kind_of $start]-[kind_of $end],$start_clock>$end_clock"
   if {![dict exists $table $key]} {
-    set depth 0
-    set wire 0.0
-    set previous ""
-    set first ""
-    set last 0.0
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$first eq ""} { set first $arrival }
-      if {$previous ne ""} {
-        if {[get_property $pin direction] eq "input" && ![$pin is_top_level_port]} {
-          set wire [expr {$wire + $arrival - $previous}]
-        } elseif {[get_property $pin direction] eq "output"} {
-          incr depth
-        }
-      }
-      set previous $arrival
-      set last $arrival
-    }
-    set span [expr {$last - $first}]
-    set share [expr {$span > 0 ? 100.0 * $wire / $span : 0.0}]
+    lassign [path_shape $path_end] depth share
     dict set table $key [list 0 0 $slack $depth $share $start_name $end_name [unit_of $start_name]]
   }
   lassign [dict get $table $key] under_zero under_threshold worst depth share start_name end_name start_unit
@@ -150,20 +155,9 @@ proc class_row {out name paths_cmd} {
     return
   }
   set worst [lindex $paths 0]
-  set depth 0; set wire 0.0; set previous ""; set first ""; set last 0
-  foreach point [get_property $worst points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$first eq ""} { set first $arrival }
-    if {$previous ne ""} {
-      if {[get_property $pin direction] eq "input" && ![$pin is_top_level_port]} {
-        set wire [expr {$wire + $arrival - $previous}]
-      } elseif {[get_property $pin direction] eq "output"} { incr depth }
-    }
-    set previous $arrival; set last $arrival
-  }
-  set span [expr {$last - $first}]
-  puts $out [format "%s,%d,%d,%.3f,%d,%.0f,%s,%s" $name $n0 $n2 [get_property $worst slack] $depth [expr {$span > 0 ? 100.0*$wire/$span : 0}] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  lassign [path_shape $worst] depth share
+  puts $out [format "%s,%d,%d,%.3f,%d,%.0f,%s,%s" $name $n0 $n2 [get_property $worst slack] $depth $share \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 set read_regs [get_pins -hierarchical -filter "direction==input" {u_core.g_bank*.u_bank.read_data*/D}]
 class_row $out sram_read {find_timing_paths -path_delay max -to $read_regs}

@@ -1,6 +1,7 @@
 # LIMIT
-# Manhattan distance from a register to the nearest spare of each kind, in um
-set limit 230.0
+# Manhattan distance from a register to the nearest spare of each kind, in um: 225 from release 2.0 on,
+# 230 for the databases of releases 1.2 and 1.3 (SPARE_REACH_LIMIT)
+set limit [expr {[info exists ::env(SPARE_REACH_LIMIT)] ? double($::env(SPARE_REACH_LIMIT)) : 225.0}]
 set kinds {nand2 nor2 inv a21oi o21ai mux2 xor2 buf2 flop}
 set domains {clk_core clk_rd clk_ring}
 
