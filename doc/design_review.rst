@@ -236,10 +236,9 @@ Findings for release 2.0
 ------------------------
 
 The plan for the 150 MHz speed grade (release 2.0, ``clk_core`` at
-6.6667 ns) was read once, and five faults were found, S1 to S5. Rows S1 and
-S3 are fixed in the documents and the constraints. The fixes of S2, S4 and
-S5 are decided from the trial layout, and those columns are open until
-then.
+6.6667 ns) was read once, and five faults were found, S1 to S5. S1 and S3
+are fixed in the documents and the constraints, S2 in the scripts, and S4
+and S5 were decided from the trial layout (run record trial-2.0).
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +267,9 @@ then.
        "Release 2.0 at 150 MHz", give 11 at 150 MHz. The 137.5 MHz
        threshold of releases 1.x stays 10.
      - The bench ``tests/backpressure`` at the 2.0 clocks: L = 11 with no
-       hold, L = 10 held near 864 cycles. No result of it is recorded
-       yet. ``test=backpressure`` keeps its 137.5 MHz figure and runs at
+       hold (864.00 cycles), L = 10 held (864.00 cycles, waits up to 82),
+       an extra bench of the sign-off, and ``make backpressure-fails``,
+       which shows it failing at 7.2727 ns. ``test=backpressure`` keeps its 137.5 MHz figure and runs at
        the bench's default period of 7.2727 ns in sign-off, and its failure
        at 6.6667 ns above stays recorded.
    * - S2
@@ -279,8 +279,14 @@ then.
        saturation benches, power ratio) must take the core period from
        one place, the first clock of ``design.json``, and print it.
      - moderate
-     - open
-     - open
+     - Each of those runs reads the first clock of ``design.json``,
+       6.6667 ns, passes it to its bench and prints it. The reset race and
+       the reset X-check fail when the bench reports another period, and
+       the gate-level runs fail on a log without the period.
+     - ``make reset-race`` at three corners, ``make metric-reset``, ``make
+       metric-power`` and ``make gatesim-extra`` on the release 2.0
+       layout (run record release-2.0); each check seen to fail once on a
+       bench copy that ignored the period
    * - S3
      - The 7.0 ns crossing bound of releases 1.x is longer than a
        6.6667 ns core period, so two changes of a Gray pointer launched
@@ -297,16 +303,23 @@ then.
        every register and to the ring's shadow clear of about 1,300
        loads, the same 6.0 ns bound applies.
      - Sign-off timing of ``func`` and ``shift`` against the 6.0 ns
-       bounds, and the worst crossing path at every corner in the run
-       record of release 2.0. Neither result is recorded yet.
+       bounds (run record closure-2.0), and the worst crossing and
+       reset-pin path at every corner from ``make timing-classes`` (run
+       record release-2.0).
    * - S4
      - The front-end clock-gate enables take ``s_axis_tvalid`` and the
        handshake from the 2.9 ns port budget to a gate clock pin that
        arrives early. Release 1.3's worst ``clk_core`` port slack,
        +0.573 ns, less the 0.606 ns shorter period leaves about -0.03 ns.
      - serious
-     - open
-     - open
+     - Decided from the placed path. On the trial layout the worst port path
+       into a gate enable, ``s_axis_tvalid`` to the front-end gate, kept
+       +0.521 ns at global route, so the enable stays combinational and
+       neither the first beat nor ``s_axis_tready`` changes. A registered
+       wake-up is not needed and costs no idle power.
+     - ``make timing-classes``, the port paths into every gate enable in
+       both modes at each corner on the final layout; the wake-up bench at
+       6.6667 ns (run record release-2.0)
    * - S5
      - The latency bound (16 cycles plus the product slots, 34 at eight
        lanes) and the one-cycle accumulate add are the specification's,
@@ -314,5 +327,9 @@ then.
        fit inside that margin or move no cycle that the ports see, or
        the 150 MHz layout breaks a limit of the specification.
      - moderate
-     - open
-     - open
+     - No stage is added. The one RTL change for timing (``dump_ctrl``)
+       keeps every register and cycle, so the latency bound and its 3
+       cycles of margin stand.
+     - The latency assertion in every bench run, ``make latency-plant`` at
+       6.6667 ns, ``make lockstep`` against release 1.3 on 12 seeds, and
+       ``make equiv-units`` (``dump_ctrl`` against release 1.3)

@@ -42,6 +42,11 @@ rehearsal-1     final, GDS     +0.230 (s)  0 (s)       +0.054 (s)   0         0 
 clean-7         final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,140     **release-1.2**, ``make signoff`` from a clone, equals route-9
 padded-words-1  final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,142     **padded-words-1**, metal-only change of route-9, 4 nets rerouted, SIGNOFF PASS, **release-1.3**
 clean-8         final, GDS     +0.236 (s)  0 (s)       +0.054 (s)   0         0 (s)       757,142     **release-1.3**, ``make signoff`` from a clone, equals padded-words-1
+trial-2.0       global route   -0.36       -4.98       not read     0         not run     not read    **trial-2.0**, release 1.3's RTL at 6.6667 ns
+route-10a       final, GDS     +0.168      0           +0.051       0         0 (router)  not read    **closure-2.0**, clock-pin slew 157.4 ps, ECO rerun
+route-10        final, GDS     +0.168 (s)  0 (s)       +0.057 (s)   0         0 (s)       761,507     **closure-2.0**, SIGNOFF PASS at 6.6667 ns, spare reach 267.1 um
+route-11        final, GDS     +0.323 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,701     **closure-2.0**, SIGNOFF PASS at 6.6667 ns, **release-2.0**
+clean-10        final, GDS     +0.323 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,701     **release-2.0**, ``make signoff`` from a clone, equals route-11
 ==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where
@@ -95,3 +100,12 @@ Notes on runs without a record of their own:
   passing on both netlists, in 117 minutes. Its ``6_final.odb`` and
   ``6_final.v`` equal padded-words-1's byte for byte; its GDS differs only
   in the date stamps of 231 records.
+- route-10 was the flow of 51da89b with the ECO of 02fc5ee, and route-10a
+  the same routed database with the ECO of 51da89b, whose sign-off run was
+  stopped once its clocks check had failed. route-11 was the flow and ECO
+  of ef3ddf9 in the working tree.
+- clean-10 was ``make signoff`` from a clean clone of ef3ddf9 with an empty
+  home folder, in 128 minutes. Its ``6_final.odb`` and ``6_final.v`` equal
+  route-11's byte for byte. Its sign-off failed only the record check,
+  because the clone's record still held route-10's figures (run record
+  release-2.0).

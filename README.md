@@ -2,43 +2,53 @@
 
 Karpathos-CORR is a four-beam, eight-station fringe-stopping
 cross-correlator slice in IHP SG13G2. It takes a 32-bit AXI4-Stream of
-eight stations by four beams over four fine channels at 137.5 MHz, stops
-the fringe of each station-beam with a phase rotator, forms the 36
-baselines of each beam in eight complex multiply-accumulate lanes, and
-accumulates them in eight two-port 256x32 SRAMs. Finished integrations
-drain through an asynchronous FIFO to a 100 MHz AXI4-Stream, and a 20 MHz
-byte-wide register ring loads phases, rates and the integration length.
-The block is one flat level of about 31,000 cells plus the eight SRAMs,
-with three asynchronous clocks and an early clock on the SRAMs.
+eight stations by four beams over four fine channels, stops the fringe of
+each station-beam with a phase rotator, forms the 36 baselines of each beam
+in eight complex multiply-accumulate lanes, and accumulates them in eight
+two-port 256x32 SRAMs. Finished integrations drain through an asynchronous
+FIFO to a 100 MHz AXI4-Stream, and a 20 MHz byte-wide register ring loads
+phases, rates and the integration length. The block is one flat level of
+about 31,000 cells plus the eight SRAMs, with three asynchronous clocks and
+an early clock on the SRAMs.
 
-![placed cells of run padded-words-1, coloured by unit](runs/units.png)
+Release 2.0 is the 150 MHz speed grade: the core clock runs at 6.6667 ns.
+Releases 1.0 to 1.3 ran it at 137.5 MHz (7.2727 ns).
 
-The picture shows the placed cells of run padded-words-1 (release 1.3)
-coloured by unit: the four SRAM rows at the east with the two bank
-channels between them, the middle band with the phase bank, crossbars,
-lanes and FIFO, the front end at the west, and the spare-cell clusters in
-green.
+![placed cells of run route-11, coloured by unit](runs/units.png)
 
-**Status.** Release 1.3 is signed off: commit 3c0fad3 with the database
-of run padded-words-1. It is a
-metal-only change of release 1.2: `PADDED_WORDS` now saturates at 65535
-like the other event counters, made on release 1.2's database with one
-spare cell (`spare_50_mux2`) and new wiring in Metal1 to Metal4 and Via1 to
-Via3 alone (run record padded-words-1). The whole sign-off on it gives
-SIGNOFF PASS with 30 checks, with the base layers, placement, pins and
-clock tree frozen against release 1.2 and 4 nets rerouted, recorded in
-`runs/signoff.csv`; its release run (`--release`, SIGNOFF PASS with 31
-checks) is in run record release-1.3. The commits after 3c0fad3 change
-documents, start the saturation bench's checkers two edges into the reset
-for its gate-level runs, add those runs to `make signoff`
-(`make gatesim-extra`) and share one reader of the used-spare list; none
-changes the database. Every
-project measurement (`make metrics`) passes, and no item stands open
-(there is no `signoff/pending`). `make signoff` rebuilds release 1.2 from
-its own sources in the history, checks it byte for byte against run
-route-9, applies the change and signs it off: from a clean clone of
-71160b5 it gave SIGNOFF PASS, every measurement met and the same database
-byte for byte in 117 minutes (run clean-8, run record release-1.3).
+The picture shows the placed cells of run route-11 (release 2.0) coloured
+by unit: the four SRAM rows at the east with the two bank channels between
+them, the middle band with the phase bank, crossbars, lanes and FIFO, the
+front end at the west, and the spare-cell clusters in green.
+
+**Status.** Release 2.0 is signed off at 150 MHz: run route-11, built from
+the RTL by `make signoff`, gives SIGNOFF PASS with 30 checks in its record
+run and SIGNOFF PASS with 31 checks in its release run (run records closure-2.0 and
+release-2.0). It has release 1.3's function, with `PADDED_WORDS`
+saturating, LANES = 8 and the eight RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs,
+in a new layout with release 1.3's die, core and pins: sign-off's `frozen`
+check holds its ports, pins, pin order and outline to release 1.3's layout,
+rebuilt from commit 3c0fad3 and held to run padded-words-1's checksums
+(`make release-1.3`), and fails on a copy with one pin moved (`make
+check-footprint-fails`). `make signoff` from a clean clone of ef3ddf9
+rebuilt route-11 byte for byte in 128 minutes, with release 1.2 and 1.3
+rebuilt beside it (run clean-10); its sign-off failed only the record
+check, since that clone's record still held route-10's figures. Every project measurement (`make
+metrics`) passes, and no item stands open (there is no `signoff/pending`).
+
+At 150 MHz the readout holds integrations shorter than 11 frames per
+channel, where 137.5 MHz needed 10 (finding S1), and every crossing and
+reset-pin bound is 6.0 ns in both modes, where releases 1.x had 7.0 ns
+(finding S3). Both are in *Karpathos-CORR integration notes*, section
+"Release 2.0 at 150 MHz". The one RTL change for timing, in `dump_ctrl`,
+keeps every register and cycle and is proved equal to release 1.3's unit
+(run record trial-2.0).
+
+Release 1.3 stays buildable from commit 3c0fad3: run padded-words-1,
+release 1.2's database with a metal-only change that makes `PADDED_WORDS`
+saturate, SIGNOFF PASS with 31 checks in its release run, setup +0.236 ns
+(func) and +1.773 ns (shift), hold +0.054 ns, idle power 7.14% (run records
+padded-words-1 and release-1.3).
 
 Release 1.2 stays buildable from commit 5e05517 and is the base of release
 1.3: run route-9, SIGNOFF PASS with 30 checks in its release run, setup
@@ -52,110 +62,97 @@ Release 1.0 stays buildable from commit 064087d: run route-6, SIGNOFF PASS with 
 
 ## Targets and results
 
-Figures are from run padded-words-1, the hand-off database of release
-1.3, made by `make signoff` at commit 5949962: sign-off figures from
-`signoff run signoff/karpathos_corr.toml` (`build/signoff/full`, recorded
-in `runs/signoff.csv`), project figures from `make metrics`. The change
-touches no base layer, so the figures that the layout sets are those of
-run route-9 within a picosecond.
+Figures are from run route-11, the hand-off database of release 2.0, made
+by the flow and the ECO at commit ef3ddf9: sign-off figures from
+`signoff run signoff/karpathos_corr.toml --record` (`build/signoff/full`,
+recorded in `runs/signoff.csv`), project figures from `make metrics` and
+`make timing-classes`. The targets are those of release 2.0 at 150 MHz.
 
 | target | limit | measured | source | met |
 |---|---|---|---|---|
-| setup, all modes and corners | WNS >= 0 | +0.236 ns (func, slow), +1.773 ns (shift, slow) | sign-off slack | yes |
-| hold, all modes and corners | >= 0 | +0.054 ns (fast) | sign-off slack | yes |
+| setup, all modes and corners | WNS >= 0 at 6.6667 ns | +0.323 ns (func, slow), +1.456 ns (shift, slow) | sign-off slack | yes |
+| hold, all modes and corners | >= 0 | +0.049 ns (fast) | sign-off slack | yes |
+| crossings and reset pins | 6.0 ns bound, both modes | worst +2.037 ns (ring to core, slow); reset pins +4.076 ns (func), +1.456 ns (shift) | `make timing-classes` | yes |
 | slew, capacitance, fanout | Liberty and SDC | no pin over | sign-off electrical | yes |
-| clock-pin slew at typical | 150 ps | 146.0 ps | sign-off clocks | yes |
+| clock-pin slew at typical | 150 ps, 140 ps for release 2.0 | 125.7 ps | sign-off clocks | yes |
 | port registers near the mean arrival | sign-off window | met | sign-off clocks | yes |
-| insertion delay per clock, slow | 2.7 ns | core 2.15, rd 1.36, ring 1.46 ns | `make metric-clocks` | yes |
-| skew outside the schedule, slow | 0.6 ns, 0.55 ns at hand-off | 0.397 ns (clk_core) | `make metric-clocks` | yes |
-| SRAM clock offsets (hand-off) | within 150 ps of -0.8 ns, none over 1.5 ns | -0.775 to -0.841 ns, at most 41 ps from plan | `make metric-clocks` | yes |
-| hold buffers (hand-off) | under 8% of cell area | 0.35% (162 cells) | `make metric-hold` | yes |
-| idle over full-load cell power (hand-off) | 15%, and 10% from release 1.1 on, full load at most 40.30 mW | 7.14% (2.81 of 39.30 mW) | `make metric-power` | yes |
-| starting utilization | 53% | 52.80% | `make metric-utilization` | yes |
-| outline | 1.6:1, die at most 2,800,000 um2 | 2,081.3 x 1,304.1 um core, 2,788,150 um2 die | sign-off placement, goals | yes |
-| static IR drop per rail | 3% | 0.087% (1.05 mV) | sign-off ir | yes |
+| insertion delay per clock, slow | 2.7 ns | core 2.10, rd 1.39, ring 1.51 ns | `make metric-clocks` | yes |
+| skew outside the schedule, slow | 0.55 ns | 0.381 ns (clk_core) | `make metric-clocks` | yes |
+| SRAM clock offsets | within 150 ps of -0.8 ns, none over 1.5 ns | -0.805 to -0.876 ns, at most 76 ps from plan | `make metric-clocks` | yes |
+| hold buffers | under 8% of cell area | 0.30% (139 cells) | `make metric-hold` | yes |
+| idle over full-load cell power | 10% | 7.55% (3.18 of 42.1 mW) | `make metric-power` | yes |
+| full-load power at 150 MHz | 44.0 mW (release 1.0's 40.30 mW x 150/137.5) | 42.1 mW of standard cells (47.9 mW more in the SRAMs) | `make metric-power` | yes |
+| starting utilization | 53% +- 2 points | 52.83% | `make metric-utilization` | yes |
+| footprint | release 1.3's die, core and pins | 2,081.28 x 1,304.10 um core, 2,788,149 um2 die, ports, pins, pin order and outline unchanged | sign-off frozen, placement, goals | yes |
+| static IR drop per rail | 3% | 0.069% (0.83 mV) | sign-off ir | yes |
 | signal layers | Metal1 to Metal5 | met | sign-off routing | yes |
 | DRC (kit deck, main rules) and LVS | clean | 0 markers, clean | sign-off drc, lvs | yes |
+| DRC, the kit's extra rules | clean, once on the final layout | @@EXTRA@@ | `signoff/karpathos_corr_extra_drc.toml` | @@EXTRAMET@@ |
 | frame cycles | 18 | 18 | bench workload | yes |
 | dump slots | 72 | 72 | bench workload | yes |
-| commit with no integration open | within 8 clk_core cycles | 5 | bench reset_sweep | yes |
+| back-pressure at 150 MHz | L = 11 with no hold, L = 10 held | 864.00 and 864.00 cycles per integration, waits 4 and 82 cycles | back-pressure bench | yes |
 | line and branch coverage | 90% | 99.6%, 99.2% | sign-off coverage | yes |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants | yes |
 | scan shift through all 12 chains | pass | pass (7 x 558 and 559, 488, 489, 489, 89 flops) | `make metric-scan` | yes |
-| control outputs known after reset | pass | pass (RTL, synthesized and final netlists) | `make metric-reset` | yes |
-| cells | about 31,000 | 31,069 logic cells, buffers and ties aside | sign-off size | yes |
-| spare cells (hand-off) | every register within 230 um of a spare of each kind | 944 cells in 59 clusters, farthest register 228.7 um | `make metric-spares` | yes |
-| metal-only change (release 1.3) | base layers, placement, pins and clock tree of release 1.2 kept | 0 cells added, removed, resized or moved, 4 nets rerouted, no clock net | sign-off frozen | yes |
-| mask list (release 1.3) | no base layer differs | Metal1 to Metal4 and Via1 to Via3 differ, no other layer | `make masks` | yes |
-| `PADDED_WORDS` | saturates at 65535, cleared by `rst_rd_n` alone | 65,535 after 66,384 padded words, 0 after `rst_rd_n`, on the RTL and both netlists | saturation bench, `make gatesim-extra` | yes |
-| frame latency | 16 + N cycles with no dump in progress, and the interface's bound behind a dump-delayed frame | RTL assertion holds in every bench run and 12 lockstep seeds | bench, `make lockstep`, `make latency-plant` | yes |
+| control outputs known after reset | pass | pass (RTL, synthesized and final netlists, at 6.6667 ns) | `make metric-reset` | yes |
+| reset race | pass at three corners | pass at slow, typical and fast, at 6.6667 ns | `make reset-race` | yes |
+| cells | about 31,000 | 31,097 logic cells, buffers and ties aside | sign-off size | yes |
+| spare cells | every register within 225 um of a spare of each kind | 1,280 cells in 80 clusters, farthest register 196.6 um (clk_core, buf2) | `make metric-spares` | yes |
+| frame latency | 16 + N cycles with no dump in progress | RTL assertion holds in every bench run, 12 lockstep seeds and the latency plant at 6.6667 ns | bench, `make lockstep`, `make latency-plant` | yes |
+| rebuild | equal byte for byte | `6_final.odb` and `6_final.v` equal route-11's; GDS differs in date stamps only | `make signoff` from a clone (clean-10) | yes |
 
 Sign-off leaves the kit's extra DRC rules out, as a release of over
-10,000 cells does. They ran on route-9 in a configuration of their own
-(`signoff/karpathos_corr_extra_drc.toml`, `--only drc`) and found no
-marker in the main or the extra rules, in 110 minutes (run record
-release-1.2), and again on padded-words-1, with the same result in 98
-minutes (run record release-1.3).
-Density rules fail on the block alone, which has no fill (see the open
-items). The limits give
+10,000 cells does, so they run in a configuration of their own
+(`signoff/karpathos_corr_extra_drc.toml`, `--only drc`). Density rules fail
+on the block alone, which has no fill (see the open items). The limits give
 62,000 cells where the requirements estimate about 31,000, so the size
 check allows twice the design. No check fails on it.
 
-Two RTL changes followed the freeze at commit c42bead, each with its
-reason: a restart may close an integration behind a close that waits for
-its swap (finding D2, found by the status check of `test=random`), and the
-readout output registers are clock gated while the FIFO is empty (run
-record power-1). The power runs hold the ring quiet, as the requirements'
-idle condition says. Release 1.1 changes only clock gating, each enable
-open in every cycle in which a register behind it would change: the
-released bench passes unchanged, `make lockstep` compares every output
-with release 1.0's in every cycle of random traffic, and a wake-up bench
-(`tests/wake`, an extra bench of the sign-off) wakes each gate after long
-idle spells. `make equiv-units` proves each changed unit against release
-1.0 with the gates taken as enables (run record equiv-1). Release 1.2
-changes the RTL only in the latency assertion of `corr_ctrl`, which
-synthesis removes. Release 1.3 changes `stream_out` alone, so that
-`PADDED_WORDS` saturates, and is checked by a saturation bench (an extra
-bench of the sign-off), two unit proofs against release 1.2 and `make
-lockstep` against release 1.2 (run record equiv-2 and *Karpathos-CORR
-verification*).
+Release 2.0 changes the RTL of release 1.3 in `dump_ctrl` alone. The
+dropped-word count formed its sum after the half swap, which arrives last
+through the dump arbitration; the sum now comes from registers and the swap
+only selects it. `make equiv-units` proves the unit equal to release 1.3's
+from every shared state, `make lockstep` compares every output with release
+1.3's in every cycle of 12 random runs at 6.6667 ns, and the released bench
+passes. Earlier releases changed the RTL as follows. Two changes followed
+the freeze at commit c42bead: a restart may close an integration behind a
+close that waits for its swap (finding D2), and the readout output
+registers are clock gated while the FIFO is empty (run record power-1).
+Release 1.1 changes only clock gating, proved against release 1.0 (run
+record equiv-1) and checked by the wake-up bench (`tests/wake`). Release
+1.2 changes only the latency assertion of `corr_ctrl`, and release 1.3
+`stream_out`, so that `PADDED_WORDS` saturates (run record equiv-2).
 
-Release 1.3 is made the way a block is changed after its base masks: the
-base is release 1.2's database, rebuilt from its sources and checked byte
-for byte, and a script (`eco/padded_words/padded_words.tcl`) turns one
-spare mux2 into `D15 = Q15 | D15` of the count's top bit, which equals the
-new RTL in every state (run record padded-words-1). The detailed router
-found 1,125 markers in release 1.2's clean wiring, every one on a clock
-net's non-default spacing at a pin landing that it had itself drawn at
-default spacing, and ripped up those nets. The script sets the rules aside
-while it routes and gives every other net its original wire back, so only
-the four nets of the change are rerouted and no clock net changes.
-
-Route-8 left two margins thin, and route-9 restores both at their causes
-(run record margins-1). The registers ahead of the latest hung from the
-front-end and bank gates, whose leaves the balance step had judged on
-time; the balance now delays whole gates first, and the ECO delays every
-leaf that is still early. The shift-mode reset bypass was never timed in
-the flow, so the shadow clear of about 1,300 loads was a chain of the
-smallest buffers; the flow now times it against 6.5 ns.
+Release 2.0 mends the margins that releases 1.x kept in their base layers,
+at their causes (run record trial-2.0 and closure-2.0). The clock-pin slew
+of 146.0 ps came from a `clk_rd` leaf that reached three registers 750 um
+away; such registers now get a buffer of their own, and the ECO gives a
+twin driver to any register or gate clock pin over 125 ps at the typical
+corner. The spare reach of 228.7 um came from holes of the fixed cluster
+grid beside the SRAM keep-outs; clusters are now added beside the register
+farthest from any cluster until every register is within 190 um at global
+placement. A narrower grid, tried first on run route-10, moved the holes
+and left a FIFO register 267.1 um from a spare.
 
 ## Open items and known weaknesses
 
 The whole sign-off passes, and none of these is a limit of the specification.
 The kit's density rules, which it leaves out, fail on the block alone (below).
 
-- The spare reach is 228.7 um against 230 um, unchanged by release 1.3.
-  The farthest registers sit in the bank channels beside the column gap,
-  which takes no cells, and more clusters within 2% of the area do not
-  bring it much below 200 um. Release 1.3 took `spare_50_mux2`; no kind is
-  used up near the change (mux2 still within 227.5 um), while taking the
-  nearer `spare_15_mux2` would have left mux2 at 261.9 um.
-- The clock-pin slew at the typical corner is 146.0 ps against 150 ps
-  (route-8 140.2 ps), at a `clk_rd` register; the rise was not traced.
-  Functional setup is +0.236 ns. Both live in the base layers, which
-  release 1.3 keeps.
-- The skew of route-9 rests on the ECO's leaf rule: global routing judged
-  the FIFO word leaves on time, and extraction found them early.
+- The full-load power is read from a power report of three significant
+  digits, so it is known to 0.1 mW.
+- At global route the trial read -0.128 ns with our own rebuilt routes and
+  the flow read -0.36 ns, with the same database and constraints. We did
+  not find out which is nearer to extraction.
+- Gate-level runs of the extra benches pass from all ones and three random
+  start states. From other random starts some runs fail: a register on a
+  closed clock gate whose reset net starts low keeps its start state in the
+  kit's models, which clear a register only on a reset edge or a clock edge
+  in reset. Starting the reset with a second pulse made those runs pass,
+  which fits that cause without proving it; one back-pressure run with
+  wrong dump data was not traced to its register.
+- The back-pressure bench cannot tell a hold of one or two cycles that
+  falls on a dump slot at L = 11 from none (by reasoning; not tested).
 - The frame latency bound is decided and holds (see *Karpathos-CORR
   interface*, section "Latency"). Frames with a dump in their own window
   have no bound, and random traffic reaches the queued case only rarely, so
@@ -166,19 +163,13 @@ The kit's density rules, which it leaves out, fail on the block alone (below).
 - The locked bench still models `PADDED_WORDS` as wrapping; it never comes
   near the count. The saturation bench cuts every dump with the readout
   stalled and reads the count only while it is still.
-- In release 1.3 the router's copies of 349 held wires were rewritten, and
-  the new wiring was routed against those copies. The originals are put
-  back, and sign-off's routing and DRC checks pass on them; the copies
-  were not compared with the originals shape by shape.
 - The limits give 62,000 cells where the requirements estimate about
   31,000, so the size check allows twice the design.
 - The kit's density rules fail on the block alone: the block carries no
-  Activ or metal fill and nothing on TopMetal2, so all 69 markers of
-  `signoff/karpathos_corr_density.toml` (`--only drc`, run once on
-  padded-words-1, 12 minutes) are minimum-density rules: global Activ,
-  Metal1 to Metal5, TopMetal1 and TopMetal2 density, and the 25% coverage
-  of 800 x 800 um windows on Metal1 to Metal5. The release run leaves
-  density out. Fill has to be added, at the chip or in a fill step of the
+  Activ or metal fill and nothing on TopMetal2. On release 1.3 all 69
+  markers of `signoff/karpathos_corr_density.toml` (`--only drc`) were
+  minimum-density rules. They were not run again on release 2.0, which has
+  no fill either. Fill has to be added, at the chip or in a fill step of the
   block, before tape-out.
 
 ## Documents
@@ -204,20 +195,22 @@ run repeats exactly only at that count.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, the unit proofs, the latency bench with its planted delay, mutants and coverage, the flow through detailed placement with the spare cells, the placed-design and floorplan checks, `signoff --early` |
+| `make ci` | the test command: bench, the back-pressure bench failing at 7.2727 ns, the unit proofs, the latency bench with its planted delay, mutants and coverage, the flow through detailed placement with the spare cells, the placed-design and floorplan checks, `signoff --early` |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to each stage |
 | `make eco` | the timing and clock ECO on the routed database of the working flow, a stage of its own |
-| `make signoff` | release 1.2 rebuilt from its sources and checked (`make base`), the metal-only change of release 1.3 (`make fix`), the hand-off views, the mask list, the whole sign-off, the project's own measurements and the saturation bench on both netlists |
-| `make base`, `make fix` | release 1.2's database from the git history, held to run route-9's checksums; the release 1.3 change on it, its final report and GDS, and the instance check |
-| `make gatesim-extra`, `make gatesim-extra-fails` | the saturation bench on the synthesized and final netlists (sign-off runs extra benches on the RTL alone), and the same bench failing on release 1.2's final netlist |
-| `make masks`, `make check-masks-fails` | the layer-by-layer XOR of the release GDS against release 1.2's, failing on any base layer; and that check failing on a planted Activ box |
-| `make check-instances-fails`, `make check-spares-used-fails` | the instance check failing on a copy with one moved cell; the spare count, reach and list failing on a used spare left off the list |
+| `make signoff` | release 2.0 from the RTL with its ECO while release 1.3 is rebuilt beside it, the hand-off views, the whole sign-off, the project's own measurements and the extra benches on both netlists |
+| `make base`, `make release-1.3` | release 1.2's database from the git history, held to run route-9's checksums; release 1.3 built by its own commit on it, held to run padded-words-1's |
+| `make check-footprint-fails` | sign-off's frozen check failing on a copy of the final database with one pin moved |
+| `make gatesim-extra`, `make gatesim-extra-fails` | every extra bench on the synthesized and final netlists (sign-off runs extra benches on the RTL alone), and the saturation bench failing on release 1.2's final netlist |
+| `make backpressure-fails` | the back-pressure bench failing at 7.2727 ns, where L = 10 is not held |
+| `make timing-classes` | the final layout's setup paths by unit and class, the crossing and reset-pin bounds and the port paths into every gate enable, in both modes at each corner |
+| `make check-spares-used-fails` | the spare count, reach and list failing on a used spare left off the list (on release 1.2) |
 | `make views`, `make check-views` | the hand-off views, and the macro model timed against the block |
 | `make metrics` | the project's own measurements on the final layout |
 | `make reset-race` | a timed gate-level run of the final netlist at the slow, typical and fast corners, with the reset edges swept |
-| `make lockstep` | the working RTL beside release 1.2 (from the git history) on random traffic, every output compared in every cycle |
+| `make lockstep` | the working RTL beside release 1.3 (from the git history) on random traffic, every output compared in every cycle |
 | `make latency-plant` | a frame queued behind a dump-delayed frame in a bench of its own, and the latency assertion failing on a planted one-cycle delay |
-| `make equiv-units` | each unit whose gating changed in release 1.1, proved against release 1.0, `stream_out` of release 1.3 against release 1.2 and its count alone, and the planted faults found |
+| `make equiv-units` | each unit whose gating changed in release 1.1 against release 1.0, `stream_out` of release 1.3 against release 1.2, `dump_ctrl` of release 2.0 against release 1.3, and the planted faults found |
 | `make spare-list`, `make check-spares-fails` | the hand-off list of spare cells, and the reach check failing without one cluster |
 | `signoff run signoff/karpathos_corr_extra_drc.toml --only drc --out build/signoff/extra_drc` | the kit's extra DRC rules on the final layout (about two hours) |
 | `make rehearsal` | a metal-only rehearsal on a copy of release 1.2's layout: one spare buffer joined to a signal net, routed in metal alone, signed off with the base layers frozen (not released) |
