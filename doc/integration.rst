@@ -4,29 +4,48 @@ Karpathos-CORR integration notes
 Karpathos-CORR is delivered as one hardened block, ``karpathos_corr``, of
 2,101.44 x 1,326.78 um with eight SRAMs inside. These notes give what a chip
 integrator needs beyond *Karpathos-CORR interface*. The hand-off database
-is that of run padded-words-1 (release 1.3). It is release 1.2's database
-(run route-9) with one change of function made in the metal and via layers
-alone, so the outline, pins, placement and clock tree are release 1.2's.
-Every measured figure below was read on padded-words-1. Figures that rest on the
-SRAM's Liberty, an abstract timing model whose power is read at typical
-only, are marked as estimates.
+is that of run route-11 (release 2.0), a new layout built from the RTL by
+the flow at commit ef3ddf9 and closed with ``clk_core`` at 6.6667 ns (run
+record closure-2.0). Every measured figure below was read on route-11. Figures
+that rest on the SRAM's Liberty, an abstract timing model whose power is
+read at typical only, are marked as estimates.
 
 Release 2.0 at 150 MHz
 ----------------------
 
 Release 2.0 runs ``clk_core`` at 150 MHz (6.6667 ns). It has release 1.3's
-function in a new layout with the same outline and pins. ``clk_rd`` stays
-at 10 ns, ``clk_ring`` at 50 ns and the scan clock at 40 ns, and every port
-budget in ns is unchanged. The sections after this one still describe the
-layout of release 1.3 and will be written again from the 2.0 layout. Two
-changes that concern the chip are known now.
+function (``PADDED_WORDS`` saturates), LANES = 8 and the same eight SRAMs.
+``clk_rd`` stays at 10 ns, ``clk_ring`` at 50 ns and the scan clock at
+40 ns, and every port budget in ns is unchanged.
+
+Footprint
+~~~~~~~~~
+
+The layout is new, but the footprint is release 1.3's: the same die of
+2,101.44 x 1,326.78 um, the same core of 2,081.28 x 1,304.10 um, and the
+same pins with their names, layers, shapes and order. Sign-off's
+``frozen`` check compares ports, pins, pin order and outline with release
+1.3's layout, rebuilt from commit 3c0fad3 (``make release-1.3``), and finds
+0 changes in each on route-11. The pin tables below are unchanged. ``make
+check-footprint-fails`` moves the pin of ``m_axis_tlast`` by one track on a
+copy of the final database and expects the ``frozen`` check to fail. On
+route-11 it fails as it must::
+
+   FAIL  frozen       3 of 4 items passed, 58 s
+        fail pins: 1 changes: m_axis_tlast (was Metal3 2100.64 585.38 2101.44 585.58, is Metal3 2100.64 585.8 2101.44 586.0)
+
+Back-pressure threshold
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The readout still drains one word per 10 ns, so a dump of 576 words takes
 864 core cycles at 150 MHz, against 792 at 137.5 MHz. An integration runs
 without holding the input stream only from L = 11 frames per channel
 (4L x 18 + 72 >= 864), where releases 1.0 to 1.3 needed 10. At L = 10 every
-integration waits for the dump and takes about 864 cycles in place of 792. The
-derivation is in *Karpathos-CORR specification*, section "Throughput".
+integration waits for the dump and takes about 864 cycles in place of 792.
+The derivation is in *Karpathos-CORR specification*, section "Throughput".
+
+Crossing and reset-pin bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every clock crossing and the three reset pins are bounded by
 ``set_max_delay -ignore_clock_latency 6.0`` with a hold false path, in
@@ -50,50 +69,63 @@ ports                       clock        release 1.3   release 2.0
 The budgets are those of ``func``. In ``shift`` every port's budget stays
 10 ns against the 40 ns scan clock.
 
+The worst path of each crossing and of the reset pins against its 6.0 ns
+bound on run route-11 is below, as slack in ns. The figures come from
+``scripts/timing_classes.tcl`` (the script of ``make timing-classes``) with
+the final extracted parasitics, the capacitance scaled by 1.12, 1 and 0.88
+as sign-off scales it. The
+crossings time the same in both modes, because the bound leaves the clock
+latency out and the data paths do not change.
+
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+path                            func, slow   func, typ    func, fast   shift, slow  shift, typ   shift, fast
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+``clk_core`` to ``clk_rd``      +3.815       +4.723       +5.217       +3.815       +4.723       +5.217
+``clk_rd`` to ``clk_core``      +4.899       +5.339       +5.571       +4.899       +5.339       +5.571
+``clk_ring`` to ``clk_core``    +2.037       +3.624       +4.510       +2.037       +3.624       +4.510
+``clk_core`` to ``clk_ring``    +4.323       +5.030       +5.429       +4.323       +5.030       +5.429
+reset pins                      +4.076       +4.891       +5.343       +1.456       +3.312       +4.346
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The worst crossing at every corner is ``restart`` of the shadow registers
+(``u_config_regs.restart``) into the stream input's counters, 12 cell
+stages, qualified by the commit handshake. In ``func`` the worst reset-pin
+path is ``rst_core_n`` into the readout's two-flop sampler
+(``u_core_up_at_read.stage[1]``). In ``shift`` ``test_mode`` takes
+``rst_ring_n`` past its synchronizer and through the ring's shadow clear to
+the enable of the clock gate ``u_config_regs.g_shadow[31].u_phase_gate``,
+12 stages with +1.456 ns at slow, the least margin of any bounded path in
+the block. Sign-off reads the same figures for this path in ``shift``
+(setup, +1.456, +3.312 and +4.346 ns). Its worst recovery check in
+``shift``, from ``rst_ring_n`` to the asynchronous reset of
+``u_ring_node.stage_data[61]``, keeps +2.235 ns at slow.
+
+Power
+~~~~~
+
+At 150 MHz the block takes 90.0 mW at full load and 3.18 mW idle on
+route-11 (``make metric-power``, section "Power" below), against 84.4 and
+2.81 mW of release 1.3 at 137.5 MHz (run padded-words-1). About 75 mA is
+drawn from 1.2 V at full load (estimate).
+
 Release 1.3
 -----------
 
-Release 1.3 changes one behaviour. ``PADDED_WORDS`` (register ``WORDS``,
-bits 31:16) saturates at 65535 like the other three event counters, where
-release 1.2 wrapped to 0, and it still clears with ``rst_rd_n`` alone.
-Nothing else changes at the ports or in the registers. Software that read
-a wrapped count as modulo 65,536 now reads 65535 once the count is full.
-
-The change takes one spare cell, ``spare_50_mux2``, and reroutes four nets:
-the count's top bit (``padded_gray[15]``), its old next state
-(``_25909_``), the new net ``padded_words_hold`` from the spare to the
-flip-flop, and the tie net that the spare leaves (``spare_50_low_2``). The
-masks that change, from a layer-by-layer XOR of the release 1.3 GDS
-against release 1.2's (``make masks``), all inside 968 to 1,088 um in x and
-534 to 611 um in y:
-
-==================  ========  =============
-layer               GDS       changed
-==================  ========  =============
-Metal1              8/0       yes
-Via1                19/0      yes
-Metal2              10/0      yes
-Via2                29/0      yes
-Metal3              30/0      yes
-Via3                49/0      yes
-Metal4              50/0      yes
-Via4, Metal5        66/0,     no
-                    67/0
-TopVia1, TopMetal1  125/0,    no
-                    126/0
-every other layer             no
-==================  ========  =============
-
-No front-end layer differs, nor any pin, text or fill layer. The
-abstract (LEF) and the pins are those of release 1.2. Every view below
-was written again from the release 1.3 database.
+Release 1.3 made ``PADDED_WORDS`` (register ``WORDS``, bits 31:16)
+saturate at 65535 like the other event counters, as a change in the metal
+and via layers of release 1.2's database that took one spare cell
+(``spare_50_mux2``). It stays buildable from commit 3c0fad3, and its masks
+and spare use are given in run record padded-words-1. Release 2.0 is a new
+layout of the same function, so no spare is used and its spare list has
+none taken.
 
 Views
 -----
 
 ``make views``, which ``make signoff`` runs, writes the views into
 ``build/views`` from the ``6_final`` database of the flow, so they follow
-whichever database is there. None of them is committed.
+whichever database is there. None of them is committed. The views below
+were written from the final database of route-11.
 
 ==================================  ===========================================================
 file                                content
@@ -123,8 +155,9 @@ Pins
 Signal pins are 0.2 um wide and 0.8 um deep, at the die edge. The supply
 pins are the vertical TopMetal1 straps of the block's grid. Nothing of the
 block is drawn on TopMetal2, which is left to the chip grid. The tables are
-generated by ``scripts/pin_table.tcl`` from the database of run padded-words-1
-and pasted here. Positions count from the die's lower left corner.
+generated by ``scripts/pin_table.tcl`` from the database of run route-11
+and pasted here. They are the same as release 1.3's. Positions count from
+the die's lower left corner.
 
 =====  ==========  ======================  =========  =====  ====================
 edge   layer       port                    direction  pins   position (um)
@@ -169,30 +202,30 @@ Clocks
 
 The three clocks are asynchronous to each other. Inside the block every
 crossing is a synchronizer or data qualified by one, and the SDC bounds each
-crossing with ``set_max_delay -ignore_clock_latency 7.0`` and a hold false
+crossing with ``set_max_delay -ignore_clock_latency 6.0`` and a hold false
 path. The chip SDC should keep these bounds and must not put the clocks in
 exclusive or asynchronous groups, which would remove them.
 
-The figures below come from ``make views`` on run padded-words-1. The mean is the
+The figures below come from ``make views`` on run route-11. The mean is the
 mean clock arrival at the block's registers, counted from the clock edge at
 the input of the sg13g2_buf_8 that the SDC puts on each clock pin. The latest
-sink and the skew are at slow, outside the SRAM schedule, from the project's
-clock report.
+sink and the skew are at slow, outside the SRAM schedule, from ``make
+metric-clocks``.
 
 =============  ==========  =================  ===========  ===========  ============
 clock          period      mean, slow / fast  latest sink  skew, slow   registers
 =============  ==========  =================  ===========  ===========  ============
-``clk_core``   7.2727 ns   1.881 / 0.792 ns   2.148 ns     0.397 ns     4,465
-``clk_rd``     10 ns       1.194 / 0.517 ns   1.355 ns     0.233 ns     89
-``clk_ring``   50 ns       1.344 / 0.560 ns   1.458 ns     0.246 ns     1,466
+``clk_core``   6.6667 ns   1.872 / 0.775 ns   2.095 ns     0.381 ns     4,465
+``clk_rd``     10 ns       1.261 / 0.543 ns   1.386 ns     0.222 ns     89
+``clk_ring``   50 ns       1.374 / 0.575 ns   1.509 ns     0.325 ns     1,466
 =============  ==========  =================  ===========  ===========  ============
 
-These use the slow parasitics of the views, with the capacitance scaled by
-1.12 as sign-off scales it. ``make metric-clocks`` reads the same
-parasitics and gives the same latest sinks and skews. Every skew is within
-its limit of 0.6 ns, and every insertion delay is within its limit of
+These use the slow parasitics, with the capacitance scaled by 1.12 as
+sign-off scales it. Every skew is within its limit of 0.6 ns and the
+0.55 ns kept at hand-off, and every insertion delay is within its limit of
 2.7 ns. The spare flip-flops are not counted, because their clock pins are
-tied low.
+tied low. The worst clock-pin slew at the typical corner is 125.7 ps
+(sign-off, limit 150 ps).
 
 The 16 SRAM clock pins are clocked early on a skew schedule, planned at
 -0.8 ns against the mean ``clk_core`` arrival. The schedule is internal to
@@ -202,14 +235,15 @@ the block and needs nothing from the chip. The offsets achieved at slow, from
 ==========  ================
 banks       achieved (ns)
 ==========  ================
-1, 3, 5, 7  -0.775 to -0.777
-0, 2        -0.826
-4, 6        -0.841
+5, 7        -0.805 to -0.806
+1, 3        -0.813 to -0.815
+0, 2        -0.816 to -0.817
+4, 6        -0.875 to -0.876
 ==========  ================
 
 A_CLK and B_CLK of each bank differ by at most 1 ps. Every pin lies within
-41 ps of the plan, against a limit of 150 ps. The hold and access margins
-that the offsets buy rest on the SRAM's Liberty and are estimates.
+76 ps of the plan, against a limit of 150 ps. The hold and access margins that
+the offsets buy rest on the SRAM's Liberty and are estimates.
 
 Port timing
 -----------
@@ -217,7 +251,7 @@ Port timing
 The port budgets of the SDC count from a reference register of each clock,
 the one whose clock arrival is nearest the mean. The views' SDC names that
 register. At the block's own clock pin the budgets move by the reference
-register's arrival: an input must arrive within its budget plus the late
+register's arrival. An input must arrive within its budget plus the late
 arrival after the clock edge at the pin, and not before the early arrival.
 An output's delay outside the block is its budget less the early arrival
 (setup) or the late arrival (hold).
@@ -229,7 +263,7 @@ ports                       edge   clock         budget        driver        loa
 ``m_axis_*``                east   clk_rd        5.0 ns        sg13g2_buf_4  50 fF
 ``ring_*``                  north  clk_ring      20 ns         sg13g2_buf_4  10 fF
 ``scan_in``, ``scan_out``   south  chain's own   2.9 ns        sg13g2_buf_4  10 fF
-``rst_*``                   south  none          7.0 ns bound  sg13g2_buf_4
+``rst_*``                   south  none          6.0 ns bound  sg13g2_buf_4
 ``clk_*``                   south                              sg13g2_buf_8
 ``test_mode``, ``scan_en``  south  static        held at 0     sg13g2_buf_4
 ==========================  =====  ============  ============  ============  =======
@@ -238,24 +272,54 @@ The budgets are those of ``func``, each for inputs and outputs alike, with
 the driver on the inputs and the load on the outputs. Every clocked port has
 a minimum of 0 ns and so keeps a hold check. The reset pins have no clock.
 Their paths into the synchronizers are bounded by ``set_max_delay
--ignore_clock_latency 7.0``, with no hold check. In ``shift`` every port's
+-ignore_clock_latency 6.0``, with no hold check. In ``shift`` every port's
 budget is 10 ns against the 40 ns scan clock.
 
 The reference registers' clock arrivals (early, late) are below. Like the
 means, they count from the input of the sg13g2_buf_8 on the clock pin and
-so include its delay. They are padded-words-1's, from the views.
+so include its delay. They are route-11's, from the views.
 
 =============  ================  ================
 clock          slow (ns)         fast (ns)
 =============  ================  ================
-``clk_core``   1.787, 1.975      0.753, 0.832
-``clk_rd``     1.135, 1.255      0.492, 0.543
-``clk_ring``   1.276, 1.410      0.533, 0.589
+``clk_core``   1.787, 1.975      0.736, 0.813
+``clk_rd``     1.207, 1.334      0.516, 0.570
+``clk_ring``   1.305, 1.442      0.547, 0.604
 =============  ================  ================
 
 For example, at slow an ``s_axis_tdata`` bit must reach its pin within
 2.9 + 1.975 = 4.875 ns of the ``clk_core`` edge at the block's pin, and not
 before 1.787 ns.
+
+Port paths into clock-gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port path into a clock-gate enable has less room than one into a
+register, because the gate's clock pin arrives early (finding S4 in
+*Design review*). The timing-class script times the port paths into each
+of the 154 gate enables on route-11. In ``func`` three gates are reached
+from a port, at every corner:
+
+=======================================  ===============  ==========  ==========  ==========
+gate enable                              from             slow (ns)   typ (ns)    fast (ns)
+=======================================  ===============  ==========  ==========  ==========
+``u_core.u_front_gate``                  s_axis_tvalid    +0.896      +1.974      +2.557
+``u_core.u_stream_in.u_control_gate``    s_axis_tvalid    +1.584      +2.378      +2.829
+``u_fifo.u_read_data_gate``              m_axis_tready    +1.748      +2.965      +3.629
+=======================================  ===============  ==========  ==========  ==========
+
+The worst is the front end's gate, five stages from ``s_axis_tvalid``,
+with +0.896 ns at slow. The enable therefore stays combinational, and
+neither the first beat nor ``s_axis_tready`` changes. The least margin of
+any input path is still that of ``s_axis_tuser[1]`` into
+``s_axis_tready``, +0.375 ns at slow in the timing-class script and
++0.323 ns in sign-off, which is the worst setup slack of the block.
+
+In ``shift`` 68 gates are reached: the same three against the 10 ns
+budget (+26.129 ns at slow for the front gate), and the 65 shadow-register
+gates from ``rst_ring_n`` through the reset bypass, bounded at 6.0 ns. The
+worst of these is ``u_config_regs.g_shadow[31].u_phase_gate``, 12 stages,
+with +1.456 ns at slow, +3.312 ns at typical and +4.346 ns at fast.
 
 Timing model
 ------------
@@ -267,54 +331,55 @@ block's func SDC moved to the block pins as above, and compares the worst
 slack per port and clock with the block's own timing of the full layout at
 the same corner. It fails if a view is missing or empty, if the LEF and the
 Liberty disagree on a pin, or if a port that the block times has no arc
-through the model. Each run of ``make check-views`` also gives it a copy of
-the slow Liberty without ``m_axis_tlast``, which it rejects, as it did on
-padded-words-1. It was also seen to fail on a Liberty without the hold arc of
-``s_axis_tlast`` and on an empty view. Run padded-words-1 gives the same
-figures as run route-9:
+through the model. Each run also gives it a copy of the slow Liberty
+without ``m_axis_tlast``, which it rejects, as it did on the views of
+route-11. On route-11 it gives:
 
 ======  ==========  ============  ============  ============  ============  ============  ============
 check   clock       model, slow   block, slow   whole, slow   model, fast   block, fast   whole, fast
 ======  ==========  ============  ============  ============  ============  ============  ============
-setup   clk_core    0.694         0.573         0.236         2.879         2.825         2.825
-setup   clk_rd      1.140         0.978         0.978         3.426         3.361         3.361
-setup   clk_ring    6.083         4.735         25.750        6.785         6.220         27.472
-hold    clk_core    0.401         0.280         0.137         0.108         0.066         0.054
-hold    clk_rd      0.407         0.354         0.354         0.131         0.105         0.105
-hold    clk_ring    0.409         0.312         0.312         0.121         0.094         0.094
+setup   clk_core    0.579         0.313         0.313         2.441         2.337         2.337
+setup   clk_rd      1.820         1.613         1.613         3.594         3.514         3.514
+setup   clk_ring    5.576         4.096         26.026        5.966         5.347         27.564
+hold    clk_core    0.416         0.309         0.185         0.119         0.072         0.049
+hold    clk_rd      0.406         0.393         0.393         0.148         0.122         0.122
+hold    clk_ring    0.345         0.251         0.251         0.096         0.068         0.068
 ======  ==========  ============  ============  ============  ============  ============  ============
 
 Slacks are in ns. "Model" is the top through the macro model, "block" the
 same ports in the block's own timing, and "whole" every path of the block,
-including those that never reach a port. The worst "whole" slack at each
-corner is the one that the sign-off run on padded-words-1 reports. Port by port,
-the model minus the block is:
+including those that never reach a port. The worst "whole" slacks match
+sign-off's on route-11 to the picosecond, except setup at slow, where the
+views give 0.313 ns and sign-off 0.323 ns, both from ``s_axis_tuser[1]``.
+Port by port, the model minus the block is:
 
 ==========================  ==================  ==================
 ports and check             slow (ns)           fast (ns)
 ==========================  ==================  ==================
-inputs, setup               +0.067 to +0.236    +0.036 to +0.088
-inputs, hold                +0.065 to +0.194    +0.026 to +0.058
-outputs, setup              -0.211 to +0.023    -0.093 to -0.002
-outputs, hold               -0.076 to +0.130    -0.024 to +0.056
-reset pins, setup           +1.323 to +2.085    +0.550 to +0.888
+inputs, setup               +0.078 to +0.266    +0.039 to +0.104
+inputs, hold                +0.053 to +0.161    +0.025 to +0.060
+outputs, setup              -0.218 to +0.018    -0.104 to -0.002
+outputs, hold               -0.072 to +0.132    -0.022 to +0.062
+reset pins, setup           +1.364 to +1.838    +0.589 to +0.790
 ==========================  ==================  ==================
 
 The model is optimistic in three places:
 
 - ``write_timing_model`` leaves the 5% derate out of the setup and hold arcs
-  of the inputs. For ``s_axis_tlast`` the model's setup arc is 0.420 ns,
-  against 0.603 ns with the block's derates and 0.420 ns without.
+  of the inputs. The largest difference is at ``s_axis_tuser[1]``,
+  +0.266 ns in setup at slow, and ``s_axis_tlast`` comes out 0.227 ns
+  optimistic.
 - An output has one clock-to-output table, taken from its latest path, and
   it serves hold too. ``m_axis_tlast``, whose paths differ, comes out
-  0.130 ns optimistic in hold at slow.
+  0.132 ns optimistic in hold at slow.
 - The reset pins' setup arcs count the block's clock latency, which the
-  block's ``-ignore_clock_latency`` bound leaves out. Their bound of 7.0 ns
-  holds with more than 4.7 ns to spare inside the block, so the difference
+  block's ``-ignore_clock_latency`` bound leaves out. Their bound of 6.0 ns
+  holds with more than 4.0 ns to spare inside the block, so the difference
   does not matter at the chip. The bound from each reset pin to some pins
-  outside registers has no Liberty form and is not in the model.
+  outside registers has no Liberty form and is not in the model. Inside the
+  block those paths keep 5.303 ns or more at slow.
 
-Chip timing through the model must therefore add 0.25 ns at slow and
+Chip timing through the model must therefore add 0.30 ns at slow and
 0.12 ns at fast to every setup and hold check at the block's ports, which
 covers the differences above, or time the block flat with the netlist and
 SPEF. The models also list ``VDD`` and ``VSS`` as plain inputs. They are left
@@ -349,9 +414,9 @@ Scan
 
 There are twelve chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on
 ``clk_core``, ``scan_in[10:8]`` to ``scan_out[10:8]`` on ``clk_ring``, and
-``scan_in[11]`` to ``scan_out[11]`` on ``clk_rd``. On run padded-words-1 seven core
-chains hold 558 flops and one 559, the ring chains 488, 489 and 489, and
-the readout chain 89 (``make metric-scan``). In shift, ``test_mode`` and
+``scan_in[11]`` to ``scan_out[11]`` on ``clk_rd``. On run route-11 seven
+core chains hold 558 flops and one 559, the ring chains 488, 489 and 489,
+and the readout chain 89 (``make metric-scan``). In shift, ``test_mode`` and
 ``scan_en`` are both 1 and all three clock pins carry the 25 MHz scan clock.
 ``test_mode`` hands every reset straight to its pin and ``scan_en`` opens
 every clock gate. In functional mode both are held at 0. No chain mixes
@@ -362,65 +427,83 @@ BIST ports are tied off inside the block.
 Spare cells
 -----------
 
-The block carries 944 spare cells in 59 clusters for fixes in the metal
-layers alone, 14,666 um2 or about 2% of the standard-cell area. Their design
-is given in *Karpathos-CORR specification*, section "Spare cells". Each
-cluster holds nine gates (nand2, nor2, two inverters, a21oi, o21ai, mux2,
-xor2 and sg13g2_buf_2), two sg13g2_sdfrbpq_1 flip-flops and five tie cells.
-48 clusters stand on a grid over the core. The other 11 sit at the control
-units: the stream input, the commit crossing, the slot sequencer, the dump
-control, the four bank controls, the readout FIFO, the readout and the ring
-node.
+The block carries 1,280 spare cells in 80 clusters for fixes in the metal
+layers alone, 19,886 um2 or 2.86% of the standard-cell area at global
+placement. Their design is given in *Karpathos-CORR specification*,
+section "Spare cells". Each cluster holds nine gates (nand2, nor2, two
+inverters, a21oi, o21ai, mux2, xor2 and sg13g2_buf_2), two
+sg13g2_sdfrbpq_1 flip-flops and five tie cells. On route-11, 48 clusters
+stand on a grid over the core, every 560 sites (268.8 um) in x, and 11 sit
+at the control units: the stream input, the commit crossing, the slot
+sequencer, the dump control, the four bank controls, the readout FIFO, the
+readout and the ring node. The other 21 were added one at a time beside the
+register farthest from any cluster, until every register lay within 190 um
+of a cluster at global placement.
 
 Every input is tied and every output is left open. The gates, the tie cells
 and the tie nets are dont_touch. The flip-flops are not, but their clock
 pins are tied low, so no clock tree reaches them, and they are on no scan
-chain. Every spare cell is named ``spare_<n>_<kind>``.
+chain. Every spare cell is named ``spare_<n>_<kind>``. No spare is taken
+in release 2.0.
 
-Release 1.3 took one spare, ``spare_50_mux2`` (cluster 50, beside the
-slot sequencer), so 943 remain free. Each spare is counted below with the
-clock of its nearest register. The last column is the reach that ``make
-metric-spares`` measures on run padded-words-1 over the free spares. Every
-register of the clock has a free spare of each kind within that distance
-(Manhattan, centre to centre), and the limit is 230 um. No kind is used up
-near the change: the nearest free mux2 to every ``clk_core`` register is
-still within 227.5 um.
+Each spare is counted below with the clock of its nearest register. The
+last column is the reach that ``make metric-spares`` measures on run
+route-11: every register of the clock has a spare of each kind within that
+distance (Manhattan, centre to centre). The limit is 225 um, and every
+clock meets it:
 
 =============  =========  ===========  =============
 clock          registers  spare cells  farthest (um)
 =============  =========  ===========  =============
-``clk_core``   4,465      751 free     228.7
-``clk_ring``   1,466      174          210.7
-``clk_rd``     89         18           208.5
+``clk_core``   4,465      1,075        196.6
+``clk_ring``   1,466      192          181.4
+``clk_rd``     89         13           168.9
 =============  =========  ===========  =============
 
-Free gates of each kind by the clock of their nearest register:
+The farthest register is ``u_core.u_rotator_even.real_cos_low[1]``
+(``clk_core``), 196.6 um from the nearest buf2. For each clock and kind,
+the distance from the farthest register to its nearest spare of that kind
+is, in um:
+
+=============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+clock          nand2  nor2   inv    a21oi  o21ai  mux2   xor2   buf2   flop
+=============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+``clk_core``   190.1  192.7  191.5  189.1  190.6  188.4  189.1  196.6  190.4
+``clk_ring``   178.6  181.4  168.8  174.3  171.4  172.0  179.4  174.6  168.4
+``clk_rd``     168.9  161.8  160.1  160.2  162.9  160.3  160.3  162.5  157.4
+=============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The limit keeps a spare stage within 1.5 ns at the slow corner
+(*Karpathos-CORR specification*, section "Spare cells"). Free gates of each
+kind by the clock of their nearest register:
 
 =============  =====  =====  ===  =====  =====  ====  ====  ====  =====
 clock          nand2  nor2   inv  a21oi  o21ai  mux2  xor2  buf2  flop
 =============  =====  =====  ===  =====  =====  ====  ====  ====  =====
-``clk_core``   47     50     96   47     48     44    46    47    97
-``clk_ring``   12     8      22   12     9      12    11    10    20
-``clk_rd``     0      1      0    0      2      2     2     2     1
+``clk_core``   67     67     130  66     69     68    67    68    133
+``clk_ring``   12     12     29   13     11     11    12    11    25
+``clk_rd``     1      1      1    1      0      1     1     1     2
 =============  =====  =====  ===  =====  =====  ====  ====  ====  =====
 
 The hand-off list is ``constraints/spare_cells.csv``, generated by
-``scripts/spare_list.tcl`` from the database of run padded-words-1. It gives
-each spare's instance, cell and centre in um, the unit and clock of the
-nearest register, and whether a fix has taken it. The spares that a fix
-takes are listed with the fix (``eco/padded_words/spares_used.csv``).
+``scripts/spare_list.tcl`` from the final database of run route-11 (``make
+spare-list RUN=route-11``). It gives each spare's instance, cell and centre
+in um, the unit and clock of the nearest register, and whether a fix has
+taken it. It lists 1,280 spares with none taken, and the counts above are
+taken from it.
 
 Power
 -----
 
-The figures below are from ``make metric-power`` on run padded-words-1, at the
-typical corner with the final netlist, the extracted parasitics and the
-switching activity of two bench runs:
+The figures below are from ``make metric-power`` on run route-11, with
+``clk_core`` at 6.6667 ns (read from ``design.json``), at the typical
+corner with the final netlist, the extracted parasitics and the switching
+activity of two bench runs:
 
 - full load: the workload run, 240 frames (3,840 beats) at full rate in
   three integrations of L = 20, and their three dumps of 576 words with
   ``m_axis_tready`` high, from the first input transfer to the last output
-  word;
+  word (27,961.9 to 63,699.2 ns);
 - idle: 4,000 ``clk_core`` cycles after one short integration, with the
   stream idle and all three clocks running.
 
@@ -431,28 +514,34 @@ gated while the FIFO is empty.
 ==============  ==========  ==========
 group (mW)      full load   idle
 ==============  ==========  ==========
-sequential      17.5        0.73
-combinational   11.3        0.01
-clock tree      10.5        2.07
-standard cells  39.3        2.81
-SRAMs           45.1        0.002
-total           84.4        2.81
+sequential      18.7        0.78
+combinational   12.3        0.01
+clock tree      11.2        2.39
+standard cells  42.1        3.18
+SRAMs           47.9        0.002
+total           90.0        3.18
 ==============  ==========  ==========
 
-The SRAM figures rest on the macro's typical Liberty and are estimates.
-Continuous reads and writes in all eight banks would take about 65 mW
+The power report gives each group to three digits, so the groups do not
+add up exactly to the totals. The SRAM figures rest on the macro's typical
+Liberty and are estimates. Continuous reads and writes in all eight banks would take about 71 mW
 (estimate), as the section "Power grid" of *Karpathos-CORR specification*
-derives. At full load the block draws about 70 mA from 1.2 V (estimate).
-Idle standard-cell power is 7.14% of full load, within the 15% limit and
+derives. At full load the block draws about 75 mA from 1.2 V (estimate).
+Idle standard-cell power is 7.55% of full load, within the 15% limit and
 the 10% of the specification's estimate.
+
+Sign-off's power check reads 40.08 mW on the same workload at 6.6667 ns,
+14.98 mW of it in the SRAMs. It averages over the whole run of 65.1 us,
+which includes the time before the first transfer and after the last word,
+where the table above counts only the loaded window.
 
 Power grid and IR drop
 ----------------------
 
 The chip grid on TopMetal2 should connect to every TopMetal1 strap of both
-nets. Inside the block, sign-off's static analysis of run padded-words-1, fed at
-every TopMetal1 strap, gives a worst drop of 1.049 mV (0.087%) on ``VDD``
-and 0.760 mV (0.063%) on ``VSS``. The block's limit is 3% (36 mV) per rail,
+nets. Inside the block, sign-off's static analysis of run route-11, fed at
+every TopMetal1 strap, gives a worst drop of 0.825 mV (0.069%) on ``VDD``
+and 0.796 mV (0.066%) on ``VSS``. The block's limit is 3% (36 mV) per rail,
 so its own share is small, and the chip grid's drop to the straps comes on
 top of it.
 
@@ -469,35 +558,36 @@ Keep-outs
 Not checked
 -----------
 
-On run padded-words-1, sign-off passed with 30 checks (SIGNOFF PASS), and
-``make views``, ``make check-views``, ``make masks``, ``make metrics`` and
-``make reset-race`` were run and passed. The following remains unchecked or
-open.
+On run route-11, sign-off passed with 30 checks (SIGNOFF PASS, record run).
+``make metrics`` met every measurement, the spare reach among them, and
+``make views``, ``make check-views``, ``make timing-classes``, ``make
+spare-list RUN=route-11`` and ``make check-footprint-fails`` were run and
+passed. ``make gatesim-extra`` passed its 32 runs of the extra benches on
+both the synthesized and the final netlist of route-11, and ``make
+reset-race`` passed at the typical, slow and fast corners. The following
+remains unchecked or open.
 
-- The views of run padded-words-1 have not been read by a chip flow. The
-  model check above is the only use of them.
+- The gate-level reset run of route-11 cannot annotate 560 delay paths at
+  each corner, all from the second input of spare gates whose inputs share
+  one tie net. The run counts those and fails on any other. No spare sits
+  on a path that the run checks.
+- The setup slack at slow of the path from ``s_axis_tuser[1]`` into
+  ``s_axis_tready`` is 0.313 ns in the views, 0.323 ns in sign-off and
+  0.375 ns in the timing-class script. Each reads route-11 with parasitics
+  of its own extraction or scaling, and the difference has not been traced.
+- The kit's extra DRC rules were started on route-11 and had not finished
+  when these notes were written. The density rules were not run on it. On
+  release 1.3 they gave 69 minimum-density markers, since the block carries
+  no Activ or metal fill, and the chip's fill must cover the block's area.
+- The views of run route-11 have not been read by a chip flow. The model
+  check above is the only use of them.
 - The typical Liberty view is written and not compared with the block.
 - The abstract is not compared with the GDS beyond its pins, which the model
   check matches against the Liberty.
-- The SDC views were read back once against the netlist on run route-9,
-  without a message, and not again on padded-words-1. The shift mode is not
-  timed through the model.
+- No read-back of the SDC views against the netlist is recorded for
+  route-11. The shift mode is not timed through the model.
 - Sign-off's DRC and LVS treat the SRAMs as black boxes and do not check
-  them inside. Its DRC ran 590 of the kit's KLayout rules on padded-words-1
-  without a violation. It does not check density, and it runs none of the
-  kit's extra rules in a design of this size. The extra rules ran on
-  route-9 in a configuration of their own
-  (``signoff/karpathos_corr_extra_drc.toml``, ``--only drc``) and found no
-  marker, in 110 minutes on a shared machine, and again on padded-words-1
-  (98 minutes), with no marker either.
-- The block carries no Activ or metal fill. The kit's density rules, run
-  once on padded-words-1 (``signoff/karpathos_corr_density.toml``), give
-  69 markers, all of minimum density: global Activ, Metal1 to Metal5,
-  TopMetal1 and TopMetal2, and the 25% coverage of 800 x 800 um windows on
-  Metal1 to Metal5. The chip's fill must cover the block's area.
-- One spare is connected in the hand-off database (``spare_50_mux2``). The
-  other 943 have their inputs tied.
-- The gate-level reset run of padded-words-1 cannot annotate 412 delay paths
-  at each corner, all from the second input of spare gates whose inputs
-  share one tie net. The run counts those and fails on any other. The
-  spares sit on no path that the run checks; the used spare is annotated.
+  them inside. Its DRC ran 590 of the kit's KLayout rules on route-11
+  without a violation.
+- The ports' setup and hold through the model are checked at slow and fast
+  only, not at typical.

@@ -510,7 +510,8 @@ In both runs the ring is quiet: no packets, and the data lines hold while
 
 The first estimate, about 10%, was low. On run route-3b the ratio came to
 18.9% (run record power-1): the internal power of the cells had been left
-out (a sg13g2_buf_16 takes about 20 uW at 137.5 MHz whatever it drives),
+out (a sg13g2_buf_16 takes about 20 uW at 137.5 MHz whatever it drives,
+about 22 uW at 150 MHz by the same scaling, an estimate),
 the always-on tree was larger than assumed, the readout and ring domains
 took a quarter of idle power, and the bench drove random bytes on an idle
 ring. The trees were therefore built of sg13g2_buf_8, the readout output
@@ -523,6 +524,11 @@ of the phase bank and the frame buffer bring idle power to 2.90 mW
 against 39.00 mW at full load, 7.43% on run route-8 (release 1.1). Run
 route-9 (release 1.2), with the spare cells and the clock balance of run
 record margins-1, gives 2.81 mW against 39.30 mW, 7.14%.
+
+Release 2.0 runs the same gating at 150 MHz. On run route-11 idle
+standard-cell power is 3.18 mW against 42.10 mW at full load, 7.55%
+(``make metric-power``, both runs at 6.6667 ns). Of the idle power,
+2.39 mW goes to the clock tree and 0.78 mW to the sequential cells.
 
 Clock tree insertion delay
 --------------------------
@@ -566,8 +572,21 @@ the leaves then get what is still missing, until no register is more than
 The timing ECO reads the routed tree with extracted parasitics and delays
 each leaf whose registers are still more than 0.5 ns ahead. The hand-off
 keeps skew outside the schedule under 0.55 ns, 0.05 ns inside the limit.
-Run route-9 has 0.397 ns of skew and 2.15 ns of insertion delay on
-``clk_core`` (run record margins-1).
+Run route-9 had 0.397 ns of skew and 2.15 ns of insertion delay on
+``clk_core`` (run record margins-1). On run route-11 at 6.6667 ns
+(``make metric-clocks``, slow corner) the latest register sinks are:
+
+=============  ===============  ===========  ===========
+clock          insertion (ns)   mean (ns)    skew (ns)
+=============  ===============  ===========  ===========
+``clk_core``   2.095            1.872        0.381
+``clk_rd``     1.386            1.261        0.222
+``clk_ring``   1.509            1.374        0.325
+=============  ===============  ===========  ===========
+
+The ``clk_core`` skew is 0.169 ns inside the 0.55 ns kept at hand-off,
+and the insertion delay 0.605 ns inside its limit. The SRAM pins arrive
+-0.805 to -0.876 ns against the mean, at most 76 ps from the plan.
 
 Floorplan
 ---------
@@ -685,25 +704,30 @@ both join VDD.
 
 The limit is 3% of 1.20 V, 36 mV per rail, at the typical corner with the
 workload's power. From the macro's typical Liberty a write takes 33.4 pJ and
-a read 26.0 pJ, so a macro at full load takes about (33.4 + 26.0) x 137.5
-MHz = 8.2 mW, and the eight about 65 mW. With about 25 mW of standard cells
-the block draws about 75 mA (estimate). The macros draw about 71 nA/um2, and
-a Metal5 strap 34 um from the next collects about 2.4 uA per um of its
-length over them. The standard cells draw about 12 nA/um2 on average and
-about 18 nA/um2 in the middle band.
+a read 26.0 pJ, so a macro at full load takes about (33.4 + 26.0) x 150
+MHz = 8.9 mW, and the eight about 71 mW. With about 27 mW of standard cells
+the block draws about 82 mA (estimate). Run route-11 measures 42.1 mW of
+standard cells and 47.9 mW of SRAMs at full load (``make metric-power``),
+so the standard-cell share of this estimate is low, and the drops below
+would grow with it by about half. The macros draw about 77 nA/um2, and
+a Metal5 strap 34 um from the next collects about 2.6 uA per um of its
+length over them. The standard cells draw about 13 nA/um2 on average and
+about 20 nA/um2 in the middle band (estimates). These are the estimates of
+releases 1.x scaled from 137.5 to 150 MHz.
 
 .. code-block:: text
 
    Metal5 over a macro, 2 um wide, fed by TopMetal1 at a 75.6 um pitch:
-       2.4e-6 A/um x (0.103 / 2) ohm/um x 75.6^2 / 8    = 0.1 mV
+       2.6e-6 A/um x (0.103 / 2) ohm/um x 75.6^2 / 8    = 0.1 mV
    Metal1 rail between TopMetal1 straps 75.6 um apart (0.44 um, 0.135 ohm/sq):
-       18 nA/um2 x 3.78 um x (0.135 / 0.44) ohm/um x 75.6^2 / 8  = 0.02 mV
+       20 nA/um2 x 3.78 um x (0.135 / 0.44) ohm/um x 75.6^2 / 8  = 0.02 mV
    stacked via from Metal1 to TopMetal1, about 100 ohm, per 75.6 um of rail:
-       18 nA/um2 x 3.78 um x 75.6 um x 100 ohm          = 0.5 mV
+       20 nA/um2 x 3.78 um x 75.6 um x 100 ohm          = 0.6 mV
 
 These are well inside 36 mV (estimate). The strap spacing over the macros is
-set by their pins rather than by static drop. Sign-off measures 0.10% of
-static drop (1.2 mV) on run route-3b.
+set by their pins rather than by static drop. Sign-off measured 0.10% of
+static drop (1.2 mV) on run route-3b, and measures 0.069% (0.825 mV) on
+``VDD`` and 0.066% (0.796 mV) on ``VSS`` on run route-11 at 150 MHz.
 
 We first planned Metal5 straps over the logic area as well. pdngen drops
 the stacked vias from the rails to TopMetal1 in a band of about 15.6 um
@@ -727,11 +751,11 @@ domains, so no lockup latches are needed. There are twelve chains, given in
    clk_ring   about 1,500 flops    3 chains   about 500 each
    clk_rd     about 100 flops      1 chain
 
-As built, the core chains hold 558 flops each (4,464 core flops over the
-eight chains that the scan ports allow), the ring chains 488 and 489 and
-the readout chain 89.
+As built on run route-11 (``make metric-scan``), seven core chains hold 558
+flops and one 559 (4,465 core flops over the eight chains that the scan
+ports allow), the ring chains 488, 489 and 489 and the readout chain 89.
 
-No chain is longer than about 520 flops, which takes 20.8 us a pattern at 25
+The longest chain holds 559 flops, which takes 22.4 us a pattern at 25
 MHz. Chains are stitched by location inside each clock-gate group, so that
 neighbours share a leaf branch and need little hold repair in ``shift``. No
 chain ends on the first stage of a synchronizer. ``test_mode`` bypasses the
@@ -743,8 +767,13 @@ and lies far inside the 40 ns scan period. The flow times that bypass too,
 with ``test_mode`` left free and the bound at 5.5 ns, and builds the fanout
 of the clear for it. Run record margins-1 shows how that fanout was built
 for the 7.0 ns bound of releases 1.x. The clear is timed again against
-6.0 ns at sign-off, and its worst path at each corner will be reported in
-the run record of release 2.0. The macros are not on any chain and
+6.0 ns at sign-off. On run route-11 the worst reset-pin path in ``shift``
+runs from ``rst_ring_n`` through the clear to the enable of the shadow gate
+``u_config_regs.g_shadow[31].u_phase_gate``, with +1.456, +3.312 and
++4.346 ns at slow, typical and fast (sign-off and the timing-class
+script). The worst recovery check from a reset pin in ``shift``, into
+``u_ring_node.stage_data[61]``, keeps +2.235 ns at slow (sign-off). The
+macros are not on any chain and
 their BIST ports are tied off. The scan ports stand in the RTL with
 ``scan_out`` tied low and are listed as inserted. A project script simulates
 a shift through all chains.
@@ -801,22 +830,32 @@ every region without a visible cost in density or power. On route-8
    1%    7,384 um2 / 248.57 um2   = 29.7, so 30 clusters
    2%   14,769 um2 / 248.57 um2   = 59.4, so 59 clusters
 
-We place 59 clusters, 944 cells and 14,666 um2 (1.99% of route-8's area,
-and 1.94% of the 757,140 um2 of standard cells of run route-9).
+Releases 1.2 and 1.3 placed 59 clusters, 944 cells and 14,666 um2 (1.99% of
+route-8's area, and 1.94% of the 757,140 um2 of standard cells of run
+route-9). Release 2.0 adds clusters until every register has one nearby
+(section "Placement"). Run route-11 placed 80 clusters, 1,280 cells and
+19,886 um2, 2.86% of its 695,401 um2 of standard cells at global
+placement, above the 2% planned here.
 
 Placement
 ~~~~~~~~~
 
 The clusters are added after global placement, right after the scan
-chains are stitched. 48 stand on a grid and 11 beside control logic. The
-grid pitch is 38 rows (143.64 um) by 560 sites (268.8 um). Its rows are
+chains are stitched. They come in three groups: a grid, one cluster at
+each control unit, and coverage clusters where registers are still far
+from both.
+
+The grid pitch is 38 rows (143.64 um) by 560 sites (268.8 um). Its rows are
 counted from the row through the middle of channel A, so that channel B
 also holds a grid row, and its columns start a quarter pitch in from the
 west core edge. A grid point is dropped when it lies in an SRAM with its
 halo, in the column gap (a routing corridor, kept free of spares over the
-whole core height) or off the rows.
+whole core height) or off the rows. This leaves 48 grid clusters. Run
+route-10 tried a pitch of 480 sites, which moved grid columns into the
+SRAM keep-outs east of the FIFO and left the FIFO out of reach (run record
+closure-2.0).
 
-The other clusters go to the centre of the flip-flops of each control unit
+The unit clusters go to the centre of the flip-flops of each control unit
 below, found by instance name after global placement.
 
 =================  =============================================  ============================
@@ -832,6 +871,19 @@ readout FIFO       ``u_fifo.*``                                   ``clk_core``, 
 readout            ``u_stream_out.*``                             ``clk_rd``
 ring node          ``u_ring_node.*``                              ``clk_ring``
 =================  =============================================  ============================
+
+A fixed grid only moves the holes in its coverage about, so the coverage
+clusters are placed last, one at a time. Each goes beside the register
+that lies farthest (Manhattan, at global placement) from the centre of
+every cluster placed so far. This repeats until every register is within
+190 um of a cluster centre. The target is 35 um short of the 225 um limit
+(section "Reach"), which leaves room for the moves of detailed placement,
+the clock tree and the ECO, and for the offset of each cell from its
+cluster centre. At most 40 coverage clusters are added. When that number
+is reached, or a coverage point has no free spot, the creation step prints
+the register or the point and stops adding without an error, and only the
+measurement on the final database then judges the reach. Run route-11 met
+the target with 21 coverage clusters and printed neither message.
 
 A cluster takes two rows, the flip-flops in the lower one and the gates and
 ties in the upper one, 33.6 um wide. It goes on the least occupied spot
@@ -854,11 +906,12 @@ The creation step records every spare and its cell in ``spares.txt`` in
 the results folder. After detailed placement, the clock tree, global
 routing, the ECO and fill, the flow stops with an error when a recorded
 spare is missing, has another cell, or has an input that is no longer on
-a spare tie net. Otherwise it prints, for example:
+a spare tie net. Otherwise it prints, for example on run route-11:
 
 .. code-block:: text
 
-   spares: 944 cells of 59 clusters present after detailed placement
+   spares: 80 clusters, 48 on the grid, 11 at control units and 21 for coverage, 1280 cells, 19886 um2, 2.86% of 695401 um2 of standard cells
+   spares: 1280 cells of 80 clusters present after detailed placement, 1280 free and 0 used
 
 Reach
 ~~~~~
@@ -886,22 +939,45 @@ flow's wire estimates), and the load is one sg13g2_inv_1 input.
    slew limit: 2.507 ns, the Liberty default_max_transition (the
        functional constraints set none)
 
-The reach limit is therefore 230 um: every register of each clock must
-have a spare of each kind within 230 um (Manhattan, cell centre to cell
-centre). Registers are traced to their clock port through buffers and
-clock gates, and only standard-cell flip-flops count. ``make
-metric-spares`` measures it on the final database and fails over the
-limit, and ``make check-spares-fails`` sees it fail on a copy with one
-cluster taken out.
+The stage stays within 1.5 ns up to 230 um, and releases 1.2 and 1.3 were
+judged against that distance. From release 2.0 on the reach limit is the
+hand-off's 225 um, which is tighter and keeps the weakest stage at 1.46 ns.
+Every register of each clock must have a spare of each kind within 225 um
+(Manhattan, cell centre to cell centre). Registers are traced to their
+clock port through buffers and clock gates, and only standard-cell
+flip-flops count. ``make metric-spares`` measures it on the final database
+and fails over the limit, and ``make check-spares-fails`` sees it fail on a
+copy of release 1.2's database with one cluster taken out, at release 1.2's
+230 um.
 
-The reach does not fall much below 200 um for ``clk_core`` even with
-many more clusters, since the farthest registers sit in the channels
+With the fixed grid alone the farthest registers sat in the channels
 beside the column gap, which takes no cells. On a copy of route-8's global
 placement with the 59 clusters added and legalized, the farthest register
 of each clock lay 188 to 220 um from a spare of each kind (an estimate
 before the later stages). On the final database of run route-9 the
-farthest register lies 228.7 um from a spare (a ``clk_core`` register of
-bank 4, from an xor2), 1.3 um inside the limit (run record spares-1).
+farthest register lay 228.7 um from a spare (a ``clk_core`` register of
+bank 4, from an xor2), 1.3 um inside the limit of its release (run record
+spares-1).
+
+On run route-11 (``make metric-spares``) every register lies within
+196.6 um of a spare of each kind, 28.4 um inside the limit. The coverage
+target counts to a cluster's centre at global placement, and the
+measurement counts to each cell on the final database, so the farthest
+register comes out 6.6 um over the target. For each clock and kind, the
+distance from the farthest register to its nearest spare of that kind is,
+in um:
+
+=============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+clock          nand2  nor2   inv    a21oi  o21ai  mux2   xor2   buf2   flop
+=============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+``clk_core``   190.1  192.7  191.5  189.1  190.6  188.4  189.1  196.6  190.4
+``clk_ring``   178.6  181.4  168.8  174.3  171.4  172.0  179.4  174.6  168.4
+``clk_rd``     168.9  161.8  160.1  160.2  162.9  160.3  160.3  162.5  157.4
+=============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The farthest registers are ``u_core.u_rotator_even.real_cos_low[1]``
+(``clk_core``, from a buf2), ``u_config_xfer.snapshot[53]`` (``clk_ring``,
+from a nor2) and ``u_fifo.read_data[31]`` (``clk_rd``, from a nand2).
 
 Hand-off
 ~~~~~~~~
@@ -923,9 +999,9 @@ count, the reach measurement and the hand-off list read the same list
 through ``SPARES_USED``. A listed spare must keep its cell and cluster and
 have left its tie net. A spare off its tie net that the list leaves out is
 an error. The reach is measured over the spares still free. A kind that
-goes over 230 um only because the fix took a spare of that kind is printed
-as a miss of its own, marked as used up, and does not fail the measurement.
-Any other kind over the limit still fails it.
+goes over the limit only because the fix took a spare of that kind is
+printed as a miss of its own, marked as used up, and does not fail the
+measurement. Any other kind over the limit still fails it.
 
 First synthesis
 ---------------

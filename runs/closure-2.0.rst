@@ -79,8 +79,9 @@ ECO:
 - A long leaf gives its own buffer only to the registers within 150 um of
   the farthest one.
 
-Every register clock pin is now under 110 ps at the typical corner, and
-sign-off reads 107.5 ps. The ECO was rerun from the same routed database,
+On route-10 every register clock pin was then under 110 ps at the typical
+corner, and sign-off read 107.5 ps; on route-11 it reads 125.7 ps, at a
+bank 2 product register, under the 140 ps of the hand-off. The ECO was rerun from the same routed database,
 so placement, the tree and the routing before the ECO are route-10's.
 
 Sign-off
