@@ -517,17 +517,16 @@ group (mW)      full load   idle
 sequential      18.7        0.78
 combinational   12.3        0.01
 clock tree      11.2        2.39
-standard cells  42.1        3.18
-SRAMs           47.9        0.002
+standard cells  42.12       3.18
+SRAMs           47.85       0.002
 total           90.0        3.18
 ==============  ==========  ==========
 
-The power report gives each group to three digits, so the groups do not
-add up exactly to the totals. The SRAM figures rest on the macro's typical
+The SRAM figures rest on the macro's typical
 Liberty and are estimates. Continuous reads and writes in all eight banks would take about 71 mW
 (estimate), as the section "Power grid" of *Karpathos-CORR specification*
 derives. At full load the block draws about 75 mA from 1.2 V (estimate).
-Idle standard-cell power is 7.55% of full load, within the 15% limit and
+Idle standard-cell power is 7.54% of full load, within the 15% limit and
 the 10% of the specification's estimate.
 
 Sign-off's power check reads 40.08 mW on the same workload at 6.6667 ns,

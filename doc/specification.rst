@@ -526,7 +526,7 @@ route-9 (release 1.2), with the spare cells and the clock balance of run
 record margins-1, gives 2.81 mW against 39.30 mW, 7.14%.
 
 Release 2.0 runs the same gating at 150 MHz. On run route-11 idle
-standard-cell power is 3.18 mW against 42.10 mW at full load, 7.55%
+standard-cell power is 3.18 mW against 42.12 mW at full load, 7.54%
 (``make metric-power``, both runs at 6.6667 ns). Of the idle power,
 2.39 mW goes to the clock tree and 0.78 mW to the sequential cells.
 
@@ -706,8 +706,8 @@ The limit is 3% of 1.20 V, 36 mV per rail, at the typical corner with the
 workload's power. From the macro's typical Liberty a write takes 33.4 pJ and
 a read 26.0 pJ, so a macro at full load takes about (33.4 + 26.0) x 150
 MHz = 8.9 mW, and the eight about 71 mW. With about 27 mW of standard cells
-the block draws about 82 mA (estimate). Run route-11 measures 42.1 mW of
-standard cells and 47.9 mW of SRAMs at full load (``make metric-power``),
+the block draws about 82 mA (estimate). Run route-11 measures 42.12 mW of
+standard cells and 47.85 mW of SRAMs at full load (``make metric-power``),
 so the standard-cell share of this estimate is low, and the drops below
 would grow with it by about half. The macros draw about 77 nA/um2, and
 a Metal5 strap 34 um from the next collects about 2.6 uA per um of its

@@ -68,8 +68,8 @@ insertion, slow                        2.7 ns                     2.095, 1.386, 
 skew outside the schedule, slow        0.55 ns                    0.381 ns
 SRAM offsets against -0.8 ns           150 ps                     -0.805 to -0.876 ns
 hold buffers                           8% of cell area            0.30% (139)
-idle over full load, cells             10%                        7.55% (3.18 of 42.1 mW)
-full load at 150 MHz, cells            44.0 mW                    42.1 mW
+idle over full load, cells             10%                        7.54% (3.18 of 42.12 mW)
+full load at 150 MHz, cells            44.0 mW                    42.12 mW
 static IR drop                         3%                         0.069%
 starting utilization                   53% +- 2 points            52.8%
 spare reach, each kind and clock       225 um                     196.6 um (clk_core, buf2)
@@ -156,5 +156,6 @@ Not checked
 -----------
 
 - The density rules were not run on route-11 (no fill, as on release 1.3).
-- The power report gives three significant digits, so the power figures
-  above hold to 0.1 mW.
+- The first ``make metric-power`` on route-11 read the power report at
+  three significant digits (42.100 mW). The script now asks for five, and
+  a second run gave the figures above (42.123 mW, 7.54%).

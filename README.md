@@ -80,8 +80,8 @@ recorded in `runs/signoff.csv`), project figures from `make metrics` and
 | skew outside the schedule, slow | 0.55 ns | 0.381 ns (clk_core) | `make metric-clocks` | yes |
 | SRAM clock offsets | within 150 ps of -0.8 ns, none over 1.5 ns | -0.805 to -0.876 ns, at most 76 ps from plan | `make metric-clocks` | yes |
 | hold buffers | under 8% of cell area | 0.30% (139 cells) | `make metric-hold` | yes |
-| idle over full-load cell power | 10% | 7.55% (3.18 of 42.1 mW) | `make metric-power` | yes |
-| full-load power at 150 MHz | 44.0 mW (release 1.0's 40.30 mW x 150/137.5) | 42.1 mW of standard cells (47.9 mW more in the SRAMs) | `make metric-power` | yes |
+| idle over full-load cell power | 10% | 7.54% (3.18 of 42.12 mW) | `make metric-power` | yes |
+| full-load power at 150 MHz | 44.0 mW (release 1.0's 40.30 mW x 150/137.5) | 42.12 mW of standard cells (47.85 mW more in the SRAMs) | `make metric-power` | yes |
 | starting utilization | 53% +- 2 points | 52.83% | `make metric-utilization` | yes |
 | footprint | release 1.3's die, core and pins | 2,081.28 x 1,304.10 um core, 2,788,149 um2 die, ports, pins, pin order and outline unchanged | sign-off frozen, placement, goals | yes |
 | static IR drop per rail | 3% | 0.069% (0.83 mV) | sign-off ir | yes |
@@ -139,8 +139,15 @@ and left a FIFO register 267.1 um from a spare.
 The whole sign-off passes, and none of these is a limit of the specification.
 The kit's density rules, which it leaves out, fail on the block alone (below).
 
-- The full-load power is read from a power report of three significant
-  digits, so it is known to 0.1 mW.
+- The worst input path, from `s_axis_tuser[1]`, reads +0.323 ns in
+  sign-off, +0.313 ns in the block's own timing for the views and
+  +0.375 ns in `make timing-classes`; the difference was not traced.
+- The clock-pin slew is 125.7 ps, against 107.5 ps on route-10, at a bank
+  2 product register. The ECO's twin step reads 125 ps at the routed
+  database before its own edits, so a pin that its repair slows is not
+  caught.
+- The spare step prints, and does not stop, when it cannot bring every
+  register within 190 um; only `make metric-spares` judges the reach.
 - At global route the trial read -0.128 ns with our own rebuilt routes and
   the flow read -0.36 ns, with the same database and constraints. We did
   not find out which is nearer to extraction.
