@@ -170,6 +170,10 @@ The kit's density rules, which it leaves out, fail on the block alone (below).
 - The locked bench still models `PADDED_WORDS` as wrapping; it never comes
   near the count. The saturation bench cuts every dump with the readout
   stalled and reads the count only while it is still.
+- The three extra benches repeat one another's clocks, DUT hookup and
+  checker start (about 85 lines between the back-pressure and wake-up
+  benches, by the `duplicates` tool), since the locked bench package cannot
+  take them.
 - The limits give 62,000 cells where the requirements estimate about
   31,000, so the size check allows twice the design.
 - The kit's density rules fail on the block alone: the block carries no
