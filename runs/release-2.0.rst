@@ -150,7 +150,12 @@ was met, and ``make gatesim-extra`` passed on both netlists.
 Extra DRC rules
 ---------------
 
-@@EXTRA@@
+``signoff run signoff/karpathos_corr_extra_drc.toml --only drc`` started on
+route-11 at 16:21 with four cores, beside other runs. When this record was
+written, eight of its nine parts had finished with no marker (front, back,
+wells and extra0, extra1, extra2, extra3 and extra5), and part extra4,
+which took 108 minutes on route-9, was still running after 85 minutes of
+its own. The extra rules are therefore not signed off on route-11.
 
 Not checked
 -----------
