@@ -574,8 +574,8 @@ remains unchecked or open.
   ``s_axis_tready`` is 0.313 ns in the views, 0.323 ns in sign-off and
   0.375 ns in the timing-class script. Each reads route-11 with parasitics
   of its own extraction or scaling, and the difference has not been traced.
-- The kit's extra DRC rules were started on route-11 and had not finished
-  when these notes were written. The density rules were not run on it. On
+- The kit's extra DRC rules found no marker on route-11 (run record
+  release-2.0). The density rules were not run on it. On
   release 1.3 they gave 69 minimum-density markers, since the block carries
   no Activ or metal fill, and the chip's fill must cover the block's area.
 - The views of run route-11 have not been read by a chip flow. The model

@@ -150,12 +150,13 @@ was met, and ``make gatesim-extra`` passed on both netlists.
 Extra DRC rules
 ---------------
 
-``signoff run signoff/karpathos_corr_extra_drc.toml --only drc`` started on
-route-11 at 16:21 with four cores, beside other runs. When this record was
-written, eight of its nine parts had finished with no marker (front, back,
-wells and extra0, extra1, extra2, extra3 and extra5), and part extra4,
-which took 108 minutes on route-9, was still running after 85 minutes of
-its own. The extra rules are therefore not signed off on route-11.
+``signoff run signoff/karpathos_corr_extra_drc.toml --only drc`` ran once on
+route-11, with four cores beside other runs, and found no marker in the
+main or the extra rules in 89 minutes (5,362 s)::
+
+   PASS  drc          3 of 3 items passed, 5362 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 Not checked
 -----------

@@ -36,7 +36,7 @@ rebuilt beside it (run clean-10); its sign-off failed only the record
 check, since that clone's record still held route-10's figures. Every project measurement (`make
 metrics`) passes, and sign-off has no pending item (there is no
 `signoff/pending`). The kit's extra DRC rules, which run outside the
-release, had not finished on route-11 at this commit.
+release, found no marker on route-11.
 
 At 150 MHz the readout holds integrations shorter than 11 frames per
 channel, where 137.5 MHz needed 10 (finding S1), and every crossing and
@@ -89,7 +89,7 @@ recorded in `runs/signoff.csv`), project figures from `make metrics` and
 | static IR drop per rail | 3% | 0.069% (0.83 mV) | sign-off ir | yes |
 | signal layers | Metal1 to Metal5 | met | sign-off routing | yes |
 | DRC (kit deck, main rules) and LVS | clean | 0 markers, clean | sign-off drc, lvs | yes |
-| DRC, the kit's extra rules | clean, once on the final layout | 8 of 9 parts finished with no marker; part extra4 not finished at this commit | `signoff/karpathos_corr_extra_drc.toml` | not yet |
+| DRC, the kit's extra rules | clean, once on the final layout | no marker (89 minutes) | `signoff/karpathos_corr_extra_drc.toml` | yes |
 | frame cycles | 18 | 18 | bench workload | yes |
 | dump slots | 72 | 72 | bench workload | yes |
 | back-pressure at 150 MHz | L = 11 with no hold, L = 10 held | 864.00 and 864.00 cycles per integration, waits 4 and 82 cycles | back-pressure bench | yes |
@@ -141,9 +141,6 @@ and left a FIFO register 267.1 um from a spare.
 The whole sign-off passes, and none of these is a limit of the specification.
 The kit's density rules, which it leaves out, fail on the block alone (below).
 
-- The kit's extra DRC rules have not finished on route-11: eight of their
-  nine parts found no marker, and part extra4 was still running at this
-  commit (run record release-2.0).
 - The worst input path, from `s_axis_tuser[1]`, reads +0.323 ns in
   sign-off, +0.313 ns in the block's own timing for the views and
   +0.375 ns in `make timing-classes`; the difference was not traced.
