@@ -24,7 +24,7 @@ RELEASE_13 := build/release-1.3
 RELEASE_13_RESULTS := $(RELEASE_13)/results
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) check-fill check-flow-stops gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -49,15 +49,50 @@ route:
 final:
 	$(ORFS) finish
 
-# The timing ECO runs on the routed database ahead of fill (flow/eco.tcl), so it is repeated by taking
-# away everything from fill on. The steps are named one by one because the finish target would start
+# The timing ECO runs on the routed database ahead of the filler cells (flow/eco.tcl), and its closing
+# rounds put the metal fill into the database (flow/metal_fill.tcl), so it is repeated by taking away
+# everything from the filler cells on. The steps are named one by one because the finish target would start
 # again from synthesis whenever a source is newer than the results. The layer map is written again, since
-# it finds the LEFs relative to the work folder and a copied folder would stream a GDS without them.
+# it finds the LEFs relative to the work folder and a copied folder would stream a GDS without them. The
+# front-end fill goes into the streamed GDS (flow/front_fill.py), which is written without time stamps.
 ECO_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/karpathos_corr/base
 
 eco: $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/6_* $(ECO_OBJECTS)/klayout.lyt $(ECO_OBJECTS)/klayout_tech.lef
 	$(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	klayout -b -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_final.gds -r flow/front_fill.py \
+	  > $(FLOW_WORK)/logs/ihp-sg13g2/karpathos_corr/base/6_front_fill.log 2>&1 \
+	  || { cat $(FLOW_WORK)/logs/ihp-sg13g2/karpathos_corr/base/6_front_fill.log; exit 1; }
+	cat $(FLOW_WORK)/logs/ihp-sg13g2/karpathos_corr/base/6_front_fill.log
+
+# FILL
+# The band along the outline and TopMetal2 on the filled GDS, then a copy with a Metal2 fill shape inside the
+# band and a TopMetal2 shape, which must fail.
+check-fill: $(FINAL)/6_final.gds
+	@mkdir -p $(CHECKS)/fill
+	klayout -b -rd gds=$(FINAL)/6_final.gds -r scripts/check_fill.py
+	klayout -b -rd gds=$(FINAL)/6_final.gds -rd output=$(CHECKS)/fill/planted.gds -r tests/cases/fill_planted.py
+	! klayout -b -rd gds=$(CHECKS)/fill/planted.gds -r scripts/check_fill.py > $(CHECKS)/fill/planted.log 2>&1
+	grep -q 'FAIL Metal2 .* nearest   0.200 um' $(CHECKS)/fill/planted.log
+	grep -q 'FAIL TopMetal2 1 shapes' $(CHECKS)/fill/planted.log
+	@echo "check_fill rejects the copy with a fill shape in the band and a TopMetal2 shape, as it must"
+
+# The flow's stops. The spare step on the global placement with no cluster allowed for coverage, and the
+# ECO's closing rounds on the final database with a slew target of 50 ps and no round left, must each stop.
+FLOW_SETTING = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+check-flow-stops: $(RESULTS)/3_3_place_gp.odb $(FINAL)/6_final.odb
+	@mkdir -p $(CHECKS)/spares_stop $(addprefix $(CHECKS)/eco_stop/,results objects logs reports)
+	! PROJECT_DIR=$(CURDIR) RESULTS_DIR=$(abspath $(CHECKS))/spares_stop PLACED_ODB=$(RESULTS)/3_3_place_gp.odb \
+	  MACRO_HALO=$(call FLOW_SETTING,MACRO_HALO) MACRO_PIN_HALO=$(call FLOW_SETTING,MACRO_PIN_HALO) \
+	  COLUMN_GAP=$(call FLOW_SETTING,COLUMN_GAP) CHANNEL_HEIGHT=$(call FLOW_SETTING,CHANNEL_HEIGHT) \
+	  $(OPENROAD) tests/cases/spares_stop.tcl > $(CHECKS)/spares_stop.log 2>&1
+	grep 'is still .* um from a cluster after 0 added clusters' $(CHECKS)/spares_stop.log
+	! PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RESULTS_DIR=$(abspath $(CHECKS))/eco_stop/results \
+	  OBJECTS_DIR=$(abspath $(CHECKS))/eco_stop/objects LOG_DIR=$(abspath $(CHECKS))/eco_stop/logs REPORTS_DIR=$(abspath $(CHECKS))/eco_stop/reports \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules OPENROAD_EXE=$$(command -v openroad) \
+	  ROUTED_ODB=$(FINAL)/6_final.odb ROUTED_SDC=$(FINAL)/6_final.sdc $(OPENROAD) tests/cases/eco_stop.tcl > $(CHECKS)/eco_stop.log 2>&1
+	grep 'eco: round 2 leaves [0-9]* register or gate clock pins over 50 ps' $(CHECKS)/eco_stop.log
+	@echo "the spare step and the ECO's closing rounds stop the flow on their bad inputs, as they must"
 
 # RELEASE 1.2 AND RELEASE 1.3
 # Release 1.2 is rebuilt by its own make final and make eco, and held byte for byte to the checksums of run

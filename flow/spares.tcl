@@ -36,7 +36,7 @@ set search_x 100.0
 set search_rows 10
 # Reach from every register to a cluster at global placement, against the 225 um of the hand-off
 set cover_reach 190.0
-set cover_limit 40
+set cover_limit [expr {[info exists ::env(SPARES_COVER_LIMIT)] ? $::env(SPARES_COVER_LIMIT) : 40}]
 
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { error "spares: [$inst getName] already exists" }
@@ -263,8 +263,7 @@ while {1} {
     lassign $farthest distance flop_name fx fy
     if {$distance <= $cover_reach * $dbu} break
     if {$added >= $cover_limit} {
-      puts [format "spares: %s is still %.1f um from a cluster after %d added clusters" $flop_name [expr {double($distance) / $dbu}] $added]
-      break
+      error [format "spares: %s is still %.1f um from a cluster after %d added clusters" $flop_name [expr {double($distance) / $dbu}] $added]
     }
     lappend points [list cover $fx $fy]
     incr added
@@ -272,10 +271,6 @@ while {1} {
   lassign [lindex $points $next] label x y
   incr next
   set spot [free_spot $x $y]
-  if {$spot eq "" && $label eq "cover"} {
-    puts [format "spares: no room for a cluster near %.1f %.1f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    break
-  }
   if {$spot eq ""} { error [format "spares: no room for a cluster near %.1f %.1f (%s)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $label] }
   lassign $spot index llx
   lappend centres [list [expr {$llx + $width / 2}] [expr {$base_y + ($index + 1) * $row_height}]]

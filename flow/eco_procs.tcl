@@ -1,0 +1,133 @@
+# REPORTS
+proc report_figures {label stage} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_eco_$stage.rpt
+  puts [format "eco: %s: setup %.3f ns (%d ends), hold %.3f ns (%d ends), slew %d, capacitance %d, fanout %d" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# PARASITICS
+# OpenRCX rewrites the wires of every net that it extracts. It drops the router's minimum-area patches
+# and joins each net's paths into one tree, which the detailed router then reads back as non-orthogonal
+# wires at the off-grid SRAM and port pins (DRT-1010). A routed database is therefore extracted in a
+# session of its own, as sign-off does it: the kit's rules, with its cut resistances on the technology
+# layers. Sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one through
+# the SPEF's C_UNIT, so each corner gets its own copy.
+proc extract_routed {odb name {fill 0}} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set script $::env(OBJECTS_DIR)/$name.extraction.tcl
+  set channel [open $script w]
+  puts $channel [string map [list @odb@ $odb @rules@ $::env(RCX_RULES) @spef@ $spef @fill@ $fill] {
+read_db @odb@
+foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# OpenRCX does not see fill shapes. Here they become wires of a grounded net, which it does see.
+if {@fill@} {
+  set block [ord::get_db_block]
+  set ground [odb::dbNet_create $block FILL_GROUND]
+  $ground setSpecial
+  $ground setSigType GROUND
+  set wire [odb::dbSWire_create $ground ROUTED]
+  foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    odb::dbSBox_create $wire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+  }
+}
+
+extract_parasitics -ext_model_file @rules@
+write_spef @spef@
+}]
+  close $channel
+  exec $::env(OPENROAD_EXE) -no_splash -no_init -exit $script > $::env(LOG_DIR)/$name.extraction.log 2>@1
+
+  set channel [open $spef]
+  set nominal [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set channel [open $::env(RESULTS_DIR)/$name.$corner.spef w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT .*$} $nominal "*C_UNIT $scale PF"]
+    close $channel
+  }
+}
+
+proc read_corners {name} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.$corner.spef
+  }
+}
+
+# CHANGED NETS
+# A net is routed again when it is new, when its connections changed, or when one of its cells is new,
+# moved or resized, since the router must reach those pins afresh. The wires of every other net stay.
+proc net_connections {net} {
+  set terms {}
+  foreach iterm [$net getITerms] { lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend terms [$bterm getName] }
+  return [lsort $terms]
+}
+
+proc inst_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc layout_state {} {
+  set block [ord::get_db_block]
+  set placed [dict create]
+  foreach inst [$block getInsts] { dict set placed [$inst getName] [inst_state $inst] }
+  set connected [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set connected [$net getName] [net_connections $net] }
+  }
+  return [list $placed $connected]
+}
+
+proc route_changed {state round} {
+  lassign $state placed connected
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [inst_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_connections $net]} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: round $round, [dict size $changed] of [llength [$block getNets]] nets to route again"
+  global_route -end_incremental
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt -verbose 1
+  }
+}
+
+# SLOW CLOCK PINS
+proc slow_clock_pins {list} {
+  set block [ord::get_db_block]
+  set pins {}
+  set channel [open $list]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line " "] net_name inst_name term_name slew
+    set master [[[$block findInst $inst_name] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { lappend pins "$inst_name/$term_name $slew ps" }
+  }
+  close $channel
+  return $pins
+}
+

@@ -1,0 +1,61 @@
+# CLOCK SLEW AND FILL
+# Each round reads the routed database again in sessions of its own: clock-pin slew at the typical corner,
+# since the twins above were chosen from the database before any edit, and parasitics. Once no register or
+# gate clock pin is over the target, the metal fill goes in (flow/metal_fill.tcl), and from then on the
+# parasitics see it as grounded metal, which sign-off's extraction does not. A round that finds a slow clock
+# pin, a setup or hold miss, or a slew or capacitance violation repairs it and routes its nets again. The
+# fill is taken out ahead of routing and put back after it, so the router never has to keep clear of it.
+# The flow stops when a round past the last is still needed.
+set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] ? $::env(ECO_LAST_ROUND) : 6}]
+set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET_PS)] ? $::env(ECO_SLEW_TARGET_PS) : 125}]
+set round 2
+set filled 0
+while {1} {
+  set routed_name 5_eco_round_$round[expr {$filled ? "_fill" : ""}]
+  set routed $::env(RESULTS_DIR)/$routed_name.odb
+  write_db $routed
+  extract_routed $routed $routed_name $filled
+  set ::clock_slew_list $::env(RESULTS_DIR)/$routed_name.clock_slew.txt
+  exec env SLEW_ODB=$routed SLEW_SPEF=$::env(RESULTS_DIR)/$routed_name.spef SLEW_TARGET_PS=$slew_target SLEW_OUT=$::clock_slew_list \
+    $::env(OPENROAD_EXE) -no_splash -no_init -exit $::env(PROJECT_DIR)/flow/clock_slew.tcl \
+    > $::env(LOG_DIR)/$routed_name.clock_slew.log 2>@1
+  set slow_pins [slow_clock_pins $::clock_slew_list]
+  read_corners $routed_name
+  report_figures "round $round routed[expr {$filled ? ", with fill" : ""}], [llength $slow_pins] register or gate clock pins over $slew_target ps" \
+    routed_$round[expr {$filled ? "_fill" : ""}]
+  set timing_missed [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [sta::max_slew_violation_count] > 0
+    || [sta::max_capacitance_violation_count] > 0}]
+  if {![llength $slow_pins] && !$timing_missed} {
+    if {$filled} break
+    source $::env(PROJECT_DIR)/flow/metal_fill.tcl
+    set filled 1
+    continue
+  }
+  incr round
+  if {$round > $last_round} {
+    error "eco: round $last_round leaves [llength $slow_pins] register or gate clock pins over $slew_target ps\
+      ([lrange $slow_pins 0 4]), timing missed: $timing_missed"
+  }
+
+  set refill $filled
+  if {$filled} {
+    foreach fill [[ord::get_db_block] getFills] { odb::dbFill_destroy $fill }
+    set filled 0
+  }
+  set state [layout_state]
+  global_route -start_incremental
+  source $::env(PROJECT_DIR)/flow/clock_slow_pins.tcl
+  if {$timing_missed} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+  }
+  detailed_placement
+  check_placement
+  route_changed $state $round
+  global_connect
+  if {$refill} {
+    source $::env(PROJECT_DIR)/flow/metal_fill.tcl
+    set filled 1
+  }
+}
