@@ -14,6 +14,21 @@ if {$step eq "abstract"} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   write_spef $::env(VIEW_SPEF)
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+
+  # FILL BAND
+  # The block's fill stays inside its core, so a chip wire beside the obstruction meets no fill within the
+  # core margin. The band is stated in the LEF for the chip's fill and DRC.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set core [[ord::get_db_block] getCoreArea]
+  set band [expr {min([$core xMin] - [$die xMin], [$core yMin] - [$die yMin], [$die xMax] - [$core xMax], [$die yMax] - [$core yMax])}]
+  set channel [open $::env(VIEW_LEF)]
+  set lef [read $channel]
+  close $channel
+  set note [format "# Fill: none within %.2f um of the outline on Metal1 to Metal5 and TopMetal1, none within 1.10 um on\n# Activ and GatPoly, and no shape on TopMetal2, which the chip fills." [expr {double($band) / $dbu}]]
+  set channel [open $::env(VIEW_LEF) w]
+  puts -nonewline $channel [regsub {\nMACRO karpathos_corr\n} $lef "\nMACRO karpathos_corr\n$note\n"]
+  close $channel
   exit
 }
 

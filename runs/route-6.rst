@@ -39,8 +39,9 @@ step had made the leaf a sg13g2_buf_16 in place of a twin. Those two
 registers were also the latest of clk_core, so a buffer behind the leaf would
 have broken the skew. The step now hangs the far registers' buffer on the
 input of the leaf's parent, which brings them earlier, and the ECO was run
-again. The figures of that final database are in the README and in
-``runs/signoff.csv``.
+again. The figures of that final database are in *Karpathos-CORR release
+notes*, section "Release 1.0", and were recorded in ``runs/signoff.csv`` at
+commit 064087d.
 
 =========================================  ===================  ===================
 figure                                     route-4, no ECO      route-6 with ECO
