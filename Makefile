@@ -24,7 +24,7 @@ RELEASE_13 := build/release-1.3
 RELEASE_13_RESULTS := $(RELEASE_13)/results
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) check-fill check-flow-stops gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) check-rebuild check-fill check-flow-stops gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -64,6 +64,12 @@ eco: $(RESULTS)/5_2_route.odb
 	  > $(FLOW_WORK)/logs/ihp-sg13g2/karpathos_corr/base/6_front_fill.log 2>&1 \
 	  || { cat $(FLOW_WORK)/logs/ihp-sg13g2/karpathos_corr/base/6_front_fill.log; exit 1; }
 	cat $(FLOW_WORK)/logs/ihp-sg13g2/karpathos_corr/base/6_front_fill.log
+
+# CLEAN REBUILD
+# The final database and the filled GDS against the checksums of the release's own run (eco/release-2.1.md5,
+# written by md5sum in that run's results folder).
+check-rebuild: $(FINAL)/6_final.odb $(FINAL)/6_final.gds
+	cd $(FINAL) && md5sum -c $(CURDIR)/eco/release-2.1.md5
 
 # FILL
 # The band along the outline and TopMetal2 on the filled GDS, then a copy with a Metal2 fill shape inside the

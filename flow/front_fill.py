@@ -70,6 +70,12 @@ for index, bottom in enumerate(range(0, outline.top, pitch)):
 strips = cores.inside(activ).sized(0, um(CAP)).inside(poly_free)
 
 # FLAT SHAPES IN THE TOP CELL
+# The stream puts the database's metal fill into a cell of its own, which goes flat into the top cell too.
+for instance in list(top.each_inst()):
+    if instance.cell.name.endswith("_DEF_FILL"):
+        fill_cell = instance.cell_index
+        instance.flatten()
+        layout.delete_cell(fill_cell)
 for layer, shapes in ((ACTIV_FILL, activ), (POLY_FILL, strips)):
     top.shapes(layout.layer(*layer)).insert(shapes)
     area = shapes.area() * dbu * dbu
