@@ -384,7 +384,8 @@ timing-classes: $(FINAL)/6_final.odb
 	    CLASSES_ODB=$(FINAL)/6_final.odb CLASSES_SPEF=$(METRICS)/6_final_$$corner.spef CLASSES_CORNER=$$corner \
 	      CLASSES_SDC=constraints/$$mode.sdc CLASSES_OUT=$(METRICS)/timing_classes_$${mode}_$$corner.csv \
 	      $(OPENROAD) -threads 4 scripts/timing_classes.tcl > $(METRICS)/timing_classes_$${mode}_$$corner.log 2>&1 || exit 1; \
-	    echo "$$mode $$corner: $$(grep -v '^\[' $(METRICS)/timing_classes_$${mode}_$$corner.log | tail -1)"; \
+	    grep -q '^timing_classes: clk_core budgets count from ' $(METRICS)/timing_classes_$${mode}_$$corner.log || exit 1; \
+	    echo "$$mode $$corner: $$(grep '^timing_classes:' $(METRICS)/timing_classes_$${mode}_$$corner.log | tr '\n' ' ')"; \
 	  done; \
 	done
 

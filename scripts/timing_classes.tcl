@@ -5,6 +5,9 @@
 # at the slow corner.
 set project [file normalize [file dirname [info script]]/..]
 set ::env(PROJECT_DIR) $project
+
+# LIBRARIES
+# The SRAM has no view at -40 C, so the fast corner takes its -55 C view, as sign-off does.
 set lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 set views {
@@ -24,28 +27,57 @@ foreach corner $corners {
   read_liberty -corner $corner ${sram}_$macro.lib
 }
 read_db $::env(CLASSES_ODB)
+
+# PARASITICS
+# The wires must be in place before the constraints are read. The port budgets count from the register
+# nearest the mean clock arrival, which at_mean_arrival picks while the SDC is read; without wires it
+# picks another register, and every port path moves by that register's distance from the mean.
+proc load_parasitics {} {
+  if {[info exists ::env(CLASSES_SPEF)]} {
+    read_spef $::env(CLASSES_SPEF)
+  } elseif {[info exists ::env(CLASSES_GRT)] && $::env(CLASSES_GRT)} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {![info exists ::env(CLASSES_SPEF)]} {
+  source $project/flow/rc_estimates.tcl
+}
+if {![info exists ::env(CLASSES_SPEF)] && [info exists ::env(CLASSES_GRT)] && $::env(CLASSES_GRT)} {
+  set ::env(MIN_ROUTING_LAYER) Metal2
+  set ::env(MAX_ROUTING_LAYER) Metal5
+  source $project/flow/fastroute.tcl
+  global_route -start_incremental
+  global_route -end_incremental
+}
+load_parasitics
+
+# CONSTRAINTS
+# Timed as sign-off times them: propagated clocks, on-chip variation, recovery and removal checks.
+# The parasitics are loaded again afterwards, because a set_load is timed wrongly until then.
 set ::clock_tree_built 1
 if {[info exists ::env(CLASSES_SDC)]} {
   read_sdc $::env(CLASSES_SDC)
 } else {
   read_sdc $project/constraints/func.sdc
 }
-if {[info exists ::env(CLASSES_SPEF)]} {
-  read_spef $::env(CLASSES_SPEF)
-} elseif {[info exists ::env(CLASSES_GRT)] && $::env(CLASSES_GRT)} {
-  source $project/flow/rc_estimates.tcl
-  set ::env(MIN_ROUTING_LAYER) Metal2
-  set ::env(MAX_ROUTING_LAYER) Metal5
-  source $project/flow/fastroute.tcl
-  global_route -start_incremental
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-} else {
-  source $project/flow/rc_estimates.tcl
-  estimate_parasitics -placement
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+load_parasitics
+
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# Reference register of each clock's port budgets
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "timing_classes: $clock budgets count from $pin"
+}
 
 # UNITS AND KINDS
 proc unit_of {name} {
