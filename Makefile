@@ -24,7 +24,7 @@ RELEASE_13 := build/release-1.3
 RELEASE_13_RESULTS := $(RELEASE_13)/results
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) check-rebuild check-fill check-flow-stops gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) fill-timing fill-timing-fails check-rebuild check-fill check-flow-stops gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views check-liberty check-liberty-fails reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -82,6 +82,25 @@ check-fill: $(FINAL)/6_final.gds
 	grep -q 'FAIL Metal2 .* nearest   0.200 um' $(CHECKS)/fill/planted.log
 	grep -q 'FAIL TopMetal2 1 shapes' $(CHECKS)/fill/planted.log
 	@echo "check_fill rejects the copy with a fill shape in the band and a TopMetal2 shape, as it must"
+
+# TIMING WITH THE FILL
+# Sign-off's extraction does not see the fill shapes of the database, so the fill is extracted here on a
+# ground net, and on the clock nets alone for hold and skew, and every endpoint of the final layout is timed
+# in both modes at every corner. It must fail on clock-pin slew on a copy with fill packed around one leaf
+# clock net.
+FILL_TIMING := build/fill_timing
+fill-timing: $(FINAL)/6_final.odb $(FINAL)/6_final.v
+	@mkdir -p $(FILL_TIMING)
+	scripts/fill_timing $(FINAL)/6_final.odb --netlist $(FINAL)/6_final.v --work $(FILL_TIMING) --jobs 4 \
+	  > $(FILL_TIMING)/fill_timing.log 2>&1; status=$$?; sed -n '/^figure/,$$p' $(FILL_TIMING)/fill_timing.log; exit $$status
+
+PACKED_NET := clknet_4_5__leaf_u_core.g_bank\[2\].u_bank.bank_clock
+fill-timing-fails: $(FINAL)/6_final.odb
+	@mkdir -p $(FILL_TIMING)/packed
+	PACKED_FROM=$(FINAL)/6_final.odb PACKED_TO=$(FILL_TIMING)/packed/6_final.odb PACKED_NET='$(PACKED_NET)' $(OPENROAD) tests/cases/fill_packed.tcl
+	! scripts/fill_timing $(FILL_TIMING)/packed/6_final.odb --work $(FILL_TIMING)/packed --without-power > $(FILL_TIMING)/packed.log 2>&1
+	grep '^FAIL clock-pin slew' $(FILL_TIMING)/packed.log
+	@echo "the fill timing fails on the copy with fill packed around one leaf clock net, as it must"
 
 # The flow's stops. The spare step on the global placement with no cluster allowed for coverage, and the
 # ECO's closing rounds on the final database with a slew target of 50 ps and no round left, must each stop.
@@ -205,7 +224,6 @@ views: $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(FINAL)/6_final.v
 	VIEW_STEP=abstract VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(VIEWS)/logs/extracted.spef VIEW_LEF=$(VIEWS)/karpathos_corr.lef \
 	  $(VIEW_RUN) > $(VIEWS)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
 	grep -q '^\*C_UNIT 1 PF$$' $(VIEWS)/logs/extracted.spef
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/logs/func_model.sdc
 	for view in $(VIEW_CORNERS); do \
 	  corner=$${view%%:*}; rest=$${view#*:}; scale=$${rest%%:*}; sram=$${rest#*:}; \
 	  sed "1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(VIEWS)/logs/extracted.spef > $(VIEWS)/karpathos_corr_$$corner.spef; \
@@ -213,9 +231,14 @@ views: $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(FINAL)/6_final.v
 	  sdc_out=""; [ $$corner = slow_1p08V_125C ] && sdc_out=$(VIEWS)/karpathos_corr_func.sdc; \
 	  VIEW_STEP=corner VIEW_CORNER=$$corner VIEW_LIBS="$(STD_LIB)_$$corner.lib $(SRAM_LIB)_$$sram.lib" \
 	    VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(VIEWS)/karpathos_corr_$$corner.spef \
-	    VIEW_SDC=$(VIEWS)/logs/func_model.sdc VIEW_DRIVERS=constraints/func.sdc VIEW_WRITE_SDC=$$sdc_out \
-	    VIEW_LIB=$(VIEWS)/karpathos_corr_$$corner.lib VIEW_REFERENCE=$(VIEWS)/karpathos_corr_$$corner.slack \
+	    VIEW_SDC=constraints/func.sdc VIEW_MODEL_SDC=$(VIEWS)/logs/func_model_$$corner.sdc VIEW_WRITE_SDC=$$sdc_out \
+	    VIEW_REFERENCE=$(VIEWS)/karpathos_corr_$$corner.slack \
 	    $(VIEW_RUN) > $(VIEWS)/logs/$$corner.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/$$corner.log | tail -20; exit 1; }; \
+	  VIEW_STEP=model VIEW_CORNER=$$corner VIEW_LIBS="$(STD_LIB)_$$corner.lib $(SRAM_LIB)_$$sram.lib" \
+	    VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(VIEWS)/karpathos_corr_$$corner.spef \
+	    VIEW_SDC=$(VIEWS)/logs/func_model_$$corner.sdc VIEW_LIB=$(VIEWS)/karpathos_corr_$$corner.lib \
+	    $(VIEW_RUN) > $(VIEWS)/logs/model_$$corner.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/model_$$corner.log | tail -20; exit 1; }; \
+	  grep '^views:' $(VIEWS)/logs/model_$$corner.log; \
 	done
 	rm $(VIEWS)/logs/extracted.spef
 	VIEW_STEP=shift VIEW_LIBS="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" VIEW_ODB=$(FINAL)/6_final.odb \
@@ -257,6 +280,32 @@ check-views:
 	  echo "check_views rejects a Liberty without m_axis_tlast, as it must"; \
 	fi; \
 	exit $$status
+
+# HAND-OFF LIBERTY AGAINST SIGN-OFF
+# Every port arc of the Liberty views against sign-off's own timing of the same database, and once more
+# with a copy of the slow view whose m_axis_tvalid arcs are 0.5 ns late, which must fail on that pin.
+SIGNOFF_PARASITICS ?= build/signoff/release/parasitics
+SIGNOFF_TIMING ?= build/signoff/release/timing/func
+LIBERTY_CHECK ?= $(CHECKS)/liberty
+LIBERTY_RUN := python3 scripts/check_liberty.py --views $(VIEWS) --odb $(FINAL)/6_final.odb \
+	--parasitics $(SIGNOFF_PARASITICS) --signoff-timing $(SIGNOFF_TIMING) --threads 2
+
+check-liberty:
+	@mkdir -p $(LIBERTY_CHECK)
+	$(LIBERTY_RUN) --work $(LIBERTY_CHECK)
+
+check-liberty-fails:
+	@mkdir -p $(LIBERTY_CHECK)/planted
+	python3 tests/cases/liberty_optimistic.py $(VIEWS)/karpathos_corr_slow_1p08V_125C.lib \
+	  $(LIBERTY_CHECK)/planted/karpathos_corr_slow_1p08V_125C.lib m_axis_tvalid 0.5
+	@if $(LIBERTY_RUN) --work $(LIBERTY_CHECK)/planted --corners slow_1p08V_125C \
+	  --lib slow_1p08V_125C=$(LIBERTY_CHECK)/planted/karpathos_corr_slow_1p08V_125C.lib > $(LIBERTY_CHECK)/planted/check.log 2>&1; then \
+	  echo "FAIL: check_liberty passed a view with m_axis_tvalid 0.5 ns late"; exit 1; \
+	elif ! grep -Eq 'optimistic arc: m_axis_tvalid hold (rise|fall) on clk_rd, .*, \+0\.[45][0-9]{3} ns$$' $(LIBERTY_CHECK)/planted/check.log; then \
+	  echo "FAIL: check_liberty failed on the late m_axis_tvalid for another reason"; tail -5 $(LIBERTY_CHECK)/planted/check.log; exit 1; \
+	else \
+	  echo "check_liberty rejects a view with m_axis_tvalid 0.5 ns late, as it must"; \
+	fi
 
 # METAL-ONLY REHEARSAL
 # A spare buffer's input joined to a signal net on a copy of release 1.2's database, routed in the metal layers

@@ -333,3 +333,87 @@ and S5 were decided from the trial layout (run record trial-2.0).
      - The latency assertion in every bench run, ``make latency-plant`` at
        6.6667 ns, ``make lockstep`` against release 1.3 on 12 seeds, and
        ``make equiv-units`` (``dump_ctrl`` against release 1.3)
+
+Findings for release 2.1
+------------------------
+
+The plan for release 2.1 (release 2.0's RTL, floorplan, pins and clock plan
+at 150 MHz, with block fill, gate-level runs from random starts, timing
+readings that agree and flow steps that stop) was read once, and five
+faults were found, T1 to T5. Each is fixed in the flow or the benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - The kit's fill macros fill only the inside of a seal ring, which a
+       block has none of, so they add nothing. The flow's fill rules cover
+       metal only and put fill on TopMetal2, which is the chip's. An Activ
+       fill that keeps away only from Activ, poly, contacts and wells
+       lands over filler cells in the rows.
+     - serious
+     - A fill of the project's own, citing the kit's fill rules by name:
+       metal fill on Metal1 to Metal5 and TopMetal1 in the database
+       (``flow/metal_fill.tcl``), Activ and GatPoly fill in the GDS
+       outside every cell's outline (``flow/front_fill.py``), nothing on
+       TopMetal2.
+     - The kit's density rules on the filled GDS
+       (``signoff/karpathos_corr_density.toml``), and ``make check-fill``,
+       which counts TopMetal2 shapes (zero)
+   * - T2
+     - The abstract obstructs the whole outline, so a chip Metal2 wire may
+       run 0.21 um outside the block edge, where fill needs 0.42 um to
+       metal. On TopMetal1 a chip wire at 1.64 um meets fill that needs
+       3.0 um. The block's own DRC cannot see it.
+     - serious
+     - The metal fill stays inside the core, 10.08 um or more from the
+       outline, and the front-end fill 1.10 um. The LEF and the
+       integration notes state the band.
+     - ``make check-fill``, the band measured on the filled GDS, which
+       fails on a copy with a Metal2 fill shape 0.2 um inside the outline
+   * - T3
+     - Fill added after the ECO and only to the GDS never reaches the
+       extraction. Grounded fill beside data nets makes hold read better
+       while fill near a clock wire slows the capture clock, paths off a
+       list of worst paths are never timed, and a miss found then has no
+       repair step.
+     - serious
+     - The metal fill goes into the database ahead of the ECO's closing
+       rounds, which time it as grounded metal and repair what it breaks,
+       so sign-off runs on the filled layout. Sign-off's extraction does
+       not see fill, so every endpoint is timed in both modes at every
+       corner with the fill grounded (setup, slew, insertion) and with the
+       fill on the clock nets alone (hold, skew).
+     - ``make fill-timing``, with the change from release 2.0 in each
+       figure
+   * - T4
+     - Registers are cleared by the synchronized reset nets, and the
+       gate-level models clear only on a falling edge. From a random start
+       with a synchronizer's output at 0, driving the pin high and then
+       low leaves the internal reset low with no edge, so a register behind
+       a closed gate keeps its start value, and a pass depends on one random
+       bit.
+     - serious
+     - Each extra bench holds every reset pin deasserted for more than its
+       synchronizer's depth of clock edges before asserting it, and checks
+       that every internal reset net falls while its clock runs. One run
+       per bench keeps the resets asserted from time zero (power-up), with
+       its outcome recorded.
+     - ``make gatesim-extra``, 16 named random starts on the synthesized and
+       final netlists
+   * - T5
+     - Activ and GatPoly fill live in the GDS alone, release 2.0's GDS was
+       never compared byte for byte, since its time stamps differ, and a
+       fill run with another origin or an empty result would leave the
+       database equal.
+     - moderate
+     - The GDS is written without time stamps from a fill with a fixed
+       origin, and its checksum is recorded with the database's.
+     - ``make check-rebuild`` in the clean rebuild of the release commit
+       (``eco/release-2.1.md5``)
