@@ -738,6 +738,85 @@ logic would also take horizontal routing tracks from the signals. The grid
 above is therefore the design, and the plan's Metal5 straps over the logic
 area are withdrawn.
 
+
+Fill
+----
+
+The block fills itself, since the chip's fill cannot reach under an
+abstract that obstructs Metal1 to TopMetal1. The metal fill is part of the
+database and the Activ and GatPoly fill is added to the GDS alone. The
+rules are those of *SG13G2 Layout Rules*, sections 5.6 (Activ:filler),
+5.9 (GatPoly:filler), 5.18 (Metal(n):filler) and 5.23 (TopMetal1:filler).
+The kit's fill macros fill only the inside of a seal ring, and the flow's
+fill rules put fill on TopMetal2, so neither is used.
+
+==========  ===============================  ========  =============  =========================
+layer       shapes (um)                      space     space to the   rule values used
+                                             (um)      layer (um)
+==========  ===============================  ========  =============  =========================
+Metal1 to   5.0 x 2.0, long along the        0.42      0.6            MFil.a1 1.00, MFil.a2
+Metal3      routing direction, then 2.0 x                             5.00, MFil.b 0.42,
+            2.0 and 1.0 x 1.0                                         MFil.c 0.42
+Metal4,     as above                         1.2       1.0            as above
+Metal5
+TopMetal1   10.0 x 5.0, then 5.0 x 5.0       3.0       3.0            TM1Fil.a 5.00, TM1Fil.a1
+                                                                      10.00, TM1Fil.b, .c 3.00
+TopMetal2   none                                                      left to the chip
+Activ       bands 5.0 high, pieces of 1.0    0.42      cells 1.10     AFil.a 5.00, AFil.a1
+            and more                                                  1.00, AFil.b 0.42,
+                                                                      AFil.c 1.10, AFil.d 1.00
+GatPoly     strips 1.0 wide across the       0.80 at   cells 1.28     GFil.b 0.70, GFil.c 0.80,
+            Activ bands, 0.18 end caps,      the caps                 GFil.d 1.10, GFil.j 0.18
+            every 4.0, offset 2.0 from
+            band to band
+==========  ===============================  ========  =============  =========================
+
+Metal1 to Metal3 keep 0.6 um from the block's own wires rather than the
+0.42 um minimum, which still reaches the 35% minimum density, and Metal4
+and Metal5, which carry the grid and few signals, keep 1.0 um and space
+their shapes by 1.2 um, which holds them near 38% rather than the 60%
+maximum. Every metal fill shape lies inside the core, so the metal layers
+have no fill within 10.08 um of the outline (11.34 um on the south and north
+edges), and the front-end fill keeps 1.10 um from the outline. That band is
+wider than the space of each layer's fill to metal (0.42 um on Metal1 to
+Metal5, 3.0 um on TopMetal1) and of Activ and GatPoly fill to a neighbour's
+Cont, GatPoly and Activ (1.10 um), so a chip wire or cell beside the block's
+obstruction meets the fill rules.
+
+Keep-outs:
+
+- Clock wires, 1.0 um on their own layer. Fill beside a clock wire adds to
+  clock slew and insertion and moves the skew.
+- SRAM signal pins, 2.0 um on every fill layer. The pins are reached off
+  the routing grid, and fill there would block the ECO router.
+- Cells and SRAMs for Activ and GatPoly fill, 1.10 um and 1.28 um from
+  their outlines, with no front-end fill over a cell, a filler cell or an
+  SRAM.
+
+The metal fill goes into the database ahead of the ECO's closing rounds,
+which extract it as grounded metal (sign-off's extraction does not see fill
+shapes) and repair what it breaks, and the GDS is written without time
+stamps. Densities reached on run route-12 (the kit's density rules,
+``signoff/karpathos_corr_density.toml``):
+
+==========  ========  ===========
+layer       density   limits
+==========  ========  ===========
+Activ       36.54%    35 to 55%
+GatPoly     19.15%    15% or more
+Metal1      42.70%    35 to 60%
+Metal2      36.13%    35 to 60%
+Metal3      38.02%    35 to 60%
+Metal4      38.01%    35 to 60%
+Metal5      36.01%    35 to 60%
+TopMetal1   44.13%    25 to 70%
+TopMetal2   0.00%     25 to 70%, the chip's
+==========  ========  ===========
+
+Every density rule passes but TM2.c, the global TopMetal2 minimum, which the
+chip meets with its own TopMetal2. The 800 x 800 um window rules (AFil.g2,
+AFil.g3, MnFil.h, MnFil.k) give no marker.
+
 Scan
 ----
 

@@ -97,6 +97,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+array unset removed
+array unset kept
 array set removed {}
 array set kept {}
 foreach fill [$block getFills] {
