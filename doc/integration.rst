@@ -10,6 +10,63 @@ record closure-2.0). Every measured figure below was read on route-11. Figures
 that rest on the SRAM's Liberty, an abstract timing model whose power is
 read at typical only, are marked as estimates.
 
+Release 2.1: block fill
+-----------------------
+
+Release 2.1 is release 2.0's RTL, floorplan, pins and clock plan at 150 MHz
+with the block's own fill (run route-12). The footprint, the pins and the
+port timing are those of release 2.0 below.
+
+Fill band and TopMetal2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block carries metal fill on Metal1 to Metal5 and TopMetal1, and Activ
+and GatPoly fill outside its cells. The chip's fill must not enter the
+block's outline. A band along the outline stays free of fill:
+
+===================  ===========================  ==============================
+layers               band, measured on the GDS    needed by the kit's fill rules
+===================  ===========================  ==============================
+Metal1 to Metal5     10.08 um (the core margin)   0.42 um (MFil.c)
+TopMetal1            10.08 um                     3.00 um (TM1Fil.c)
+Activ                1.10 um                      1.10 um (AFil.c)
+GatPoly              1.44 um                      1.10 um (GFil.d)
+===================  ===========================  ==============================
+
+So a chip wire at its minimum space from the block's obstruction, or a chip
+cell abutting the outline, meets the fill rules. The LEF states the band in
+a comment under the macro. ``make check-fill`` measures it on the GDS and
+counts TopMetal2 shapes.
+
+The block draws nothing on TopMetal2, which is left to the chip. On the
+block alone the kit's density rules therefore fail only TM2.c (minimum
+global TopMetal2 density, 25%): the block's TopMetal2 density is 0%. For
+the block's area to meet TM2.c on its own, the chip must place at least
+697,000 um2 of TopMetal2 over it (25% of 2,788,149 um2), which the chip's
+TopMetal2 fill and power grid give. TM2.d (maximum, 70%) is the chip's too.
+Every other density rule passes on the block (*Karpathos-CORR
+specification*, section "Fill").
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction, and the SPEF in the views, do not see the fill
+shapes. The fill is in the database before the ECO's closing rounds, which
+time it as grounded metal, and ``make fill-timing`` times every endpoint of
+the final layout in both modes at every corner with two extractions of the
+project's own: the fill grounded (setup, slew, insertion, power) and the
+fill on the clock nets alone (hold, skew). On route-12 every target holds
+with the fill. The largest changes against the extraction without fill are
+-0.246 ns of setup at the slow corner in ``func`` (+0.270 to +0.024 ns),
++0.106 ns of ``clk_core`` insertion (2.297 ns), +3.0 ps of clock-pin slew
+(111.5 ps) and +0.85 mW of full-load power (43.01 mW). The chip should time
+the block with its own fill-aware extraction of the block's GDS, or allow
+0.25 ns on the block's setup paths at the slow corner.
+
+The fill also blocks a later metal-only change. Such an ECO must take out
+the fill shapes around the nets that it routes and put fill back to the
+same rules.
+
 Release 2.0 at 150 MHz
 ----------------------
 
