@@ -24,7 +24,7 @@ RELEASE_13 := build/release-1.3
 RELEASE_13_RESULTS := $(RELEASE_13)/results
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) fill-timing fill-timing-fails check-rebuild check-fill check-flow-stops gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views check-liberty check-liberty-fails reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) fill-timing fill-timing-fails check-rebuild check-fill check-spares-stops check-eco-stops gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views check-liberty check-liberty-fails reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -105,19 +105,23 @@ fill-timing-fails: $(FINAL)/6_final.odb
 # The flow's stops. The spare step on the global placement with no cluster allowed for coverage, and the
 # ECO's closing rounds on the final database with a slew target of 50 ps and no round left, must each stop.
 FLOW_SETTING = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
-check-flow-stops: $(RESULTS)/3_3_place_gp.odb $(FINAL)/6_final.odb
-	@mkdir -p $(CHECKS)/spares_stop $(addprefix $(CHECKS)/eco_stop/,results objects logs reports)
+check-spares-stops: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(CHECKS)/spares_stop
 	! PROJECT_DIR=$(CURDIR) RESULTS_DIR=$(abspath $(CHECKS))/spares_stop PLACED_ODB=$(RESULTS)/3_3_place_gp.odb \
 	  MACRO_HALO=$(call FLOW_SETTING,MACRO_HALO) MACRO_PIN_HALO=$(call FLOW_SETTING,MACRO_PIN_HALO) \
 	  COLUMN_GAP=$(call FLOW_SETTING,COLUMN_GAP) CHANNEL_HEIGHT=$(call FLOW_SETTING,CHANNEL_HEIGHT) \
 	  $(OPENROAD) tests/cases/spares_stop.tcl > $(CHECKS)/spares_stop.log 2>&1
 	grep 'is still .* um from a cluster after 0 added clusters' $(CHECKS)/spares_stop.log
+	@echo "the spare step stops the flow on its bad input, as it must"
+
+check-eco-stops: $(FINAL)/6_final.odb
+	@mkdir -p $(addprefix $(CHECKS)/eco_stop/,results objects logs reports)
 	! PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RESULTS_DIR=$(abspath $(CHECKS))/eco_stop/results \
 	  OBJECTS_DIR=$(abspath $(CHECKS))/eco_stop/objects LOG_DIR=$(abspath $(CHECKS))/eco_stop/logs REPORTS_DIR=$(abspath $(CHECKS))/eco_stop/reports \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules OPENROAD_EXE=$$(command -v openroad) \
 	  ROUTED_ODB=$(FINAL)/6_final.odb ROUTED_SDC=$(FINAL)/6_final.sdc $(OPENROAD) tests/cases/eco_stop.tcl > $(CHECKS)/eco_stop.log 2>&1
 	grep 'eco: round 2 leaves [0-9]* register or gate clock pins over 50 ps' $(CHECKS)/eco_stop.log
-	@echo "the spare step and the ECO's closing rounds stop the flow on their bad inputs, as they must"
+	@echo "the ECO's closing rounds stop the flow on their bad input, as they must"
 
 # RELEASE 1.2 AND RELEASE 1.3
 # Release 1.2 is rebuilt by its own make final and make eco, and held byte for byte to the checksums of run
@@ -209,7 +213,8 @@ clock-report: $(FINAL)/6_final.odb
 # HAND-OFF VIEWS
 # Every view comes from the 6_final database that is there. Parasitics are extracted once and scaled to
 # each corner by C_UNIT, as sign-off does, and each Liberty view is written in a session with only its own
-# corner loaded. VIEWS can point elsewhere, e.g. make views VIEWS=/tmp/views.
+# corner loaded. Each mode has its own view per corner, karpathos_corr_CORNER.lib for func and
+# karpathos_corr_shift_CORNER.lib for shift. VIEWS can point elsewhere, e.g. make views VIEWS=/tmp/views.
 VIEWS ?= build/views
 VIEWS_CHECK ?= $(CHECKS)/views
 STD_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
@@ -224,26 +229,34 @@ views: $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(FINAL)/6_final.v
 	VIEW_STEP=abstract VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(VIEWS)/logs/extracted.spef VIEW_LEF=$(VIEWS)/karpathos_corr.lef \
 	  $(VIEW_RUN) > $(VIEWS)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
 	grep -q '^\*C_UNIT 1 PF$$' $(VIEWS)/logs/extracted.spef
+	for mode in func shift; do \
 	for view in $(VIEW_CORNERS); do \
 	  corner=$${view%%:*}; rest=$${view#*:}; scale=$${rest%%:*}; sram=$${rest#*:}; \
-	  sed "1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(VIEWS)/logs/extracted.spef > $(VIEWS)/karpathos_corr_$$corner.spef; \
-	  grep -q "^\*C_UNIT $$scale PF$$" $(VIEWS)/karpathos_corr_$$corner.spef || exit 1; \
-	  sdc_out=""; [ $$corner = slow_1p08V_125C ] && sdc_out=$(VIEWS)/karpathos_corr_func.sdc; \
+	  if [ $$mode = func ]; then name=karpathos_corr_$$corner; else name=karpathos_corr_$${mode}_$$corner; fi; \
+	  if [ $$mode = func ]; then \
+	    sed "1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(VIEWS)/logs/extracted.spef > $(VIEWS)/karpathos_corr_$$corner.spef; \
+	    grep -q "^\*C_UNIT $$scale PF$$" $(VIEWS)/karpathos_corr_$$corner.spef || exit 1; \
+	  fi; \
+	  sdc_out=""; [ $$corner = slow_1p08V_125C ] && sdc_out=$(VIEWS)/karpathos_corr_$$mode.sdc; \
+	  drivers=$(VIEWS)/logs/$${mode}_drivers_$$corner; \
 	  VIEW_STEP=corner VIEW_CORNER=$$corner VIEW_LIBS="$(STD_LIB)_$$corner.lib $(SRAM_LIB)_$$sram.lib" \
 	    VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(VIEWS)/karpathos_corr_$$corner.spef \
-	    VIEW_SDC=constraints/func.sdc VIEW_MODEL_SDC=$(VIEWS)/logs/func_model_$$corner.sdc VIEW_WRITE_SDC=$$sdc_out \
-	    VIEW_REFERENCE=$(VIEWS)/karpathos_corr_$$corner.slack \
-	    $(VIEW_RUN) > $(VIEWS)/logs/$$corner.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/$$corner.log | tail -20; exit 1; }; \
+	    VIEW_SDC=constraints/$$mode.sdc VIEW_MODEL_SDC=$(VIEWS)/logs/$${mode}_model_$$corner.sdc VIEW_WRITE_SDC=$$sdc_out \
+	    VIEW_REFERENCE=$(VIEWS)/$$name.slack VIEW_DRIVERS=$$drivers \
+	    $(VIEW_RUN) > $(VIEWS)/logs/$${mode}_$$corner.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/$${mode}_$$corner.log | tail -20; exit 1; }; \
 	  VIEW_STEP=model VIEW_CORNER=$$corner VIEW_LIBS="$(STD_LIB)_$$corner.lib $(SRAM_LIB)_$$sram.lib" \
 	    VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(VIEWS)/karpathos_corr_$$corner.spef \
-	    VIEW_SDC=$(VIEWS)/logs/func_model_$$corner.sdc VIEW_LIB=$(VIEWS)/karpathos_corr_$$corner.lib \
-	    $(VIEW_RUN) > $(VIEWS)/logs/model_$$corner.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/model_$$corner.log | tail -20; exit 1; }; \
-	  grep '^views:' $(VIEWS)/logs/model_$$corner.log; \
+	    VIEW_SDC=$(VIEWS)/logs/$${mode}_model_$$corner.sdc VIEW_LIB=$(VIEWS)/$$name.lib \
+	    VIEW_REFERENCE=$(VIEWS)/$$name.slack VIEW_DRIVERS=$$drivers \
+	    $(VIEW_RUN) > $(VIEWS)/logs/model_$${mode}_$$corner.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/model_$${mode}_$$corner.log | tail -20; exit 1; }; \
+	  grep '^views:' $(VIEWS)/logs/model_$${mode}_$$corner.log; \
+	  VIEW_STEP=pins VIEW_LIBS=$(STD_LIB)_$$corner.lib VIEW_LEF=$(VIEWS)/karpathos_corr.lef VIEW_LIB=$(VIEWS)/$$name.lib \
+	    VIEW_DRIVERS=$$drivers \
+	    $(VIEW_RUN) > $(VIEWS)/logs/pins_$${mode}_$$corner.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/pins_$${mode}_$$corner.log | tail -20; exit 1; }; \
+	  grep '^views:' $(VIEWS)/logs/pins_$${mode}_$$corner.log; \
+	done; \
 	done
 	rm $(VIEWS)/logs/extracted.spef
-	VIEW_STEP=shift VIEW_LIBS="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" VIEW_ODB=$(FINAL)/6_final.odb \
-	  VIEW_SPEF=$(VIEWS)/karpathos_corr_slow_1p08V_125C.spef VIEW_SDC=constraints/shift.sdc VIEW_WRITE_SDC=$(VIEWS)/karpathos_corr_shift.sdc \
-	  $(VIEW_RUN) > $(VIEWS)/logs/shift.log 2>&1 || { grep -v '^\[WARNING' $(VIEWS)/logs/shift.log | tail -20; exit 1; }
 	@# The clock report also judges skew and offsets against their limits and fails on a miss, which
 	@# make metric-clocks reports. Here only the schedule it writes is needed, so that must exist.
 	-METRICS_ODB=$(FINAL)/6_final.odb METRICS_SPEF=$(VIEWS)/karpathos_corr_slow_1p08V_125C.spef METRICS_CORNER=slow \
@@ -282,30 +295,40 @@ check-views:
 	exit $$status
 
 # HAND-OFF LIBERTY AGAINST SIGN-OFF
-# Every port arc of the Liberty views against sign-off's own timing of the same database, and once more
-# with a copy of the slow view whose m_axis_tvalid arcs are 0.5 ns late, which must fail on that pin.
-SIGNOFF_PARASITICS ?= build/signoff/release/parasitics
-SIGNOFF_TIMING ?= build/signoff/release/timing/func
+# Every port arc of the Liberty views of both modes against sign-off's own timing of the same database, and
+# once more with a copy of each slow view whose m_axis_tvalid arcs are 0.5 ns late, which must fail on that
+# pin. SIGNOFF_TIMING is sign-off's timing folder, with one folder per mode.
+SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
+SIGNOFF_TIMING ?= build/signoff/full/timing
 LIBERTY_CHECK ?= $(CHECKS)/liberty
+LIBERTY_MODES := func shift
 LIBERTY_RUN := python3 scripts/check_liberty.py --views $(VIEWS) --odb $(FINAL)/6_final.odb \
-	--parasitics $(SIGNOFF_PARASITICS) --signoff-timing $(SIGNOFF_TIMING) --threads 2
+	--parasitics $(SIGNOFF_PARASITICS) --threads 2
 
 check-liberty:
 	@mkdir -p $(LIBERTY_CHECK)
-	$(LIBERTY_RUN) --work $(LIBERTY_CHECK)
+	@status=0; \
+	for mode in $(LIBERTY_MODES); do \
+	  $(LIBERTY_RUN) --mode $$mode --signoff-timing $(SIGNOFF_TIMING)/$$mode --work $(LIBERTY_CHECK)/$$mode || status=1; \
+	done; \
+	exit $$status
 
 check-liberty-fails:
-	@mkdir -p $(LIBERTY_CHECK)/planted
-	python3 tests/cases/liberty_optimistic.py $(VIEWS)/karpathos_corr_slow_1p08V_125C.lib \
-	  $(LIBERTY_CHECK)/planted/karpathos_corr_slow_1p08V_125C.lib m_axis_tvalid 0.5
-	@if $(LIBERTY_RUN) --work $(LIBERTY_CHECK)/planted --corners slow_1p08V_125C \
-	  --lib slow_1p08V_125C=$(LIBERTY_CHECK)/planted/karpathos_corr_slow_1p08V_125C.lib > $(LIBERTY_CHECK)/planted/check.log 2>&1; then \
-	  echo "FAIL: check_liberty passed a view with m_axis_tvalid 0.5 ns late"; exit 1; \
-	elif ! grep -Eq 'optimistic arc: m_axis_tvalid hold (rise|fall) on clk_rd, .*, \+0\.[45][0-9]{3} ns$$' $(LIBERTY_CHECK)/planted/check.log; then \
-	  echo "FAIL: check_liberty failed on the late m_axis_tvalid for another reason"; tail -5 $(LIBERTY_CHECK)/planted/check.log; exit 1; \
-	else \
-	  echo "check_liberty rejects a view with m_axis_tvalid 0.5 ns late, as it must"; \
-	fi
+	@status=0; \
+	for mode in $(LIBERTY_MODES); do \
+	  name=karpathos_corr_slow_1p08V_125C; [ $$mode = func ] || name=karpathos_corr_$${mode}_slow_1p08V_125C; \
+	  planted=$(LIBERTY_CHECK)/planted/$$mode; mkdir -p $$planted; \
+	  python3 tests/cases/liberty_optimistic.py $(VIEWS)/$$name.lib $$planted/$$name.lib m_axis_tvalid 0.5 || { status=1; continue; }; \
+	  if $(LIBERTY_RUN) --mode $$mode --signoff-timing $(SIGNOFF_TIMING)/$$mode --work $$planted --corners slow_1p08V_125C \
+	    --lib slow_1p08V_125C=$$planted/$$name.lib > $$planted/check.log 2>&1; then \
+	    echo "FAIL: check_liberty passed a $$mode view with m_axis_tvalid 0.5 ns late"; status=1; \
+	  elif ! grep -Eq 'optimistic arc: m_axis_tvalid hold (rise|fall) on clk_rd, .*, \+0\.[45][0-9]{3} ns$$' $$planted/check.log; then \
+	    echo "FAIL: check_liberty failed on the late m_axis_tvalid of the $$mode view for another reason"; tail -5 $$planted/check.log; status=1; \
+	  else \
+	    echo "check_liberty rejects a $$mode view with m_axis_tvalid 0.5 ns late, as it must"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # METAL-ONLY REHEARSAL
 # A spare buffer's input joined to a signal net on a copy of release 1.2's database, routed in the metal layers
@@ -513,11 +536,12 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	grep -q 'chain 8 runs on clk_ring clk_core, not clk_ring alone' $(CHECKS)/floorplan_bad.log
 	@echo "check_floorplan rejects the broken copy, as it must"
 
-$(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb:
+$(RESULTS)/2_floorplan.odb $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb:
 	$(ORFS) place
 
 # Every step runs, and the failed ones are listed at the end.
-CI_STEPS := bench backpressure-fails equiv-units latency-plant mutants place check-placed check-placed-fails early check-floorplan check-floorplan-fails
+CI_STEPS := bench backpressure-fails equiv-units latency-plant mutants place check-placed check-placed-fails early check-floorplan check-floorplan-fails \
+	check-spares-stops
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -527,8 +551,9 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed: $(CI_STEPS)"
 
-# The whole sign-off: release 2.0 from the RTL with its ECO, while release 1.3 is rebuilt beside it for the
-# footprint, then the views, the command and the project's measurements
+# The whole sign-off: release 2.1 from the RTL with its ECO and fill, while release 1.3 is rebuilt beside it
+# for the footprint, then the views, the command, the checksums against the release run, and the project's
+# measurements, which run side by side
 signoff:
 	@mkdir -p build
 	{ $(MAKE) release-1.3 > build/release-1.3.log 2>&1; echo $$? > build/release-1.3.status; } & \
@@ -536,8 +561,14 @@ signoff:
 	tail -3 build/release-1.3.log; [ "$$(cat build/release-1.3.status)" = 0 ] && [ $$status = 0 ]
 	$(MAKE) views
 	signoff run $(CONFIG) --out build/signoff/full; status=$$?; \
-	$(MAKE) metrics || status=1; \
-	$(MAKE) gatesim-extra || status=1; exit $$status
+	$(MAKE) check-rebuild || status=1; \
+	$(MAKE) check-fill || status=1; \
+	for step in check-liberty fill-timing metrics gatesim-extra; do \
+	  { $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1; echo $$? > build/$$step.status; } & \
+	done; wait; \
+	for step in check-liberty fill-timing metrics gatesim-extra; do \
+	  echo "=== $$step"; tail -40 build/$$step.log; [ "$$(cat build/$$step.status)" = 0 ] || { echo "$$step failed"; status=1; }; \
+	done; exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK) $(CHECKS) build/signoff

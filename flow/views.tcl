@@ -2,7 +2,173 @@ set step $::env(VIEW_STEP)
 if {[info exists ::env(VIEW_LIBS)]} {
   foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 }
+
+# PIN DRIVERS AT THE MODEL
+# A chip drives the model's pins into their Liberty capacitance as a lumped load, while sign-off drives
+# the extracted net. Here the drivers that the hand-off SDC names drive the model in a one-instance top,
+# and each arc takes the difference between that arrival at the pin and the driver shift measured in the
+# model step. Without it the top's clocks come out up to 30 ps late.
+if {$step eq "pins"} {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $::env(VIEW_LEF)
+  read_liberty $::env(VIEW_LIB)
+  set prefix $::env(VIEW_DRIVERS)
+  read_verilog $prefix.v
+  link_design karpathos_top
+  read_sdc $prefix.sdc
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} { lappend data_ports $port }
+  }
+  set_input_delay 0.0 -clock [lindex [all_clocks] 0] $data_ports
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+
+  # Late (lumped less shift) per pin, edge and side. The spread of the shift over a clock's registers or
+  # a pin's buffers is taken on the side that makes each check pessimistic.
+  set late {}
+  set bounds {}
+  set channel [open $prefix.shift]
+  foreach line [split [read $channel] "\n"] {
+    if {![llength $line]} continue
+    if {[lindex $line 0] eq "bound"} {
+      dict set bounds [lrange $line 1 end] 1
+      continue
+    }
+    lassign $line port edge side least mean largest
+    set lumped [get_property [get_pins u_block/$port] arrival_${side}_$edge]
+    if {![string is double -strict $lumped] || abs($lumped) > 1e3} { error "no arrival at the model's pin $port" }
+    set clock [expr {$port in $clock_ports}]
+    dict set late $port $edge $side mean [expr {$lumped - $mean}]
+    dict set late $port $edge $side setup [expr {$lumped - ($clock ? $least : $largest)}]
+    dict set late $port $edge $side hold [expr {$lumped - ($clock ? $largest : $least)}]
+  }
+  close $channel
+  set nominal {}
+  foreach port $clock_ports {
+    if {![dict exists $late $port rise max] || ![dict exists $late $port rise min]} { error "no driver shift of $port" }
+    dict set nominal $port [expr {([dict get $late $port rise max mean] + [dict get $late $port rise min mean]) / 2}]
+    puts [format "views: %s at the model %+.4f ns (late) %+.4f ns (early) later than in the block" $port \
+      [dict get $late $port rise max mean] [dict get $late $port rise min mean]]
+  }
+
+  # Fold into the arcs. The check tables are scalar constraints of the derated session and take the
+  # early or late figure of their check. The delay tables are nominal, as the chip derates them, and take
+  # the mean of the two.
+  set channel [open $::env(VIEW_LIB)]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set rewritten {}
+  set table ""
+  set folded 0
+  set largest 0.0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+      set table constraint
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line]} {
+      set table delay
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set table transition
+    } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail] && $table ne "transition"} {
+      switch -- $type {
+        setup_rising {
+          if {![dict exists $late $pin $edge max]} { error "no driver shift of $pin" }
+          set change [expr {-[dict get $late $pin $edge max setup]}]
+          if {![dict exists $bounds [list $pin setup_rising $related $edge]]} {
+            set change [expr {$change + [dict get $late $related rise min setup]}]
+          }
+        }
+        hold_rising {
+          if {![dict exists $late $pin $edge min]} { error "no driver shift of $pin" }
+          set change [expr {[dict get $late $pin $edge min hold] - [dict get $late $related rise max hold]}]
+        }
+        rising_edge { set change [expr {-[dict get $nominal $related]}] }
+        min_clock_tree_path - max_clock_tree_path { set change [expr {-[dict get $nominal $pin]}] }
+        default { error "no driver fold for a $type arc of $pin" }
+      }
+      set moved {}
+      foreach value [split $values ,] { lappend moved [format %.5f [expr {$value + $change}]] }
+      set line "$head[join $moved ,]$tail"
+      incr folded
+      if {abs($change) > abs($largest)} { set largest $change }
+    }
+    lappend rewritten $line
+  }
+  set channel [open $::env(VIEW_LIB) w]
+  puts -nonewline $channel [join $rewritten "\n"]
+  close $channel
+  puts [format "views: driver difference folded into %d tables of %s, largest %+.4f ns" $folded $::env(VIEW_LIB) $largest]
+  exit
+}
+
 read_db $::env(VIEW_ODB)
+
+# PIN ARRIVALS
+# Arrivals that show how much later the named drivers make each pin's signal inside the block. A clock
+# pin is read at every register clock pin of its clock. A data pin is read at the output of each buffer
+# on its net and counted from the reference register of its clock, so that the budget drops out when two
+# sessions are compared.
+proc pin_arrivals {path references clock_ports} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set channel [open $path w]
+  foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach side {max min} {
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_${side}_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+          puts $channel [list $port rise $side [get_full_name $pin] $arrival]
+        }
+      }
+    }
+  }
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set path_end [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq "" || [$path_end is_unconstrained]} continue
+    set clock [get_property $path_end startpoint_clock]
+    set clock [expr {$clock in {"" NULL} ? "" : [get_full_name $clock]}]
+    set outputs {}
+    foreach load [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+      set instance [get_cells -of_objects $load]
+      set pins [get_pins -of_objects $instance -filter "direction==output"]
+      if {![llength $pins]} continue
+      if {![get_property [get_property $instance liberty_cell] is_buffer]} {
+        error "input $name drives [get_full_name $instance], which is no buffer"
+      }
+      lappend outputs {*}$pins
+    }
+    foreach side {max min} {
+      set reference 0.0
+      if {$clock ne ""} {
+        if {![dict exists $references $clock]} { error "no reference register of $clock" }
+        set reference [get_property [get_pins [dict get $references $clock]] arrival_${side}_rise]
+      }
+      foreach edge {rise fall} {
+        foreach pin $outputs {
+          set arrival [get_property $pin arrival_${side}_$edge]
+          if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+            puts $channel [list $name $edge $side [get_full_name $pin] [expr {$arrival - $reference}]]
+          }
+        }
+      }
+    }
+  }
+  close $channel
+}
 
 # EXTRACTION AND ABSTRACT
 # Parasitics are extracted once, as sign-off extracts them, and scaled to each corner afterwards by C_UNIT.
@@ -42,14 +208,6 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $::env(VIEW_SPEF)
 
-# SHIFT CONSTRAINTS
-# The committed constraints place the port budgets with a helper of the sign-off installation. The
-# hand-off copy is written out resolved, with the reference register of each clock named.
-if {$step eq "shift"} {
-  write_sdc -no_timestamp $::env(VIEW_WRITE_SDC)
-  exit
-}
-
 set corner $::env(VIEW_CORNER)
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -60,7 +218,8 @@ foreach clock [all_clocks] {
 # The budgets are placed with the drivers on the pins, as sign-off places them, so that both name the same
 # reference registers. The model is written from these resolved constraints with each driver replaced by
 # the slew that it gives at its pin: write_timing_model would fold a driver's delay into every arc, and
-# the chip adds its own driver at the pin.
+# the chip adds its own driver at the pin. A copy as written, with the reference register of each clock
+# named, is the mode's hand-off SDC.
 if {$step eq "corner"} {
   set resolved $::env(VIEW_MODEL_SDC).resolved
   write_sdc -no_timestamp $resolved
@@ -130,6 +289,19 @@ if {$step eq "corner"} {
     }
   }
   close $reference
+
+  # DRIVEN PIN ARRIVALS
+  set references {}
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock name
+    dict set references $clock $name
+  }
+  pin_arrivals $::env(VIEW_DRIVERS).driven $references $clock_ports
+  set channel [open $::env(VIEW_DRIVERS).sdc w]
+  foreach line $lines {
+    if {[regexp {^(create_clock|set_propagated_clock|set_driving_cell|set_timing_derate) } $line]} { puts $channel $line }
+  }
+  close $channel
   exit
 }
 
@@ -138,7 +310,7 @@ if {$step eq "corner"} {
 # nominal, and the chip's own derates apply to them as to any cell. Its setup and hold constraints at
 # the inputs are checks, which no cell or net derate reaches at the chip, so they are rewritten below
 # from this derated session.
-write_timing_model -library_name karpathos_corr_$corner $::env(VIEW_LIB)
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)
 
 # INPUT CONSTRAINTS
 # For each input, data edge, check and capturing clock, the worst path gives the constraint at the
@@ -146,6 +318,7 @@ write_timing_model -library_name karpathos_corr_$corner $::env(VIEW_LIB)
 # for hold the latency plus the hold time less the delay. A reset pin has no clock latency in its
 # constraint, because its set_max_delay -ignore_clock_latency bound has none.
 set constraints {}
+set bounded {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
@@ -162,7 +335,10 @@ foreach port [all_inputs] {
         set value [expr {$side eq "max" ? $delay + $margin - $latency : $latency + $margin - $delay}]
         set clock_edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
         set key [list $name ${type}_$clock_edge [get_full_name $clock] $edge]
-        if {![dict exists $constraints $key] || $value > [dict get $constraints $key]} { dict set constraints $key $value }
+        if {![dict exists $constraints $key] || $value > [dict get $constraints $key]} {
+          dict set constraints $key $value
+          dict set bounded $key [$path_end is_path_delay]
+        }
       }
     }
   }
@@ -209,3 +385,65 @@ dict for {group types} $moved {
   }
 }
 puts "views: [dict size $written] input constraints of $::env(VIEW_LIB) rewritten"
+
+# DRIVER SHIFT
+# How much later each pin's signal reaches the block with its named driver than with the driver's slew
+# alone, as the model was timed: the arrival of the corner session less that of this one, pin by pin.
+set references {}
+set channel [open $::env(VIEW_REFERENCE)]
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] eq "reference"} { dict set references [lindex $line 2] [lindex $line 1] }
+}
+close $channel
+set prefix $::env(VIEW_DRIVERS)
+pin_arrivals $prefix.ideal $references $clock_ports
+set driven {}
+set channel [open $prefix.driven]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line]} { dict set driven [lrange $line 0 3] [lindex $line 4] }
+}
+close $channel
+set shifts {}
+set channel [open $prefix.ideal]
+foreach line [split [read $channel] "\n"] {
+  if {![llength $line]} continue
+  set key [lrange $line 0 3]
+  if {![dict exists $driven $key]} { error "no arrival at [lindex $key 3] with the drivers" }
+  dict lappend shifts [lrange $line 0 2] [expr {[dict get $driven $key] - [lindex $line 4]}]
+}
+close $channel
+set channel [open $prefix.shift w]
+dict for {key values} $shifts {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $channel [list {*}$key [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+dict for {key flag} $bounded {
+  if {$flag} { puts $channel [list bound {*}$key] }
+}
+close $channel
+
+# Top for the pin step, one port per bus
+set directions {}
+set buses {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  set base $name
+  set index {}
+  regexp {^(.*)\[(\d+)\]$} $name -> base index
+  dict set directions $base [get_property $port direction]
+  dict lappend buses $base {*}$index
+}
+set declarations {}
+set connections {}
+dict for {base indices} $buses {
+  set indices [lsort -integer $indices]
+  set range [expr {[llength $indices] ? " \[[lindex $indices end]:[lindex $indices 0]\]" : ""}]
+  lappend declarations "  [dict get $directions $base]$range $base;"
+  lappend connections "    .$base\($base\)"
+}
+set channel [open $prefix.v w]
+puts $channel "module karpathos_top ([join [dict keys $buses] {, }]);"
+puts $channel [join $declarations "\n"]
+puts $channel "  karpathos_corr u_block (\n[join $connections ",\n"]\n  );"
+puts $channel "endmodule"
+close $channel

@@ -210,8 +210,8 @@ top under the hand-off SDC. Each budget is moved to the block's pins by the
 arrival that sign-off reads at its reference register, late for ``-max``
 and early for ``-min``, and the SDC's derates stay in force. An arc fails
 if the model reads more than 5 ps more slack than sign-off, or if sign-off
-times a port arc that the model lacks. The views have Liberty for ``func``
-only, so ``shift`` is not compared.
+times a port arc that the model lacks. ``make check-liberty`` runs it for
+``func`` and ``shift``, each against sign-off's timing of that mode.
 
 The first version of the check moved output budgets by the other arrival
 (early for ``-max``, late for ``-min``) and dropped the derates at the top.
@@ -273,41 +273,157 @@ reset pins, bound     +1.366 to +1.819   -0.009 to -0.000   +0.867 to +1.141   -
 optimistic arcs       350 of 462         227 of 462         350 of 462         226 of 462         242 of 462         219 of 462
 ====================  =================  =================  =================  =================  =================  =================
 
-The check still fails on the corrected views, by up to +0.028 ns at slow,
-+0.023 ns at typical and +0.015 ns at fast. What is left is the clock and
-data pins' drivers. At the top the ``sg13g2_buf_8`` drives the Liberty pin
-capacitance of ``clk_core`` (0.131 pF) as a lumped load, 0.084 ns late at
-slow. In sign-off it drives the extracted net, and the clock reaches
-``u_core.u_stream_in.s_axis_tready`` 0.056 ns later than in the model's
-session, where the pin has the driver's slew but no driver. The top's clock
-is therefore 28 ps late, which makes input setup and output hold optimistic
-and input hold and output setup pessimistic by about that much in
-``clk_core`` and ``clk_ring`` (13 ps in ``clk_rd``). The data pins carry
+The check still failed on these views, by up to +0.028 ns at slow,
++0.023 ns at typical and +0.015 ns at fast. Written with no slew at the
+clock pins, as before, the model's clocks came out about 30 ps early
+instead. The cause is the pin drivers, and the next section removes it.
+
+``make check-views`` passed on these views at slow and fast, and still
+rejected the Liberty without ``m_axis_tlast``.
+
+Pin drivers folded into the views
+---------------------------------
+
+At the top the ``sg13g2_buf_8`` that the hand-off SDC names drives the
+Liberty pin capacitance of ``clk_core`` (0.131 pF) as a lumped load and
+takes 0.084 ns at slow (late). In sign-off it drives the extracted net, and
+the clock reaches the ``clk_core`` registers only 0.053 to 0.056 ns later
+than in the model's session, where the pin has the driver's slew but no
+driver. The top's clock was therefore about 30 ps late. The data pins carry
 the same effect with their ``sg13g2_buf_4``, by an amount that differs from
-pin to pin. Written with no slew at the clock pins, as before, the model's
-clocks come out about 30 ps early instead. We did not fix this. The arcs
-would have to carry the difference between the driver's delay into the
-lumped pin capacitance and its delay into the extracted net, for the
-drivers that the hand-off SDC names.
+pin to pin.
 
-``make check-views`` passes on the corrected views at slow and fast, and
-still rejects the Liberty without ``m_axis_tlast``. On a copy of the
-corrected slow view with the clock-to-output arc of ``m_axis_tvalid`` made
-0.5 ns later (``tests/cases/liberty_optimistic.py``) the check reports
-``m_axis_tvalid`` hold at +0.486 ns (fall and rise). The check also stops
-with a failure when a view, the hand-off SDC or sign-off's report is
-missing, or when the figures of a run end early.
+``flow/views.tcl`` now measures the difference and folds it into the arcs,
+in three sessions per corner and mode:
 
-``shift`` needs a Liberty view of its own. Its reset pins reach every
-register through the bypass, with +1.456 ns against the bound at slow,
-where ``func`` has +4.076 ns. Its clock gates are open, and its budgets and
-uncertainty differ. The ``func`` view therefore bounds none of the ``shift``
-arcs, and the views have no ``shift`` Liberty yet.
+- The corner session (drivers in place) records the clock arrival at every
+  register clock pin, and for each data pin the arrival at the output of
+  its input buffer, counted from the reference register of the pin's clock
+  so that the budget drops out.
+- The model session (driver slews only) records the same arrivals. The
+  difference, pin by pin, is the driver shift that sign-off sees inside the
+  block. An input that drives anything but a buffer stops the run.
+- A pin session places the written model in a one-instance top with the
+  named drivers and derates, and reads the arrival at each model pin. The
+  pin is late by that arrival less the driver shift.
 
-All figures above are from run route-11. The views were made with ``make
-views FINAL=build/route11`` and the checks run with ``make check-liberty``,
-``make check-liberty-fails`` and ``make check-views``, with sign-off's
-route-11 parasitics and timing folder given on the command line.
+Each setup constraint gains the clock's early lateness and loses the data
+pin's late lateness, and each hold constraint the other way round. A reset
+pin's constraint takes no clock term, because its ``set_max_delay
+-ignore_clock_latency`` bound counts no clock latency. The clock-to-output
+tables and the clock insertion arcs are nominal and lose the mean of the
+clock's early and late lateness. Where the shift spreads over a clock's
+registers (2.5 ps for ``clk_core``) or over a pin's buffers, the constraints
+take the side that is pessimistic for their check. The delay tables take the
+mean.
+
+The clock lateness at the model, from the pin session logs:
+
+==============  ==================  ==================  ==================
+clock           slow, late/early    typ, late/early     fast, late/early
+==============  ==================  ==================  ==================
+``clk_core``    +0.0306 / +0.0277   +0.0202 / +0.0182   +0.0135 / +0.0122
+``clk_rd``      +0.0152 / +0.0138   +0.0119 / +0.0108   +0.0076 / +0.0069
+``clk_ring``    +0.0311 / +0.0282   +0.0210 / +0.0190   +0.0141 / +0.0127
+==============  ==================  ==================  ==================
+
+These match the check's failures on the previous views (+0.0277 ns input
+setup and -0.0306 ns input hold on ``s_axis_tvalid`` at slow). The data pins
+are late by 0 to 21 ps at slow, the most at ``s_axis_tuser[1]``. The figures
+are the same in ``shift``, which has the same drivers.
+
+Model minus sign-off in ``func``, in ns, with the views of the previous
+section (before) and with ``make views FINAL=build/route11
+VIEWS=build/views_fix2`` (after):
+
+====================  =================  =================  =================  =================  =================  =================
+ports, check          slow, before       slow, after        typ, before        typ, after         fast, before       fast, after
+====================  =================  =================  =================  =================  =================  =================
+inputs, setup         +0.004 to +0.028   -0.002 to -0.000   +0.003 to +0.022   -0.004 to +0.000   -0.002 to +0.015   -0.003 to -0.000
+inputs, hold          -0.031 to -0.009   -0.003 to +0.000   -0.025 to -0.003   -0.004 to +0.000   -0.016 to +0.002   -0.003 to +0.000
+scan inputs, setup    +0.014 to +0.028   -0.000 to +0.000   +0.011 to +0.019   -0.004 to -0.000   +0.007 to +0.013   -0.003 to -0.000
+scan inputs, hold     -0.031 to -0.015   -0.003 to -0.000   -0.021 to -0.012   -0.000 to -0.000   -0.014 to -0.007   -0.000 to -0.000
+outputs, setup        -0.029 to -0.011   +0.000 to +0.005   -0.025 to -0.007   -0.004 to +0.004   -0.016 to -0.004   -0.002 to +0.004
+outputs, hold         +0.010 to +0.026   -0.004 to -0.000   +0.007 to +0.023   -0.004 to +0.004   +0.003 to +0.015   -0.004 to +0.002
+scan outputs, setup   -0.031 to -0.015   +0.000 to +0.001   -0.020 to -0.011   +0.000 to +0.001   -0.014 to -0.007   +0.000 to +0.001
+scan outputs, hold    +0.013 to +0.028   -0.000 to -0.000   +0.010 to +0.019   -0.001 to -0.000   +0.006 to +0.012   -0.001 to -0.000
+reset pins, bound     -0.009 to -0.000   -0.000 to +0.000   -0.008 to -0.000   -0.000 to -0.000   -0.005 to -0.000   +0.000 to +0.000
+optimistic arcs       227 of 462         0 of 462           226 of 462         0 of 462           219 of 462         0 of 462
+====================  =================  =================  =================  =================  =================  =================
+
+The largest difference left is +0.0047 ns at slow (``s_axis_tready``
+setup), +0.0045 ns at typical and +0.0041 ns at fast, all at outputs. It is
+the output's own share of its clock-to-output table, interpolated between
+the index points at the 10 and 50 fF port loads, and it sits within 0.3 ps
+of the 5 ps tolerance.
+
+Shift views
+-----------
+
+``make views`` now writes a Liberty view per corner for ``shift`` too
+(``karpathos_corr_shift_<corner>.lib``, library
+``karpathos_corr_shift_<corner>``), from ``constraints/shift.sdc`` by the
+same three sessions, and its slow corner writes the hand-off
+``karpathos_corr_shift.sdc``. That SDC is the same as before apart from
+its header. The shift view has the same pins and arcs as the ``func`` view
+and one constraint more (``rst_ring_n`` fall on ``clk_core``). Its reset
+constraints are those of the bypass, which reaches every register.
+
+The ``func`` view does not bound ``shift``. Against sign-off's ``shift``
+timing at slow it is 4 arcs optimistic, all at the reset pins:
+
+==============  =========  ==============  ==============
+reset pin       edge       sign-off (ns)   ``func`` view
+==============  =========  ==============  ==============
+``rst_core_n``  rise       2.7047          4.0760
+``rst_rd_n``    rise       3.3223          5.1787
+``rst_ring_n``  fall       1.5308          5.3267
+``rst_ring_n``  rise       1.4558          5.2998
+==============  =========  ==============  ==============
+
+The other 458 arcs of the ``func`` view are within the tolerance, from
+-0.004 to +0.005 ns. With the shift view the check passes in both modes:
+
+================  ======  ==========================  ====================  ==================
+corner            mode    sign-off paths matched      optimistic arcs       largest model-so
+================  ======  ==========================  ====================  ==================
+slow_1p08V_125C   func    349                         0 of 462              +0.0047
+typ_1p20V_25C     func    361                         0 of 462              +0.0045
+fast_1p32V_m40C   func    363                         0 of 462              +0.0041
+slow_1p08V_125C   shift   2238                        0 of 462              +0.0047
+typ_1p20V_25C     shift   2249                        0 of 462              +0.0045
+fast_1p32V_m40C   shift   2251                        0 of 462              +0.0041
+================  ======  ==========================  ====================  ==================
+
+In ``shift`` the reset pins read sign-off's slack to 0.1 ps at every
+corner.
+
+Checks run
+----------
+
+All figures in the three sections above are from run route-11. The views
+were made with ``make views FINAL=build/route11 VIEWS=build/views_fix2``,
+twice with identical Liberty, slack and SDC files (6 min 19 s and
+6 min 39 s). The checks ran with ``FINAL=build/route11
+VIEWS=build/views_fix2``, ``SIGNOFF_PARASITICS`` set to sign-off's route-11
+parasitics and ``SIGNOFF_TIMING`` to route-11's sign-off timing folder,
+which now holds one folder per mode.
+
+- ``make check-liberty`` passes in ``func`` and ``shift`` at all three
+  corners.
+- ``make check-liberty-fails`` plants the 0.5 ns late ``m_axis_tvalid`` in
+  the slow view of each mode and needs the check to fail on that pin.
+  It passes. In both modes the check reports ``m_axis_tvalid`` hold at
+  +0.4727 ns (fall) and +0.4719 ns (rise).
+- ``make check-views`` passes at slow and fast on the ``func`` views and
+  still rejects the Liberty without ``m_axis_tlast``. It does not look at
+  the shift views.
+- The ``func`` view against ``shift`` sign-off (the table above) was run
+  once with ``scripts/check_liberty.py --mode shift --lib`` directly, with
+  the sign-off figures of the ``shift`` check reused.
+
+The check also stops with a failure when a view, the hand-off SDC or
+sign-off's report is missing, or when the figures of a run end early.
 
 Not checked
 -----------
@@ -315,12 +431,17 @@ Not checked
 - The seven class cells and the one gate row named above, where sign-off's
   report has no figure for the same path.
 - Hold in ``make timing-classes``, which reads setup only.
-- ``shift`` against a Liberty view, since the views have none.
-- The Liberty views still fail ``make check-liberty`` by up to 28 ps, from
-  the pin drivers (section "Liberty views corrected").
 - The clock insertion arcs (``min_clock_tree_path`` and
-  ``max_clock_tree_path``) stay nominal and are not compared.
-- Each input constraint holds for the slew of the driver that the hand-off
-  SDC names. A chip driver with a slower edge is not covered.
+  ``max_clock_tree_path``) carry the driver fold but are not compared.
+- Every arc holds for the drivers that the hand-off SDC names. The fold is
+  the difference for those drivers, so a chip driver of another strength or
+  with a slower edge is not covered.
+- The largest output difference is +0.0047 ns against the 5 ps tolerance
+  (section "Pin drivers folded into the views").
+- ``make check-views`` covers the ``func`` views only.
+- The stops of the driver fold (a pin with no arrival or no driver shift, a
+  table with no fold) were not tried on a bad input. The stop on an input
+  that drives no buffer fired once, on the antenna cell of
+  ``s_axis_tdata[10]``, before cells without an output were passed over.
 - We did not run ``make timing-classes`` through the Makefile itself, only
   the script with the same arguments.

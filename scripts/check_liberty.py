@@ -11,7 +11,7 @@ CORNERS = ['slow_1p08V_125C', 'typ_1p20V_25C', 'fast_1p32V_m40C']
 
 # A model may read up to 5 ps more slack than sign-off at a port before the arc counts as optimistic. The
 # clock-to-output tables are interpolated between index points 22 and 26 fF apart at the 10 and 50 fF port
-# loads, and the clock pins' drivers see the model's pin capacitance in place of the extracted clock net.
+# loads, and the pin drivers' difference is folded into the arcs as a mean over each clock's registers.
 TOLERANCE = 0.005
 
 
@@ -188,7 +188,7 @@ def main():
     parser.add_argument('--signoff-timing', required=True, help="sign-off's timing folder of the mode")
     parser.add_argument('--work', required=True)
     parser.add_argument('--corners', nargs='+', default=CORNERS)
-    parser.add_argument('--mode', default='func')
+    parser.add_argument('--mode', default='func', choices=['func', 'shift'])
     parser.add_argument('--lib', action='append', default=[], help='CORNER=PATH, a Liberty in place of the view')
     parser.add_argument('--reuse', action='store_true', help="reuse this work folder's sign-off figures")
     parser.add_argument('--threads', type=int, default=2)
@@ -205,7 +205,8 @@ def main():
         if not handoff.exists():
             raise Failed(f'hand-off constraints {handoff} are missing')
         for corner in args.corners:
-            model_lib = Path(replaced.get(corner, views / f'karpathos_corr_{corner}.lib'))
+            name = f'karpathos_corr_{corner}' if args.mode == 'func' else f'karpathos_corr_{args.mode}_{corner}'
+            model_lib = Path(replaced.get(corner, views / f'{name}.lib'))
             if not model_lib.exists():
                 raise Failed(f'Liberty view {model_lib} is missing')
             spef = Path(args.parasitics) / f'{corner}.spef'
