@@ -704,6 +704,233 @@ mutants of the bench at 2.0 come from later runs. Their results are in the
 run record of release 2.0. Where this document gives figures of these,
 they are those of releases 1.x, measured at 7.2727 ns.
 
+Release 2.1
+-----------
+
+Gate-level runs from random starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of the block are cleared by three synchronized nets and not
+by the pins. ``core_rst_n``, ``read_rst_n`` and ``ring_rst_n`` leave the
+reset synchronizers, and every flop with an asynchronous reset in the
+synthesized and final netlists of run route-11 (release 2.0) takes it from
+one of them through buffers (354, 87 and 91 flops), apart from the six
+synchronizer flops on the pins. The far domains apply their sampled copies
+``ring_up_at_core``, ``read_up_at_core``, ``core_up_at_ring`` and
+``core_up_at_read`` as synchronous clears. All seven names survive in both
+netlists as register or gate outputs of the flat top, so the benches reach
+them by the same names in the RTL and in the netlists.
+
+``scripts/gatesim_extra`` now runs each extra bench on a netlist from 16
+named random starts, ``seed1`` to ``seed16``, each
+``+verilator+rand+reset+2 +verilator+seed+N`` with N from 1 to 16, and adds
+one power-up run of each bench (below). Its command line and summary line
+are unchanged, and it uses at most 4 threads.
+
+Cause of the failures
+^^^^^^^^^^^^^^^^^^^^^
+
+The Liberty file gives the flops a level-sensitive clear
+(``clear : "!RESET_B"``). The model that Yosys writes from it with
+``read_liberty``, which ``scripts/gatesim_extra`` uses beside its own clock
+gate models, acts on edges only:
+
+.. code-block:: verilog
+
+   module sg13g2_dfrbpq_1(CLK, D, Q, RESET_B);
+     ...
+     always @(posedge CLK, posedge _1_)
+       if (_1_) IQ <= 1'h0;
+       else IQ <= D;
+     ...
+     assign _1_ = ~RESET_B;
+
+A flop is thus cleared when its reset net falls, or at a clock edge while
+the net is low. The release 2.0 benches drove every pin low at 0.002 or
+0.1 ns, before the first clock edge. Where a synchronizer's second flop
+started at 0, its output was low from time zero and never fell. The frame
+counters of ``stream_in`` sit behind their own clock gate, whose enable
+(``end_event | close``) stays low through a reset, so their 94 flops kept
+their start values. In silicon the clear acts on the level and clears them.
+The wake-up run ``test=first_frame`` from ``seed9`` on the synthesized
+netlist shows it (our own value-change dump of the bench, outside the
+repository):
+
+.. code-block:: text
+
+   time_ns  rst_core_n  second  core_rst_n  count_gate_enable  count_clock  frame_count
+     0.000           1       0           0                  0            0          966
+     0.002           0       0           0                  0            0          966
+   608.002           1       0           0                  0            0          966
+   619.515           1       1           1                  0            0          966
+
+The same start with the present bench, whose pins are high first:
+
+.. code-block:: text
+
+   time_ns  rst_core_n  second  core_rst_n  count_gate_enable  count_clock  frame_count
+     0.000           1       0           0                  0            0          966
+     6.243           1       1           1                  0            0          966
+   299.131           0       0           0                  0            0            0
+   907.131           1       0           0                  0            0            0
+   919.485           1       1           1                  0            0            0
+
+We listed every flop on a reset net that was not 0 just before the pins
+rose, in the failing runs. It was the count gate's flops in every one, and
+in some runs also the 14 to 22 flops of the ``m_axis_tdata`` register
+behind the read data gate, which nothing judges while ``m_axis_tvalid`` is
+low. The values below were held from time zero to the first read.
+
+======================  =================  ==============================================
+release 2.0 bench       starts that fail   first wrong registers and first failing line
+======================  =================  ==============================================
+wake-up, all six runs   ``seed9``          ``integrations`` 50848, ``dropped_frames``
+                                           63098, ``discarded_frames`` 35357,
+                                           ``frame_count`` 966. ``ring reply (CMD 00
+                                           ADDR 42): read c6a00000, expected 00000000``
+wake-up, all six runs   ``seed10``         ``integrations`` 29595, ``frame_count`` 379.
+                                           ``read 739b0000, expected 00000000``
+saturation              ``seed8``,         ``frame_count`` 81, 894 and 262 against 3
+                        ``seed15``,        at L = 1, so no integration closes until the
+                        ``seed16``         count wraps. ``dump never held word 1 on
+                                           m_axis``
+back-pressure           none of 16         40 of the starts 17 to 300 fail (below)
+======================  =================  ==============================================
+
+The same starts fail on both netlists with the same values, 15 of 128
+runs on each. A wrong ``frame_count`` closes the first integration early or
+up to 1,024 frames late, and a wrong ``channel_count`` moves the point at
+which a channel's frames are discarded. Of the 40 back-pressure starts, 30
+end with ``7 dumps missing on m_axis``, 2 with ``m_axis word ... with no
+dump expected`` and 8 with wrong dump data. The run with wrong data in the
+middle of a dump is ``seed294``, where ``frame_count`` started at 1. The
+first integration closed after 43 frames in place of 44, so the last frame,
+of channel 2, counted in the next one (``dump 0 word 288 (channel 2, beam
+0, baseline 0) is 00000175, expected 00000182``). Each of the 40 had the
+count gate's flops at their start values.
+
+No failure had a cause in the design. None came from a register read
+before it was written, from a synchronous clear behind a closed gate or
+from a crossing, so no new case was added.
+
+Reset sequence and net check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each of the three benches now keeps every pin high from time zero for six
+``clk_ring`` edges, more than the two edges of a synchronizer and the two
+more that a far-domain copy needs once its own domain is released. It then
+drives all three pins low 3 ns after a ``clk_ring`` edge and releases them
+at the same times after that as before. The RTL assertions are switched off
+until the pins fall, since the state before the first reset is undefined.
+
+The bench watches the seven nets when it is built with ``RESET_NET_CHECK``,
+which ``scripts/gatesim_extra`` defines. Sign-off's mutant runs flatten the
+RTL and rename its nets, so a bench that names them does not build there.
+Without the define the bench prints ``reset-net check left out, built
+without RESET_NET_CHECK``, and the pins follow the same sequence. A net
+counts as fallen when it goes from 1 to 0 with an edge of its own clock at
+most two periods before. A far copy falls in the time step of its clock
+edge, which may be stamped after it. Once the resets are released, each net that has not fallen gives
+``BENCH FAIL ...: reset net NAME not seen to fall with CLOCK running``, and
+the bench prints ``N of 7 reset nets fell with their clocks running``.
+``scripts/gatesim_extra`` fails a run without that line, and a run other
+than the power-up one that gives fewer than 7. On the release 2.0
+back-pressure bench, which has no such line, it fails every run (``GATESIM
+FAIL: 17 of 17 runs on 1_2_yosys.v``, each with ``no line says that every
+reset net fell``).
+
+The check was run on bad input with ``+held_high``, which keeps the pins
+that it names high:
+
+.. code-block:: text
+
+   +held_high=rst_rd_n (RTL and both netlists)
+   BENCH FAIL 1092.8 ns: reset net read_rst_n not seen to fall with clk_rd running
+   +held_high=rst_core_n,rst_ring_n (RTL and both netlists)
+   BENCH FAIL 1092.8 ns: reset net core_rst_n not seen to fall with clk_core running
+   BENCH FAIL 1092.8 ns: reset net ring_rst_n not seen to fall with clk_ring running
+   BENCH FAIL 1092.8 ns: reset net ring_up_at_core not seen to fall with clk_core running
+   BENCH FAIL 1092.8 ns: reset net core_up_at_ring not seen to fall with clk_ring running
+
+Outcome
+^^^^^^^
+
+``scripts/gatesim_extra`` on the netlists of run route-11 at
+``clk_core`` 6.6667 ns:
+
+==============================  ====  ===========  ===========
+bench and starts                runs  synthesized  final
+==============================  ====  ===========  ===========
+wake-up, 6 runs x 16 starts       96  pass         pass
+saturation, 16 starts             16  pass         pass
+back-pressure, 16 starts          16  pass         pass
+power-up, one run per bench        3  pass         pass
+release 2.0 benches, 16 starts   128  113 pass     113 pass
+==============================  ====  ===========  ===========
+
+.. code-block:: text
+
+   GATESIM PASS: karpathos_wake_tb, karpathos_saturate_tb, karpathos_backpressure_tb, 131 runs on 1_2_yosys.v at clk_core 6.6667 ns (187 s)
+   GATESIM PASS: karpathos_wake_tb, karpathos_saturate_tb, karpathos_backpressure_tb, 131 runs on 6_final.v at clk_core 6.6667 ns (230 s)
+
+Every run other than the power-up ones saw all seven nets fall. Outside
+the script we ran ``test=first_frame``, ``test=saturate`` and
+``test=backpressure`` from the starts 17 to 300 on both netlists, and all
+passed. In 300 starts of ``test=first_frame`` and ``test=backpressure`` on
+each netlist, every flop on a reset net was 0 just before the pins rose.
+The 40 back-pressure starts that fail with the release 2.0 bench are among
+them. On the RTL, built with ``RESET_NET_CHECK``, the eight runs pass from
+zeros, from all ones and from ``seed1`` and ``seed9``, each with all seven
+nets fallen. ``signoff run ... --only bench`` passes 17 of 17 items, but it
+runs the released bench alone. ``--only coverage,mutants``, which runs the
+extra benches on the RTL without the define, passes with 99.6% of lines
+and 99.2% of branches, 27 of 30 mutants caught and 20 of 20 in control
+logic, and the three survivors listed under "Results". The pins now fall
+about 300 ns later than before, so the times in failing lines quoted
+earlier for these benches move by that much.
+
+Power-up run
+^^^^^^^^^^^^
+
+With ``+power_up`` every pin is low from time zero, and a net that never
+falls with its clock running is noted, not failed. The script's power-up
+run of each bench, from ``seed1``, passes on both netlists, and six of the
+seven nets show no fall with their clocks running. This does not show that
+power-up works in the models. From other starts the model limit above
+appears, in the same starts on both netlists:
+
+======================  ================  ===================================
+power-up run            starts 1 to 300   failing starts among the 16
+======================  ================  ===================================
+``test=first_frame``    49 fail           ``seed9``, ``seed10``
+``test=saturate``       42 fail           ``seed8``, ``seed15``, ``seed16``
+``test=backpressure``   40 fail           none
+======================  ================  ===================================
+
+We probed all 300 power-up starts of ``test=first_frame`` and
+``test=backpressure`` on each netlist. In every failing start
+``core_rst_n`` was low from time zero with no fall and the count gate's
+flops kept their start values, and no start in which ``core_rst_n`` fell
+failed. The failing back-pressure starts are exactly those that fail with
+the release 2.0 bench. On the RTL the power-up runs pass from zeros.
+
+Weaknesses
+^^^^^^^^^^
+
+- The check watches the seven root nets and not each buffered branch.
+  Without delays a buffer follows its input, and every asynchronous reset
+  pin was traced to one of the three nets, but a branch on a wrong net
+  would not be seen.
+- A far copy is also cleared by its own domain's reset, so its check fails
+  only when both pins stay high.
+- Sign-off runs the extra benches on the RTL without the net check, since
+  its mutant runs rename the nets.
+- The script's power-up run starts from ``seed1`` only, where it passes.
+  In the models a power-up reset reaches the reset state only where a net
+  falls or a gate opens in reset, and 40 to 49 of 300 other starts fail.
+- Before the pins fall the design runs for about 300 ns from its start
+  state, which the benches do not judge.
+
 Results
 -------
 

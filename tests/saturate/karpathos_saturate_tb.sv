@@ -451,13 +451,110 @@ module karpathos_saturate_tb;
     ring_send(CMD_WRITE, ADDR_CONTROL, 32'h1);
   endtask
 
+  // RESET NETS
+  // The Liberty cell models clear a flop only when its reset net falls or at a clock edge while the net is
+  // low, so a net that starts low leaves the flops behind a closed clock gate at their start values. The
+  // pins are held high until every synchronizer and far-domain copy has risen, and each of these nets must
+  // then be seen to fall with its clock running.
+  localparam int SYNC_DEPTH = 2;
+  localparam int RESET_NETS = 7;
+
+  string   reset_net_name [RESET_NETS] = '{"core_rst_n", "read_rst_n", "ring_rst_n", "ring_up_at_core",
+                                           "read_up_at_core", "core_up_at_ring", "core_up_at_read"};
+  int      reset_net_clock [RESET_NETS] = '{0, 1, 2, 0, 0, 2, 1};
+  string   clock_name [3]               = '{"clk_core", "clk_rd", "clk_ring"};
+  realtime clock_edge_at [3]            = '{-1.0, -1.0, -1.0};
+  bit      power_up                     = 0;          // +power_up: every pin low from time zero
+  string   held_high                    = "";         // +held_high=PIN,PIN: pins never asserted
+
+  // Sign-off's mutant runs flatten the design and rename its nets, so the check is built only with
+  // RESET_NET_CHECK. The RTL and both netlists keep these seven names.
+`ifdef RESET_NET_CHECK
+  wire  [RESET_NETS-1:0] reset_net = {dut.core_up_at_read, dut.core_up_at_ring, dut.read_up_at_core,
+                                      dut.ring_up_at_core, dut.ring_rst_n, dut.read_rst_n, dut.core_rst_n};
+`else
+  wire  [RESET_NETS-1:0] reset_net = '1;
+`endif
+  logic [RESET_NETS-1:0] reset_net_was      = '0;
+  bit   [RESET_NETS-1:0] reset_net_fell     = '0;
+  bit   [RESET_NETS-1:0] reset_net_low_seen = '0;
+
+  // The RTL assertions wait for the first reset, since the state before it is undefined
+  initial begin
+    power_up = $test$plusargs("power_up");
+    void'($value$plusargs("held_high=%s", held_high));
+    if (power_up) {rst_core_n, rst_rd_n, rst_ring_n} = 3'b000;
+    else $assertoff;
+  end
+
+  function automatic real clock_period(int clock);
+    return clock == 0 ? core_period_ns : clock == 1 ? 10.0 : 50.0;
+  endfunction
+
+  function automatic void clock_edge(int clock);
+    clock_edge_at[clock] = $realtime;
+    for (int i = 0; i < RESET_NETS; i++)
+      if (reset_net_clock[i] == clock && reset_net[i] === 1'b0) reset_net_low_seen[i] = 1;
+  endfunction
+
+  always @(posedge clk_core) clock_edge(0);
+  always @(posedge clk_rd)   clock_edge(1);
+  always @(posedge clk_ring) clock_edge(2);
+
+  // A far-domain copy falls in the time step of its clock edge, before or after the edge is stamped, so the
+  // clock counts as running with an edge up to two periods back.
+  always @(reset_net) begin
+    for (int i = 0; i < RESET_NETS; i++) begin
+      int clock;
+      clock = reset_net_clock[i];
+      if (reset_net_was[i] === 1'b1 && reset_net[i] === 1'b0 && clock_edge_at[clock] >= 0.0 &&
+          $realtime - clock_edge_at[clock] <= 2.0 * clock_period(clock))
+        reset_net_fell[i] = 1;
+    end
+    reset_net_was = reset_net;
+  end
+
+  // From power-up a net can be low from time zero and never fall. The run then shows what the models keep.
+  function automatic void check_reset_nets();
+    int fell;
+`ifndef RESET_NET_CHECK
+    note("reset-net check left out, built without RESET_NET_CHECK");
+    return;
+`endif
+    fell = 0;
+    for (int i = 0; i < RESET_NETS; i++) begin
+      if (reset_net_fell[i]) fell++;
+      else if (power_up && reset_net_low_seen[i])
+        note($sformatf("power-up: reset net %s low at %s edges, no fall seen with the clock running",
+                       reset_net_name[i], clock_name[reset_net_clock[i]]));
+      else
+        fail($sformatf("reset net %s not seen to fall with %s running", reset_net_name[i],
+                       clock_name[reset_net_clock[i]]));
+    end
+    note($sformatf("%0d of %0d reset nets fell with their clocks running", fell, RESET_NETS));
+  endfunction
+
+  function automatic bit held(string pin);
+    for (int i = 0; i + pin.len() <= held_high.len(); i++)
+      if (held_high.substr(i, i + pin.len() - 1) == pin) return 1;
+    return 0;
+  endfunction
+
+  task automatic assert_pins();
+    if (power_up) return;
+    repeat (2 * SYNC_DEPTH + 2) @(posedge clk_ring);
+    #3.0;
+    rst_core_n = held("rst_core_n");
+    rst_rd_n   = held("rst_rd_n");
+    rst_ring_n = held("rst_ring_n");
+    $asserton;
+  endtask
+
   // RESETS
   task automatic start_up();
     realtime start;
+    assert_pins();
     start = $realtime;
-    rst_core_n = 1'b0;
-    rst_rd_n   = 1'b0;
-    rst_ring_n = 1'b0;
     #1.0;
     armed = 1;
     repeat (2) @(posedge clk_rd);
@@ -471,6 +568,7 @@ module karpathos_saturate_tb;
     #67.0;
     rst_core_n = 1'b1;
     repeat (4) @(posedge clk_ring);
+    check_reset_nets();
   endtask
 
   function automatic void core_reset_model();
