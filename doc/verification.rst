@@ -537,8 +537,8 @@ sign-off configuration. Sign-off runs extra benches on the RTL alone, under
 its coverage and mutants, so ``make gatesim-extra``
 (``scripts/gatesim_extra``) runs it on the synthesized and final netlists
 at the ``clk_core`` period of ``design.json``,
-with cells from Liberty and no delays, from all ones and from three random
-starts, as sign-off does with the released bench. It works through the ports alone. The settings stay at their reset
+with cells from Liberty and no delays, from 16 named random starts and one
+power-up run (section "Gate-level runs from random starts"). It works through the ports alone. The settings stay at their reset
 values (L = 1), and each channel gets one frame of a constant sample, so
 every dump word is a nonzero product and a zero word on ``m_axis`` can only
 be padding. Each cut holds ``m_axis_tready`` low on a dump word, holds
@@ -667,8 +667,9 @@ L = 10   mean 864 +- 1 cycle, longest input wait     864.00 cycles, longest wait
 =======  ==========================================  ==============================
 
 The bench passes at 6.6667 ns (``BENCH PASS``). At 7.2727 ns L = 10 runs
-free, and it fails with ``BENCH FAIL 162142.8 ns: L = 10 takes 792.00
-cycles per integration, the dumps should hold it at 864``. ``make
+free, and it fails with ``BENCH FAIL 162442.8 ns: L = 10 takes 792.00
+cycles per integration, the dumps should hold it at 864`` (162142.8 ns
+before release 2.1, whose reset sequence starts about 300 ns later). ``make
 backpressure-fails`` runs it at 7.2727 ns and requires that failure. It is
 part of CI.
 
