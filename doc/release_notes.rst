@@ -18,8 +18,58 @@ metric-power``. Where a run record gives no figure, the table says so.
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0's RTL, floorplan, pins and clock plan at
-150 MHz with block fill. Its figures will be added when its run exists.
+Release 2.1 is commit 808d17e with the database of run route-12 (run
+records fill-1, random-starts-1, timing-readings and release-2.1). It is
+release 2.0's RTL, floorplan, pins and clock plan at 150 MHz, made ready
+for tape-out. Route-12 is route-11's routed database with the new ECO.
+
+What changed:
+
+- The block fills itself: metal fill on Metal1 to Metal5 and TopMetal1 in
+  the database (``flow/metal_fill.tcl``), Activ and GatPoly fill in the GDS
+  outside every cell (``flow/front_fill.py``), nothing on TopMetal2. Every
+  density rule of the kit passes but TM2.c, the chip's. The metal fill
+  stays 10.08 um inside the outline and the front-end fill 1.10 um, which
+  the LEF states.
+- The fill goes into the database ahead of the ECO's closing rounds, which
+  time it as grounded metal and repeat until no register or gate clock pin
+  is over 125 ps at the typical corner, or stop the flow. Sign-off's
+  extraction does not see fill, so ``make fill-timing`` times every endpoint
+  in both modes at every corner with the fill.
+- The GDS is written without time stamps, and ``make check-rebuild`` holds
+  the final database, netlist and GDS to the checksums of route-12.
+- The spare step stops the flow when a register stays beyond its reach.
+- The extra benches hold the reset pins high before asserting them and
+  check that all seven internal reset nets fall, and run from 16 named
+  random starts and a power-up run. Every failing start of release 2.0
+  came from the Liberty models' edge-only clear, not from the design.
+- ``make timing-classes`` reads its port budgets from sign-off's reference
+  registers, and the Liberty views, now one per mode and corner, carry the
+  derates and the named drivers: ``make check-liberty`` finds no arc more
+  than 5 ps more optimistic than sign-off.
+
+=====================================  ===========================  ===========================
+figure                                 limit                        route-12, with fill
+=====================================  ===========================  ===========================
+setup, ``func``, slow                  >= 0                         +0.270 ns, +0.024 ns
+setup, ``shift``, slow                 >= 0                         +1.456 ns, +1.334 ns
+hold                                   >= 0                         +0.049 ns, +0.049 ns
+crossings and reset pins, slow         6.0 ns bound                 +2.037 ns (ring to core),
+                                                                    reset pins +1.456 ns (shift)
+clock-pin slew, typical                140 ps                       108.5 ps, 111.5 ps
+insertion, ``clk_core``                2.7 ns                       2.191 ns, 2.297 ns
+skew outside the schedule              0.55 ns                      0.469 ns, 0.471 ns
+SRAM clock offsets                     within 150 ps of -0.8 ns     -0.829 to -0.893 ns
+hold buffers                           8% of cell area              0.30% (139 cells)
+idle over full load                    10%                          7.59%, 7.70%
+full load                              44.0 mW                      42.15 mW, 43.01 mW
+static IR drop                         3%                           0.069% (0.82 mV)
+density                                the kit's rules              all but TM2.c (chip's)
+spare reach                            225 um                       196.6 um
+standard-cell area                                                  764,780 um2
+=====================================  ===========================  ===========================
+
+The record run gave SIGNOFF PASS with 30 checks.
 
 Release 2.0
 -----------
