@@ -574,8 +574,8 @@ derives. At full load the block draws about 75 mA from 1.2 V (estimate).
 Idle standard-cell power is 7.59% of full load (7.70% with the fill), within the 15% limit and
 the 10% of the specification's estimate.
 
-Sign-off's power check reads 40.10 mW on the same workload at 6.6667 ns,
-14.98 mW of it in the SRAMs. It averages over the whole run of 65.1 us,
+Sign-off's power check reads 40.10 mW on the same workload at 6.6667 ns
+(route-11: 40.08 mW, 14.98 mW of it in the SRAMs). It averages over the whole run of 65.1 us,
 which includes the time before the first transfer and after the last word,
 where the table above counts only the loaded window.
 
