@@ -182,15 +182,19 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-images: runs/placed.png runs/final.png runs/units.png
+images: runs/placed.png runs/final.png runs/fill.png runs/units.png
 
 runs/placed.png: $(RESULTS)/3_place.odb flow/layout_image.py
 	@mkdir -p $(FLOW_WORK)/images
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(FLOW_WORK)/images/3_place.def" | $(OPENROAD) > $(FLOW_WORK)/images/def.log
 	klayout -zz -rd input=$(FLOW_WORK)/images/3_place.def -rd lefs="$(IMAGE_LEFS)" -rd output=$@ -r flow/layout_image.py
 
+# The final layout without its fill, and the fill (datatype 22) alone
 runs/final.png: $(FINAL)/6_final.gds flow/layout_image.py
-	klayout -zz -rd input=$(FINAL)/6_final.gds -rd output=$@ -r flow/layout_image.py
+	klayout -zz -rd input=$(FINAL)/6_final.gds -rd hide="LABEL PIN Metal1 8/ /22" -rd output=$@ -r flow/layout_image.py
+
+runs/fill.png: $(FINAL)/6_final.gds flow/layout_image.py
+	klayout -zz -rd input=$(FINAL)/6_final.gds -rd show="/22" -rd output=$@ -r flow/layout_image.py
 
 # Placed cells coloured by unit, with routing and fill left out. RUN names the run in the picture.
 RUN ?= this checkout

@@ -28,15 +28,20 @@ view.set_config("cell-box-visible", "false")
 layout = view.cellview(0).layout()
 height = int(width * layout.top_cell().dbbox().height() / layout.top_cell().dbbox().width())
 
-# Labels and the Metal1 rails would cover the cells at this scale.
+# Labels and the Metal1 rails would cover the cells at this scale. With show, only the layers that it
+# names are drawn, for a picture of the fill alone.
 hidden = globals().get("hide", "LABEL PIN Metal1 8/").split()
+shown = globals().get("show", "").split()
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source_name + " " + str(properties.source_layer) + "/" + str(properties.source_datatype)
     if verbose:
         print(name, properties.source)
-    if any(word in name or word in properties.source for word in hidden):
+    if shown and not any(word in name for word in shown):
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    elif any(word in name or word in properties.source for word in hidden):
         properties.visible = False
         view.set_layer_properties(layer, properties)
     elif "CELLS" in name:

@@ -18,7 +18,7 @@ cts-1           clock tree     +0.115      0           +0.051       not run   no
 grt-1           global route   not read    not read    not read     1 to 2    not run     not read    **grt-1**, stopped, not converging
 route-1         final, GDS     -2.592 (s)  -40.1 (s)   -0.130 (s)   0         0 (router)  771,539     **route-1**
 route-2         global route   not read    not read    -0.068       0         not run     not read    stopped, superseded by route-3
-route-3b        final, GDS     -0.220 (s)  -1.726 (s)  +0.036 (s)   0         0 (s)       770,890     **route-3**, without the ECO, ``runs/final.png``
+route-3b        final, GDS     -0.220 (s)  -1.726 (s)  +0.036 (s)   0         0 (s)       770,890     **route-3**, without the ECO
 route-3         final, GDS     -0.209 (s)  -0.419 (s)  met (s)      0         9,742 (s)   771,583     **route-3**, with the ECO, minimum-area markers
 gap-1           global route   -0.502      -8.57       not read     0         not run     not read    **gap-1**, 100 um column gap, probe before repair
 gap-1f          global route   -2.102      -76.8       not read     0         not run     not read    **gap-1**, fenced bank channels, dropped
@@ -48,7 +48,7 @@ route-10        final, GDS     +0.168 (s)  0 (s)       +0.057 (s)   0         0 
 route-11        final, GDS     +0.323 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,701     **closure-2.0**, SIGNOFF PASS at 6.6667 ns, **release-2.0**
 clean-10        final, GDS     +0.323 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,701     **release-2.0**, ``make signoff`` from a clone, equals route-11
 fill-a to e     final, GDS     not read    not read    not read     0         not run     764,701     **fill-1**, metal fill trials on route-11's database
-route-12        final, GDS     +0.270 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,780     **fill-1**, route-11 with the fill and closing ECO rounds, +0.024 ns with fill
+route-12        final, GDS     +0.270 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,780     **fill-1**, route-11 with the fill and closing ECO rounds, +0.024 ns with fill, ``runs/final.png``, ``runs/fill.png``
 ==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where

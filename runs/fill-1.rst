@@ -144,6 +144,13 @@ skew by 0.09 ns. ``make fill-timing-fails`` packs fill around one leaf
 clock net of route-11 and fails with ``FAIL clock-pin slew, registers, gates
 and macros, typ (ps): 185.8 with fill, limit 140``.
 
+Pictures
+--------
+
+``runs/final.png`` is route-12's GDS without its fill, and ``runs/fill.png``
+the fill alone (datatype 22 of every layer), both from ``make images``.
+``runs/units.png`` shows route-12's cells by unit.
+
 Not checked here
 ----------------
 
