@@ -80,8 +80,9 @@ None of these is a limit of the specification.
 - The unit proofs do not cover their composition in `corr_core` or the
   crossing of `PADDED_WORDS`. The locked bench models `PADDED_WORDS` as
   wrapping.
-- The three extra benches repeat about 85 lines of set-up, because the
-  locked bench package cannot take them.
+- The three extra benches repeat about 85 lines of set-up and the 93 lines
+  of the reset sequence and reset-net check, because the locked bench
+  package cannot take them.
 - The limits give 62,000 cells against the estimated 31,000, so the size
   check allows twice the design.
 
