@@ -915,6 +915,12 @@ flops kept their start values, and no start in which ``core_rst_n`` fell
 failed. The failing back-pressure starts are exactly those that fail with
 the release 2.0 bench. On the RTL the power-up runs pass from zeros.
 
+On release 2.1's own netlists (run route-12) ``make gatesim-extra`` passes
+131 of 131 runs on the synthesized netlist (192 s) and 131 of 131 on the
+final netlist (267 s), every run but the power-up runs with 7 of 7 reset
+nets seen to fall. ``make reset-race`` passes at the typical, slow and fast
+corners.
+
 Weaknesses
 ^^^^^^^^^^
 
