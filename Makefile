@@ -94,7 +94,7 @@ fill-timing: $(FINAL)/6_final.odb $(FINAL)/6_final.v
 	scripts/fill_timing $(FINAL)/6_final.odb --netlist $(FINAL)/6_final.v --work $(FILL_TIMING) --jobs 4 \
 	  > $(FILL_TIMING)/fill_timing.log 2>&1; status=$$?; sed -n '/^figure/,$$p' $(FILL_TIMING)/fill_timing.log; exit $$status
 
-PACKED_NET := clknet_4_9__leaf_u_config_xfer.snapshot_core_clk
+PACKED_NET := clknet_3_6_0_u_core.g_lane\[0\].u_lane.clk
 fill-timing-fails: $(FINAL)/6_final.odb
 	@mkdir -p $(FILL_TIMING)/packed
 	PACKED_FROM=$(FINAL)/6_final.odb PACKED_TO=$(FILL_TIMING)/packed/6_final.odb PACKED_NET='$(PACKED_NET)' $(OPENROAD) tests/cases/fill_packed.tcl

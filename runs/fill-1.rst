@@ -141,8 +141,15 @@ offsets and power with the fill grounded, and skew both ways (equal to the
 ps shown). The twins of the closing rounds took the worst clock pin from
 125.7 to 108.5 ps, and moved ``clk_core``'s insertion by 0.10 ns and its
 skew by 0.09 ns. ``make fill-timing-fails`` packs fill around one leaf
-clock net of route-11 and fails with ``FAIL clock-pin slew, registers, gates
-and macros, typ (ps): 185.8 with fill, limit 140``.
+clock net and must fail. On route-11, with the net of its slowest clock pin,
+it failed with ``FAIL clock-pin slew, registers, gates and macros, typ (ps):
+185.8 with fill, limit 140``. On route-12 that net had a twin and stayed
+under the limit, and so did a 628 um ``clk_core`` leaf (122.5 ps), so the
+target now packs the net of route-12's slowest pin
+(``clknet_3_6_0_u_core.g_lane[0].u_lane.clk``) and fails with ``FAIL
+clock-pin slew, registers, gates and macros, typ (ps): 149.6 with fill,
+limit 140``. The net is named in the Makefile, so the target follows the
+layout it was chosen on.
 
 Pictures
 --------
