@@ -67,7 +67,8 @@ cores = pya.Region()
 for index, bottom in enumerate(range(0, outline.top, pitch)):
     for left in range(um(1.0 + (STRIP_PITCH / 2) * (index % 2)), outline.right, um(STRIP_PITCH)):
         cores.insert(pya.Box(left, bottom, left + um(STRIP), bottom + um(BAND)))
-strips = cores.inside(activ).sized(0, um(CAP)).inside(poly_free)
+# The size mode must be given, or sized(dx, dy) is read as sized(d, mode) and the caps are lost.
+strips = cores.inside(activ).sized(0, um(CAP), 2).inside(poly_free)
 
 # FLAT SHAPES IN THE TOP CELL
 # The stream puts the database's metal fill into a cell of its own, which goes flat into the top cell too.
