@@ -18,7 +18,7 @@ metric-power``. Where a run record gives no figure, the table says so.
 Release 2.1
 -----------
 
-Release 2.1 is commit 808d17e with the database of run route-12 (run
+Release 2.1 is commit ebd2385 with the database of run route-12 (run
 records fill-1, random-starts-1, timing-readings and release-2.1). It is
 release 2.0's RTL, floorplan, pins and clock plan at 150 MHz, made ready
 for tape-out. Route-12 is route-11's routed database with the new ECO.
@@ -69,7 +69,10 @@ spare reach                            225 um                       196.6 um
 standard-cell area                                                  764,780 um2
 =====================================  ===========================  ===========================
 
-The record run gave SIGNOFF PASS with 30 checks.
+The record run gave SIGNOFF PASS with 30 checks (committed as 808d17e).
+The kit's extra DRC rules then found the GatPoly fill without its end caps
+(GFil.j), and ebd2385 corrects the front-end fill and the GDS checksum; the
+database and every sign-off figure are unchanged.
 
 Release 2.0
 -----------

@@ -151,6 +151,26 @@ clock-pin slew, registers, gates and macros, typ (ps): 149.6 with fill,
 limit 140``. The net is named in the Makefile, so the target follows the
 layout it was chosen on.
 
+Extra DRC rules and the GatPoly end caps
+---------------------------------------
+
+The kit's extra rules, run once on route-12's filled GDS
+(``signoff/karpathos_corr_extra_drc.toml`` pointed at a copy of its results,
+``--only drc``, 6,816 s), failed one rule::
+
+   fail rule/GFil.j: 7866 of 'Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18'
+        at (1051.50, 1317.06) in karpathos_corr, (1051.50, 1322.06) in karpathos_corr, ...
+
+Every GatPoly strip ended exactly on the edges of its Activ band. In
+``flow/front_fill.py`` the strips were grown by ``sized(0, cap)``, which
+KLayout reads as ``sized(d, mode)`` with d = 0, so the caps were never
+added, and the filler tables of the main rules do not hold GFil.j. With the
+size mode given, the strips reach 0.18 um past their band (3,908 strips, 25
+fewer because their caps would come too near a cell), KLayout's enclosure
+check of GFil.j gives no marker and the ``activfiller`` and
+``gatpolyfiller`` tables still give none. Only the GDS changed. The extra
+rules then ran again on the corrected GDS (run record release-2.1).
+
 Pictures
 --------
 

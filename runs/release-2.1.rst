@@ -8,11 +8,13 @@ starts, timing readings that agree with sign-off, and flow steps that stop
 (run records fill-1, random-starts-1 and timing-readings). Its database is
 that of run route-12. ``signoff run signoff/karpathos_corr.toml --record``
 passed on it (SIGNOFF PASS, 30 checks) and was committed with the
-checksums of the database, netlist and filled GDS as 808d17e. ``signoff run
-signoff/karpathos_corr.toml --release`` then ran once, on the same database
-at commit c69cf17, and gave (since 808d17e only documents, pictures, the
-achieved column of the skew schedule, the spare list and the net of
-``make fill-timing-fails`` changed)::
+checksums of the database, netlist and filled GDS as 808d17e. A first
+``--release`` at c69cf17 passed with 31 checks, but the kit's extra DRC
+rules, run afterwards, found GatPoly fill without its end caps (GFil.j,
+run record fill-1). The front-end fill was corrected and the new GDS and
+its checksum committed as ebd2385, the release commit; the database, the
+netlist and every sign-off figure are unchanged, so the record stands. The
+first release run gave::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 0 s

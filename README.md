@@ -12,7 +12,7 @@ about 31,000 cells with three asynchronous clocks.
 ## Status
 
 Release 2.1 is signed off at 150 MHz (`clk_core` at 6.6667 ns): commit
-808d17e, run route-12, SIGNOFF PASS with 30 checks in its record run (run
+ebd2385, run route-12, SIGNOFF PASS in its record and release runs (run
 records fill-1 and release-2.1). It is release 2.0's RTL, floorplan, pins
 and clock plan with the block's own fill. Sign-off's timing does not see
 the fill, so `make fill-timing`, the project's own check, stands in for it
