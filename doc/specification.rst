@@ -803,7 +803,7 @@ stamps. Densities reached on run route-12 (the kit's density rules,
 layer       density   limits
 ==========  ========  ===========
 Activ       36.54%    35 to 55%
-GatPoly     19.15%    15% or more
+GatPoly     19.19%    15% or more
 Metal1      42.70%    35 to 60%
 Metal2      36.13%    35 to 60%
 Metal3      38.02%    35 to 60%

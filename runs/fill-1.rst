@@ -168,7 +168,8 @@ added, and the filler tables of the main rules do not hold GFil.j. With the
 size mode given, the strips reach 0.18 um past their band (3,908 strips, 25
 fewer because their caps would come too near a cell), KLayout's enclosure
 check of GFil.j gives no marker and the ``activfiller`` and
-``gatpolyfiller`` tables still give none. Only the GDS changed. The extra
+``gatpolyfiller`` tables still give none. Only the GDS changed. The density configuration on the corrected GDS
+again fails only TM2.c, with GatPoly at 19.19% (19.15% before). The extra
 rules then ran again on the corrected GDS (run record release-2.1).
 
 Pictures

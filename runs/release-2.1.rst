@@ -52,6 +52,44 @@ first release run gave::
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS karpathos_corr: 31 passed; not applicable: rebuilt, levels, faults
 
+The second release run, on the corrected GDS at ebd2385, gave::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 30 s
+   PASS  bench        17 of 17 items passed, 53 s
+   PASS  placement    3 of 3 items passed, 57 s
+   PASS  crossings    9 of 9 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  antenna      1 of 1 items passed, 94 s
+   PASS  parasitics   3 of 3 items passed, 119 s
+   PASS  electrical   19 of 19 items passed, 121 s
+   PASS  slack        39 of 39 items passed, 125 s
+   PASS  corners      12 of 12 items passed, 130 s
+   PASS  grid         7 of 7 items passed, 141 s
+   PASS  macros       7 of 7 items passed, 163 s
+   PASS  coverage     3 of 3 items passed, 168 s
+   PASS  constrained  19 of 19 items passed, 192 s
+   PASS  clocks       22 of 22 items passed, 192 s
+   PASS  sdc          24 of 24 items passed, 194 s
+   PASS  exceptions   3 of 3 items passed, 196 s
+   PASS  gatesim      24 of 24 items passed, 226 s
+   PASS  frozen       4 of 4 items passed, 229 s
+   PASS  power        5 of 5 items passed, 280 s
+   PASS  mutants      2 of 2 items passed, 305 s
+   PASS  routing      6 of 6 items passed, 393 s
+   PASS  ir           2 of 2 items passed, 421 s
+   PASS  rtl          6 of 6 items passed, 449 s
+   PASS  lvs          10 of 10 items passed, 615 s
+   PASS  drc          3 of 3 items passed, 640 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS karpathos_corr: 31 passed; not applicable: rebuilt, levels, faults
+
 Measurements
 ------------
 
