@@ -72,7 +72,11 @@ standard-cell area                                                  764,780 um2
 The record run gave SIGNOFF PASS with 30 checks (committed as 808d17e).
 The kit's extra DRC rules then found the GatPoly fill without its end caps
 (GFil.j), and ebd2385 corrects the front-end fill and the GDS checksum; the
-database and every sign-off figure are unchanged.
+database and every sign-off figure are unchanged. The release run at
+ebd2385 gave SIGNOFF PASS with 31 checks, and the kit's extra DRC rules
+passed on the corrected GDS. Run clean-12, ``make signoff`` from a clean
+clone of ebd2385, exited 0 in 118 minutes and rebuilt ``6_final.odb``,
+``6_final.v`` and the filled ``6_final.gds`` byte for byte.
 
 Release 2.0
 -----------

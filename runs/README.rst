@@ -49,6 +49,7 @@ route-11        final, GDS     +0.323 (s)  0 (s)       +0.049 (s)   0         0 
 clean-10        final, GDS     +0.323 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,701     **release-2.0**, ``make signoff`` from a clone, equals route-11
 fill-a to e     final, GDS     not read    not read    not read     0         not run     764,701     **fill-1**, metal fill trials on route-11's database
 route-12        final, GDS     +0.270 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,780     **fill-1**, route-11 with fill and closing ECO rounds, SIGNOFF PASS, **release-2.1**, ``runs/final.png``, ``runs/fill.png``
+clean-12        final, GDS     +0.270 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,780     **release-2.1**, ``make signoff`` from a clone of ebd2385, equals route-12 with its GDS
 ==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where

@@ -129,9 +129,39 @@ density (``--only drc``)                    the kit's rules              only TM
 ``make check-liberty-fails``
 ==========================================  ===========================  ==============================
 
-The kit's extra DRC rules ran once on the filled layout (a copy of
-route-12's results, ``signoff/karpathos_corr_extra_drc.toml`` pointed at
-it, ``--only drc``); see below.
+The kit's extra DRC rules (``signoff/karpathos_corr_extra_drc.toml``
+pointed at a copy of route-12's results, ``--only drc``) ran first on the GDS
+of 808d17e and failed GFil.j with 7,866 markers (run record fill-1), and
+then on the corrected GDS of ebd2385, where they passed::
+
+   PASS  drc          3 of 3 items passed, 5378 s
+   SIGNOFF PARTIAL karpathos_corr_extra_drc (not signed off): 1 passed; ...
+
+Clean rebuild
+-------------
+
+Run clean-12 is ``make signoff`` from a clean clone of ebd2385 with an
+empty ``HOME``. It exited 0 after 118 minutes, beside other runs on the
+machine. It rebuilt release 1.2 from
+5e05517 (68 min, equal to ``eco/release-1.2.md5``) and release 1.3 from
+3c0fad3 (7 min, equal to ``eco/release-1.3.md5``), and release 2.1 from the
+RTL through the flow, the ECO with its fill rounds and the front-end fill.
+``make check-rebuild`` found ``6_final.odb``, ``6_final.gds`` and
+``6_final.v`` equal to the checksums of route-12::
+
+   6_final.odb: OK
+   6_final.gds: OK
+   6_final.v: OK
+
+Its sign-off run with the committed record gave ``SIGNOFF PASS
+karpathos_corr: 30 passed; not applicable: lock, rebuilt, levels, faults``
+(the clone has no locked reference beside it, so ``lock`` had nothing to
+compare; the project's own runs above pass it), with ``record`` 20 of 20.
+``make check-fill``, ``make check-liberty``, ``make metrics`` and ``make
+gatesim-extra`` (131 runs on each netlist) passed, and ``make
+fill-timing`` passed with route-12's figures (setup +0.024 ns with the fill,
+clock-pin slew 111.5 ps, full load 43.007 mW, idle 7.70%).
+
 
 CI (``.ci/run`` on a clean clone of 808d17e with an empty ``HOME``)
 passed in 12 min 47 s, with the spare step's stop among its steps.

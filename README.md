@@ -54,7 +54,7 @@ changes a figure, the second figure is with the fill. Every target is met.
 | spare cells | every register within 225 um | 1,280 cells, farthest 196.6 um |
 | starting utilization | 53% +- 2 points | 52.83% |
 | reset race, three corners | pass | pass at typical, slow and fast |
-| rebuild from a clean clone | equal byte for byte | run pending (`make check-rebuild`) |
+| rebuild from a clean clone | equal byte for byte | database, netlist and filled GDS equal, `make signoff` exit 0 (run clean-12) |
 | hand-off Liberty | no arc more optimistic than sign-off | largest excess 4.8 ps (5 ps tolerance), both modes |
 
 ## Open items
