@@ -616,7 +616,8 @@ final netlist of route-12. The following remains unchecked or open.
   the run checks.
 - The fill is timed as grounded metal. In silicon it floats, and its
   coupling between neighbouring wires is not modelled.
-- The density rules pass on route-12 but TM2.c, which the chip meets.
+- The density rules pass on route-12 but TM2.c, which the chip meets, and
+  the kit's extra DRC rules pass on its GDS of release commit ebd2385.
 - The views of run route-12 have not been read by a chip flow. The model
   checks above are the only use of them.
 - The abstract is not compared with the GDS beyond its pins, which the model
