@@ -72,6 +72,10 @@ None of these is a limit of the specification.
 - The hand-off Liberty holds for the drivers that the hand-off SDC names,
   and its clock insertion arcs are not compared with sign-off.
 - The fill blocks a later metal-only ECO, which must take it out locally.
+- `make fill-timing-fails` packs fill round a net named for route-12's
+  layout, so a new layout needs its net chosen again.
+- Release 2.1 had two release runs: the kit's extra rules found the GatPoly
+  fill caps missing after the first (run record release-2.1).
 - The back-pressure bench cannot tell a hold of one or two cycles on a dump
   slot at L = 11 from none (by reasoning, not tested).
 - Frames with a dump in their own window have no latency bound
