@@ -24,7 +24,7 @@ RELEASE_13 := build/release-1.3
 RELEASE_13_RESULTS := $(RELEASE_13)/results
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) fill-timing fill-timing-fails check-rebuild check-fill check-spares-stops check-eco-stops gatesim-extra gatesim-extra-fails backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views check-liberty check-liberty-fails reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) fill-timing fill-timing-fails check-rebuild check-fill check-spares-stops check-eco-stops gatesim-extra gatesim-extra-fails gatesim-kit metric-power-timed backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views compare-views compare-views-fails check-liberty check-liberty-fails reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -152,6 +152,12 @@ gatesim-extra: $(FINAL)/6_final.v $(FINAL)/1_2_yosys.v
 	scripts/gatesim_extra $(FINAL)/1_2_yosys.v
 	scripts/gatesim_extra $(FINAL)/6_final.v
 
+# The power-up case of each extra bench on the kit's own cell models, which clear a register at the level of
+# its reset, from the 16 named starts
+gatesim-kit: $(FINAL)/6_final.v $(FINAL)/1_2_yosys.v
+	scripts/gatesim_extra $(FINAL)/1_2_yosys.v --models kit --power-up-only --work build/gatesim_kit
+	scripts/gatesim_extra $(FINAL)/6_final.v --models kit --power-up-only --work build/gatesim_kit
+
 gatesim-extra-fails: $(BASE_RESULTS)/6_final.v
 	@mkdir -p build/gatesim_extra
 	! scripts/gatesim_extra $(BASE_RESULTS)/6_final.v --top karpathos_saturate_tb --work build/gatesim_extra/release-1.2 \
@@ -182,6 +188,8 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
+# RUN names the run in the pictures
+RUN ?= this checkout
 images: runs/placed.png runs/final.png runs/fill.png runs/units.png
 
 runs/placed.png: $(RESULTS)/3_place.odb flow/layout_image.py
@@ -189,15 +197,18 @@ runs/placed.png: $(RESULTS)/3_place.odb flow/layout_image.py
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(FLOW_WORK)/images/3_place.def" | $(OPENROAD) > $(FLOW_WORK)/images/def.log
 	klayout -zz -rd input=$(FLOW_WORK)/images/3_place.def -rd lefs="$(IMAGE_LEFS)" -rd output=$@ -r flow/layout_image.py
 
-# The final layout without its fill, and the fill (datatype 22) alone
-runs/final.png: $(FINAL)/6_final.gds flow/layout_image.py
-	klayout -zz -rd input=$(FINAL)/6_final.gds -rd hide="LABEL PIN Metal1 8/ /22" -rd output=$@ -r flow/layout_image.py
+# The final layout without its fill, with the clock nets taken from the database, and the fill (datatype 22)
+# alone
+runs/final.png: $(FINAL)/6_final.gds $(FINAL)/6_final.odb flow/layout_image.py flow/net_types.py
+	@mkdir -p $(FLOW_WORK)/images
+	$(OPENROAD) -python flow/net_types.py $(FINAL)/6_final.odb $(FLOW_WORK)/images/6_final.nets
+	klayout -zz -rd input=$(FINAL)/6_final.gds -rd nets=$(FLOW_WORK)/images/6_final.nets \
+	  -rd title="karpathos_corr final layout, run $(RUN) (6_final.gds)" -rd output=$@ -r flow/layout_image.py
 
 runs/fill.png: $(FINAL)/6_final.gds flow/layout_image.py
 	klayout -zz -rd input=$(FINAL)/6_final.gds -rd show="/22" -rd output=$@ -r flow/layout_image.py
 
-# Placed cells coloured by unit, with routing and fill left out. RUN names the run in the picture.
-RUN ?= this checkout
+# Placed cells coloured by unit, with routing and fill left out
 runs/units.png: $(FINAL)/6_final.odb scripts/unit_picture.py
 	$(OPENROAD) -python scripts/unit_picture.py $(FINAL)/6_final.odb $@ --title "karpathos_corr units, run $(RUN) (6_final.odb)"
 
@@ -298,6 +309,39 @@ check-views:
 	fi; \
 	exit $$status
 
+# HAND-OFF VIEWS AGAINST RELEASE 2.1
+# The chip closed its timing against the views of release 2.1 (run route-12). Every port arc and reference
+# arrival of both modes at every corner is compared with the table made from those views, and a move beyond
+# the tolerance of scripts/compare_views.py is an interface change. A copy with the s_axis_tvalid setup arc
+# 60 ps later in func at slow, and one with the late clk_core reference arrival 60 ps later in shift at fast,
+# must each fail on its planted item.
+VIEWS_RELEASE_21 := scripts/views_release_2.1.csv
+VIEWS_COMPARE ?= $(CHECKS)/compare_views
+
+compare-views:
+	python3 scripts/compare_views.py --views $(VIEWS) --table $(VIEWS_RELEASE_21)
+
+compare-views-fails:
+	@rm -rf $(VIEWS_COMPARE); mkdir -p $(VIEWS_COMPARE); status=0; \
+	python3 tests/cases/views_shifted.py $(VIEWS) $(VIEWS_COMPARE)/arc karpathos_corr_slow_1p08V_125C \
+	  arc s_axis_tvalid clk_core setup_rising 0.060 || status=1; \
+	python3 tests/cases/views_shifted.py $(VIEWS) $(VIEWS_COMPARE)/reference karpathos_corr_shift_fast_1p32V_m40C \
+	  reference clk_core late 0.060 || status=1; \
+	for case in arc reference; do \
+	  if python3 scripts/compare_views.py --views $(VIEWS_COMPARE)/$$case --table $(VIEWS_RELEASE_21) \
+	    > $(VIEWS_COMPARE)/$$case.log 2>&1; then \
+	    echo "FAIL: compare_views passed the views with the planted $$case"; status=1; \
+	  fi; \
+	done; \
+	if ! grep -Eq '^func +slow_1p08V_125C +s_axis_tvalid +clk_core +setup_rising +(rise|fall)_constraint ' $(VIEWS_COMPARE)/arc.log; then \
+	  echo "FAIL: compare_views did not list the late s_axis_tvalid setup arc"; tail -3 $(VIEWS_COMPARE)/arc.log; status=1; \
+	elif ! grep -Eq '^shift +fast_1p32V_m40C +clk_core +reference arrival +late ' $(VIEWS_COMPARE)/reference.log; then \
+	  echo "FAIL: compare_views did not list the late clk_core reference arrival"; tail -3 $(VIEWS_COMPARE)/reference.log; status=1; \
+	else \
+	  echo "compare_views rejects a setup arc and a reference arrival 60 ps late, as it must"; \
+	fi; \
+	exit $$status
+
 # HAND-OFF LIBERTY AGAINST SIGN-OFF
 # Every port arc of the Liberty views of both modes against sign-off's own timing of the same database, and
 # once more with a copy of each slow view whose m_axis_tvalid arcs are 0.5 ns late, which must fail on that
@@ -391,6 +435,14 @@ metric-power: $(FINAL)/6_final.v
 	scripts/metrics/power_ratio $(FINAL)/6_final.v --spef $(FINAL)/6_final.spef > $(METRICS)/power.log 2>&1; \
 	  status=$$?; tail -8 $(METRICS)/power.log; exit $$status
 
+# Full load with the typical corner's delays, so that glitches count, from the parasitics of the fill timing
+# (fill grounded), beside the zero-delay figure of the same netlist and parasitics
+POWER_TIMED_SPEF ?= $(FILL_TIMING)/spef/grounded_typ.spef
+metric-power-timed: $(FINAL)/6_final.v
+	@mkdir -p $(METRICS)
+	scripts/metrics/power_timed $(FINAL)/6_final.v --spef $(POWER_TIMED_SPEF) --work $(METRICS)/power_timed \
+	  > $(METRICS)/power_timed.log 2>&1; status=$$?; tail -20 $(METRICS)/power_timed.log; exit $$status
+
 metric-spares: $(FINAL)/6_final.odb
 	@mkdir -p $(METRICS)
 	METRICS_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/metrics/spare_reach.tcl > $(METRICS)/spares.log 2>&1; \
@@ -475,7 +527,7 @@ bench:
 
 # The working RTL against a release, output for output in every cycle. It reads the release from the git
 # history, so it needs a clone with that commit.
-LOCKSTEP_REV ?= 3c0fad3
+LOCKSTEP_REV ?= ebd2385
 lockstep:
 	scripts/lockstep/run $(LOCKSTEP_REV)
 
@@ -485,12 +537,13 @@ latency-plant:
 	scripts/lockstep/planted_delay
 
 # Each unit whose clock gating changed in release 1.1, proved against release 1.0 from the git history, with
-# the gates taken as enables, stream_out of release 1.3 against release 1.2 and alone, and dump_ctrl of release
-# 2.0 against release 1.3. The planted faults must each be found.
+# the gates taken as enables, stream_out of release 1.3 against release 1.2 and alone, dump_ctrl of release
+# 2.0 against release 1.3, and each unit changed since release 2.1 against release 2.1. The planted faults
+# must each be found.
 equiv-units:
 	scripts/equiv/run
 	! scripts/equiv/run --planted > build/equiv/planted.log 2>&1
-	grep 'planted faults found with a counterexample: 16 of 16' build/equiv/planted.log
+	grep 'planted faults found with a counterexample: 20 of 20' build/equiv/planted.log
 
 # Mutants and coverage repeat the bench many times, so they get their own folder
 mutants:
@@ -567,6 +620,8 @@ signoff:
 	signoff run $(CONFIG) --out build/signoff/full; status=$$?; \
 	$(MAKE) check-rebuild || status=1; \
 	$(MAKE) check-fill || status=1; \
+	$(MAKE) compare-views || status=1; \
+	$(MAKE) compare-views-fails || status=1; \
 	for step in check-liberty fill-timing metrics gatesim-extra; do \
 	  { $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1; echo $$? > build/$$step.status; } & \
 	done; wait; \

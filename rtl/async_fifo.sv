@@ -19,8 +19,9 @@ module async_fifo (
   output logic [31:0] read_data
 );
 
-  logic [31:0] storage [16];
+  logic [15:0][31:0] storage;
   logic        storage_clk;
+  logic [15:0] word_clk;
   logic        read_data_clk;
 
   logic [4:0]  write_pointer;
@@ -67,6 +68,8 @@ module async_fifo (
   end
 
   // STORAGE
+  // Each word has its own gate behind the storage gate, so a write clocks 32 flops rather than 512. The
+  // storage gate keeps the branch to the word gates still while no word is written.
   clock_gate u_storage_gate (
     .clk         (write_clk),
     .enable      (write_enable),
@@ -76,8 +79,17 @@ module async_fifo (
 
   // No reset on the words: they must stay valid while the read side has not
   // yet seen a core reset, and every word is written before it is read.
-  always_ff @(posedge storage_clk) begin
-    storage[write_pointer[3:0]] <= write_data;
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    clock_gate u_word_gate (
+      .clk         (storage_clk),
+      .enable      (write_enable & (write_pointer[3:0] == 4'(w))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[w])
+    );
+
+    always_ff @(posedge word_clk[w]) begin
+      storage[w] <= write_data;
+    end
   end
 
   // READ POINTER

@@ -34,6 +34,7 @@ module dump_ctrl
   logic [3:0]  held_after;
   logic [3:0]  land;
   logic [3:0]  land_zero;
+  logic        land_data;
   logic [3:0][31:0] buffer_low;   // banks 0 to 3
   logic [3:0][31:0] buffer_high;  // banks 4 to 7
   logic [31:0] buffer_word;
@@ -171,15 +172,19 @@ module dump_ctrl
     .gated_clk   (buffer_clock[1])
   );
 
+  // The read data of the banks changes on every product slot, so it passes to the buffer's data pins
+  // only in a landing cycle.
+  assign land_data = land[3] & !land_zero[3];
+
   always_ff @(posedge buffer_clock[0]) begin
     for (int k = 0; k < 4; k++) begin
-      buffer_low[k] <= land_zero[3] ? '0 : bank_data[32*k +: 32];
+      buffer_low[k] <= land_data ? bank_data[32*k +: 32] : '0;
     end
   end
 
   always_ff @(posedge buffer_clock[1]) begin
     for (int k = 0; k < 4; k++) begin
-      buffer_high[k] <= land_zero[3] ? '0 : bank_data[32*(k+4) +: 32];
+      buffer_high[k] <= land_data ? bank_data[32*(k+4) +: 32] : '0;
     end
   end
 

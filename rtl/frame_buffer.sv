@@ -12,6 +12,7 @@ module frame_buffer (
   logic [31:0] pair_enable;
   logic [31:0] pair_clock;
   logic        buffer_clock;
+  logic [7:0][15:0] group_data;
 
   // BUFFER GATE
   // The pair gates hang behind one gate for the whole buffer, so that their branch of the tree stops
@@ -22,6 +23,13 @@ module frame_buffer (
     .test_enable (scan_en),
     .gated_clk   (buffer_clock)
   );
+
+  // GROUP DATA
+  // The write data changes on every beat. It reaches the data pins of one group of four pairs only,
+  // the group being written, and is held at zero for the other 28 pairs.
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    assign group_data[g] = (write_enable & (write_half == 1'(g / 4)) & (write_pair[3:2] == 2'(g % 4))) ? write_data : '0;
+  end
 
   for (genvar p = 0; p < 32; p++) begin : g_pair
     assign pair_enable[p] = write_enable & (write_half == 1'(p / 16)) & (write_pair == 4'(p % 16));
@@ -34,7 +42,7 @@ module frame_buffer (
     );
 
     always_ff @(posedge pair_clock[p]) begin
-      samples[16*p +: 16] <= write_data;
+      samples[16*p +: 16] <= group_data[p / 4];
     end
   end
 

@@ -20,7 +20,9 @@ module phase_bank (
   logic [1:0][23:0] selected_phase;
   logic [1:0][15:0] selected_rate;
   logic [1:0][23:0] advanced;
+  logic [31:0] advance_select;
   logic [31:0] phase_enable;
+  logic [31:0][23:0] phase_next;
   logic [31:0] phase_clock;
   logic        rate_clock;
   logic        bank_clock;
@@ -53,8 +55,13 @@ module phase_bank (
   end
 
   // ACCUMULATORS
+  // The adder output reaches an accumulator's data pins only in its own advance cycle. Held at zero
+  // otherwise, the 768 data pins stop following the adders on every beat, which was most of the bank's
+  // register power at full load.
   for (genvar i = 0; i < 32; i++) begin : g_accumulator
-    assign phase_enable[i] = cfg_take | (advance_valid & (advance_index == 4'(i / 2)));
+    assign advance_select[i] = advance_valid & (advance_index == 4'(i / 2));
+    assign phase_enable[i] = cfg_take | advance_select[i];
+    assign phase_next[i] = cfg_take ? cfg_phase[24*i +: 24] : (advance_select[i] ? advanced[i % 2] : '0);
 
     clock_gate u_gate (
       .clk         (bank_clock),
@@ -64,7 +71,7 @@ module phase_bank (
     );
 
     always_ff @(posedge phase_clock[i]) begin
-      phase[i] <= cfg_take ? cfg_phase[24*i +: 24] : advanced[i % 2];
+      phase[i] <= phase_next[i];
     end
   end
 

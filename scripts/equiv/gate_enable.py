@@ -172,10 +172,27 @@ for name, net in ranked:
     for offset, bit in enumerate(net["bits"]):
         if bit in flop_bits and bit not in names:
             names[bit] = (name, offset)
-by_name = {names[bit]: bit for bit in flop_bits if bit in names}
 unnamed = [bit for bit in flop_bits if bit not in names]
 if unnamed:
     fail(f"{len(unnamed)} register bits have no name")
+
+
+# MEMORY WORDS
+# memory_map names the words of a memory name[0], name[1] and so on. They are paired as one packed array,
+# word w at bit w times the word width, so that a memory of one copy meets a packed array in the other.
+def packed(name, offset):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    if match is None:
+        return name, offset
+    return match.group(1), int(match.group(2)) * len(nets[name]["bits"]) + offset
+
+
+by_name = {}
+for bit in flop_bits:
+    key = packed(*names[bit])
+    if key in by_name:
+        fail(f"two register bits are named {key[0]}[{key[1]}]")
+    by_name[key] = bit
 left, right, unmatched = [], [], []
 for (name, offset), bit in sorted(by_name.items()):
     if name.startswith(first):

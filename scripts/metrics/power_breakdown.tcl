@@ -94,9 +94,15 @@ foreach pin [all_registers -clock_pins] {
   set term [sta::sta_to_db_pin $pin]
   dict set clock_pins "[[$term getInst] getName]/[[$term getMTerm] getName]" 1
 }
+# Spare flip-flops have their clock pin tied low and stay out of the trees.
+set spare_registers {}
 foreach cell [all_registers] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isBlock]} continue
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_registers [$inst getName] 1
+    continue
+  }
   dict set registers [$inst getName] 1
 }
 foreach clock [all_clocks] {
@@ -240,6 +246,8 @@ dict for {name entry} $tree {
     set part "clock gates"
   } elseif {$class eq "dummy"} {
     set part "dummy loads"
+  } elseif {[string match delaybuf_* $name]} {
+    set part "delay buffers for balance"
   } elseif {$gated} {
     set part [expr {$drives_registers ? "gated leaf buffers" : "gated branch buffers"}]
   } else {
@@ -310,6 +318,7 @@ proc add {table key values} {
 }
 
 set domains {}
+set instance_power {}
 set register_units {}
 set logic_units {}
 set parts_sum {}
@@ -320,6 +329,7 @@ foreach cell [get_cells *] {
   if {[$master isBlock]} continue
   set name [$inst getName]
   set power [lrange [sta::instance_power $cell $scene] 0 3]
+  dict set instance_power $name $power
   if {[dict exists $part_of $name]} {
     lassign [dict get $part_of $name] domain part
     if {$part eq "clock gates"} {
@@ -335,6 +345,9 @@ foreach cell [get_cells *] {
   } elseif {[$master getType] ne "CORE"} {
     set domain none
     set part "fill and antenna cells"
+  } elseif {[string match spare_* $name]} {
+    set domain none
+    set part "spare cells"
   } else {
     lassign [owner_of $inst] unit domain
     set part combinational
@@ -381,8 +394,9 @@ puts [format "power breakdown: %s, %s, typical corner, %.1f%% of pins annotated 
         [file tail $odb] [file tail $saif] $coverage $annotated [expr {$annotated + $unannotated}]]
 
 set part_order {"trunk and shared distribution" "distribution to gates only" "SRAM branch" "clock gates"
-  "gated branch buffers" "gated leaf buffers" "ungated branch buffers" "ungated leaf buffers" "dummy loads"
-  "registers, gated" "registers, ungated" combinational "fill and antenna cells"}
+  "delay buffers for balance" "gated branch buffers" "gated leaf buffers" "ungated branch buffers"
+  "ungated leaf buffers" "dummy loads" "registers, gated" "registers, ungated" combinational "spare cells"
+  "fill and antenna cells"}
 header "BY CLOCK DOMAIN (mW)"
 foreach domain [concat [lsort [dict keys $register_count]] none] {
   foreach part $part_order {
@@ -408,6 +422,76 @@ foreach key [lsort -dictionary [dict keys $logic_units]] {
   row $key [dict get $logic_units $key]
 }
 row "combinational" [sum_of $logic_units]
+
+# LARGEST CONTRIBUTORS
+# A gate's subtree is the gate, every buffer and gate below it and the registers that it clocks, and only
+# gates under no other gate are listed. The list of twenty mixes parts that do not overlap: gate
+# subtrees, ungated registers and combinational logic by unit, and each domain's ungated tree. Nets are
+# listed apart, by the switching power charged at their driver, and overlap the combinational logic.
+proc subtree {name} {
+  global children
+  set result [list $name]
+  if {[dict exists $children $name]} {
+    foreach child [dict get $children $name] { lappend result {*}[subtree $child] }
+  }
+  return $result
+}
+
+set contributors {}
+set subtrees {}
+dict for {name entry} $tree {
+  lassign $entry class domain gated
+  if {$class ne "gate" || $gated} continue
+  set sum {0 0.0 0.0 0.0 0.0}
+  set flops 0
+  foreach member [subtree $name] {
+    if {![dict exists $instance_power $member]} continue
+    if {[dict exists $registers $member]} { incr flops }
+    set next [list [expr {[lindex $sum 0] + 1}]]
+    foreach a [lrange $sum 1 end] b [dict get $instance_power $member] { lappend next [expr {$a + $b}] }
+    set sum $next
+  }
+  lappend contributors [list "gate subtree $name ($flops registers)" $sum]
+  lappend subtrees [list "$name ($domain, $flops registers)" $sum]
+}
+dict for {key values} $register_units {
+  if {[lindex $key 2] eq "ungated"} { lappend contributors [list "ungated registers [lindex $key 0] ([lindex $key 1])" $values] }
+}
+dict for {key values} $logic_units {
+  lappend contributors [list "combinational [lindex $key 0] ([lindex $key 1])" $values]
+}
+dict for {key values} $domains {
+  lassign $key domain part
+  if {$part in {"trunk and shared distribution" "distribution to gates only" "delay buffers for balance" "SRAM branch"
+                "ungated branch buffers" "ungated leaf buffers"}} {
+    lappend contributors [list "$domain $part" $values]
+  }
+}
+header "CLOCK GATE SUBTREES (mW)"
+foreach item [lsort -real -decreasing -index {1 4} $subtrees] {
+  row [lindex $item 0] [lindex $item 1]
+}
+
+header "TWENTY LARGEST CONTRIBUTORS (mW)"
+foreach item [lrange [lsort -real -decreasing -index {1 4} $contributors] 0 19] {
+  row [lindex $item 0] [lindex $item 1]
+}
+
+set nets {}
+dict for {name power} $instance_power {
+  if {[dict exists $tree $name] || [dict exists $registers $name]} continue
+  set inst [$block findInst $name]
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  lappend nets [list [$net getName] [llength [loads $net]] [[$inst getMaster] getName] [lindex $power 1]]
+}
+puts ""
+puts "TWENTY LARGEST DATA NETS BY SWITCHING POWER (mW)"
+puts [format "%-60s %6s %-20s %9s" net loads driver switching]
+foreach item [lrange [lsort -real -decreasing -index 3 $nets] 0 19] {
+  lassign $item net count master watts
+  puts [format "%-60s %6d %-20s %s" $net $count $master [milliwatts $watts]]
+}
 
 # VERDICT
 set parts_total [lindex [dict get $parts_sum all] 4]

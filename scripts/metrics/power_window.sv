@@ -5,14 +5,30 @@ module power_window;
   karpathos_corr_tb bench ();
 
   // SPAN
-  // The first input transfer and every last output word are printed, so that the workload window can be
-  // taken from a first run without tracing.
-  logic seen_input = 1'b0;
+  // The first input transfer, the last beat of every input frame and every last output word are printed, so
+  // that the windows can be taken from a first run without tracing. The second integration starts with the
+  // first beat after 4 x L frames, L being the integration length of the settings the bench loaded.
+  logic        seen_input = 1'b0;
+  logic        seen_second = 1'b0;
+  int unsigned frames = 0;
+  int unsigned integration_frames = 0;
 
   always @(posedge bench.clk_core) begin
-    if (!seen_input && bench.s_axis_tvalid && bench.s_axis_tready) begin
-      seen_input <= 1'b1;
-      $display("WINDOW first_input_ns %0.3f", $realtime);
+    if (bench.s_axis_tvalid && bench.s_axis_tready) begin
+      if (!seen_input) begin
+        seen_input         <= 1'b1;
+        integration_frames <= 4 * (int'(bench.plan_length) + 1);
+        $display("WINDOW first_input_ns %0.3f", $realtime);
+        $display("WINDOW integration_frames %0d", 4 * (int'(bench.plan_length) + 1));
+      end
+      if (seen_input && !seen_second && frames == integration_frames) begin
+        seen_second <= 1'b1;
+        $display("WINDOW second_integration_ns %0.3f", $realtime);
+      end
+      if (bench.s_axis_tlast) begin
+        frames <= frames + 1;
+        $display("WINDOW frame_end_ns %0.3f", $realtime);
+      end
     end
   end
 
