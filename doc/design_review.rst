@@ -417,3 +417,103 @@ faults were found, T1 to T5. Each is fixed in the flow or the benches.
        origin, and its checksum is recorded with the database's.
      - ``make check-rebuild`` in the clean rebuild of the release commit
        (``eco/release-2.1.md5``)
+
+Findings for release 2.2
+------------------------
+
+The plan for release 2.2 (release 2.1's function, clocks, footprint and
+margins at 150 MHz, with standard-cell power at full load 10% lower) was
+read once, hunting what would give a wrong, failing or misleading result,
+or give away what the chip relies on, when power is cut. Five faults were
+found, U1 to U5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - U1
+     - Leaf size is the largest lever: route-8's 805 gated sg13g2_buf_8
+       leaves took 5.30 mW at full load, and sg13g2_buf_4 leaves would
+       seem to save 2.5 to 3 mW. Judged by power, insertion and skew at
+       the tree step the option passes, but after routing the ECO's
+       closing rounds need every register and gate clock pin under 125 ps
+       at typical with the fill. Route-12 reads 108.5 ps with sg13g2_buf_8
+       leaves, so half-drive leaves on the same sinks go far over, and the
+       flow stops after its last round or the extra leaves take back the
+       saving.
+     - serious
+     - An option that changes a clock buffer's size or a leaf's fanout is
+       judged also by clock-pin slew at typical, and its estimate counts
+       the leaves that it needs. Leaves of sg13g2_buf_4 were not built.
+       The options that were built keep the tree's buffers and change
+       which registers a gate clocks.
+     - Clock-pin slew and leaf count at the tree step of every trial (run
+       record power-3), and the slow-pin twins of the new layout's closing
+       rounds against route-12's (run record release-2.2)
+   * - U2
+     - The workload's window runs 35.74 us, of which the frames take
+       29.76 us. The last 6 us are a dump with no frames. In a scan the
+       dumps overlap frames, so the window's 43.01 mW understates the
+       power that the chip budgets, and a 10% cut read on it is 8.5 to
+       10.2% of the scanning power, depending on which parts are cut.
+     - serious
+     - Full load is read on the released window and on a steady window
+       (the first beat of the second integration to the last beat, 160
+       frames, two dumps overlapping frames), both through the power
+       script's arguments with the bench locked, and the 10% holds on
+       each.
+     - ``scripts/metrics/power_ratio``, which prints each window's span
+       and frame count, on route-12 and on the new layout
+   * - U3
+     - ``make fill-timing`` judged full load against 44.0 mW and idle only
+       through the 10% ratio, which at 38.7 mW allows 3.87 mW idle,
+       0.56 mW above route-12's. Clock power moved onto the always-on tree
+       passes every script. A fixed 38.7 mW also lets a corrected power
+       script move route-12's own figure and shrink the cut.
+     - serious
+     - Both targets are stated against route-12 measured with the same
+       script revision, windows and extraction: full load at most 0.90 of
+       route-12's on each window, idle no higher, SRAM power no higher.
+       They are judged limits of ``make fill-timing``
+       (``scripts/fill_timing_limits.toml``).
+     - ``make fill-timing`` on route-12 with the new limits fails on full
+       load on both windows and passes every other figure (run record
+       power-3)
+   * - U4
+     - ``make equiv-units`` stopped as soon as an RTL file other than
+       ``dump_ctrl`` differed from release 1.3, and it runs in CI, so the
+       first power change fails CI, and loosening the guard would let it
+       pass unread. Its proofs compared releases 1.0 and 1.1, and the
+       units where operand isolation would go had none. ``make lockstep``
+       compared with release 1.3.
+     - serious
+     - Each unit changed since release 2.1 (``async_fifo``,
+       ``phase_bank``, ``frame_buffer``, ``dump_ctrl``) is proved in the
+       working tree against release 2.1 with its gates taken as enables,
+       by k-induction, each with a planted fault. The guard stops on any
+       other unit that differs from release 2.1, and lockstep runs against
+       release 2.1 (ebd2385).
+     - ``make equiv-units`` (20 proofs, 20 of 20 planted faults found) and
+       ``make lockstep`` (12 seeds of 250,000 cycles, log naming ebd2385)
+   * - U5
+     - Port budgets count from the mean register arrival, so every block
+       target holds whatever the tree does, but the chip closed its
+       timing against release 2.1's views and reference arrivals
+       (``clk_core`` 1.794 and 1.983 ns at slow, 0.741 and 0.819 ns at
+       fast). A new tree moves them by about a stage, inside the 2.7 ns
+       insertion limit, and a drop-in release then brings new chip-level
+       setup or hold misses. ``make check-liberty`` compares the views
+       with their own layout only.
+     - serious
+     - Every port arc and each clock's reference arrivals of both modes at
+       every corner are compared with a table made from release 2.1's
+       views, with a tolerance of 50 ps. A shift beyond it is stated as an
+       interface change in the integration and release notes, with the
+       arcs tabled.
+     - ``make compare-views``, which fails on the planted copies of
+       ``make compare-views-fails``

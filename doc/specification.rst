@@ -443,10 +443,10 @@ Clock gating and idle power
 With the stream idle and the ring quiet, standard-cell power must be at most
 15% of full load, and clock tree buffers are most of the idle power. A gated
 flop sits behind a ``clock_gate`` wrapper around sg13g2_slgcp_1 with its test
-enable on ``scan_en``. Most sit behind one gate level. The phase accumulators
-and the frame buffer sit behind two, because their own gates feed only one or
-two leaves each and their branches would otherwise need balancing delay above
-the gates (see "Clock tree insertion delay").
+enable on ``scan_en``. Most sit behind one gate level. The phase accumulators,
+the frame buffer and the FIFO words sit behind two, because their own gates
+feed only a few leaves each and their branches would otherwise need balancing
+delay above the gates (see "Clock tree insertion delay").
 
 Units whose registers load on most cycles when active get one gate near the
 root of their branch:
@@ -463,7 +463,29 @@ Registers that update rarely get fine gates, which are also closed at idle:
   open while settings are taken or a beat advances its phase,
 - one per shadow register (65),
 - one per frame buffer sample pair (32), behind one gate for the frame buffer
-  that is open while a sample pair is written.
+  that is open while a sample pair is written,
+- one per FIFO word (16), behind the FIFO's storage gate, which is open while
+  a word is written. A write then clocks the 32 flops of one word rather than
+  all 512.
+
+Register files with a shared data input keep that input away from the
+registers that are not written in a cycle, because a flop's data pin takes
+about as much energy for each transition as its clock pin takes for a cycle:
+
+===================  ==========================================================
+registers            data pins follow the shared input only
+===================  ==========================================================
+phase accumulators   in the advance cycle of their own accumulator, and held
+                     at zero otherwise (the adders change on every beat)
+frame buffer         for the group of four sample pairs being written
+dump buffer          in a landing cycle (the banks' read data changes on every
+                     product slot)
+===================  ==========================================================
+
+Each register takes the same value as before in every cycle in which its gate
+is open, so the change is invisible at the ports. Each of the four units is
+proved equal to release 2.1 (*Karpathos-CORR verification*, section
+"Release 2.2").
 
 The control registers of the input, the slot sequencer, the dump sequencer
 and the banks' pipelines are gated as well. Each of their enables is open in

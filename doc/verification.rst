@@ -1186,3 +1186,87 @@ Known weaknesses
   copies share, some of which may be unreachable. That is stronger than
   needed. Its clock gates are taken as enables, and the composition
   through ``corr_core`` was not proved.
+
+Release 2.2
+-----------
+
+Units changed for power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 changes four units against release 2.1 (ebd2385) to cut
+full-load power (*Karpathos-CORR specification*, section "Clock gating and
+idle power"): ``async_fifo`` (one gate per word behind the storage gate),
+``phase_bank``, ``frame_buffer`` and ``dump_ctrl`` (data inputs held away
+from registers that are not written). ``make equiv-units`` now proves each
+of them in the working tree against the same unit at ebd2385, with the
+gates taken as enables, by k-induction of depth 8 on smtbmc with z3. Both
+copies start from any state with every register pair equal and compare
+every output and every register in each step. ``async_fifo`` has two
+clocks, so its write and read clocks are gates of one solver clock with
+free enables, and every order of their edges is a trace. The guard of the
+script now stops when ``rtl/`` differs from ebd2385 in a unit without a
+proof, and the older proofs read their revisions from the git history.
+
+===============  ========================  ============  ================================================
+proof            method                    result        planted fault, found with a counterexample
+===============  ========================  ============  ================================================
+async_fifo_21    k-induction, smtbmc z3    proved, 2 s   word gate enabled by the next write pointer
+dump_ctrl_21     k-induction, smtbmc z3    proved, 5 s   landing data taken from ``land[2]``
+frame_buffer_21  k-induction, smtbmc z3    proved, 1 s   group decoded from ``write_pair[1:0]``
+phase_bank_21    k-induction, smtbmc z3    proved, 4 s   isolation by the select of accumulator i ^ 2
+===============  ========================  ============  ================================================
+
+All 20 proofs pass and 20 of 20 planted faults are found, in 27 s.
+``scan_en`` is held at 0 in the proofs. With it free the four proofs fail,
+as expected: it opens every gate, and the new RTL then loads zero where
+release 2.1 loaded data, which shift mode never captures. Shift mode is
+covered by the scan simulation and sign-off, not by these proofs.
+
+``make lockstep`` now runs against ebd2385 (``LOCKSTEP_REV``): LOCKSTEP
+PASS on 12 seeds of 250,000 cycles, its log naming the revision. With each
+of the four planted faults put into a copy of the RTL in turn, lockstep
+against ebd2385 failed on seeds 1 to 4 each time.
+
+The power-up case on the kit's models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's own Verilog models of the flops invert ``RESET_B`` into the
+clear input of the primitive ``ihp_dff_r``, whose table clears the output
+at the level of that input. The models that Yosys writes from the Liberty
+file, which ``scripts/gatesim_extra`` uses by default, clear on an edge
+only, and that is why the power-up case of release 2.1 passes from seed1
+alone. ``scripts/gatesim_extra --models kit`` (``make gatesim-kit``) runs
+the power-up case of each extra bench on the kit's models from the 16
+named starts. Verilator needs two changes to run them, both written into
+the work folder at run time:
+
+- It leaves the delayed nets of a ``$recrem`` check undriven, so
+  ``delayed_RESET_B`` would float in 12 cells. Each is bound to a copy of
+  its pin. Every timing limit in the kit's models is zero.
+- It runs the clocked rows of a primitive as blocking assignments, so a
+  flop that reads another flop on the same clock can take the new value
+  in the same edge. The outputs of the 21 flop and latch cells follow
+  their state 10 ps later. Without this all 16 wake-up runs failed alike
+  (a ring reply 7 cycles after its HOP byte against 8), and a five-flop
+  probe raced in Verilator and not in Icarus.
+
+On the synthesized netlist of release 2.2 all 48 runs pass (wake-up,
+saturation and back-pressure, 16 starts each, 6,963 s). The final netlist
+was not run: its Verilator build with the kit's models grew past 25 GB and
+was stopped.
+
+Timed power
+~~~~~~~~~~~
+
+Glitch power is outside the zero-delay activity of the power script.
+``make metric-power-timed`` (``scripts/metrics/power_timed``) writes an
+SDF at the typical corner from the final netlist and the parasitics with
+the fill grounded, runs the workload bench on the RTL in Verilator, and
+replays its port events on the netlist in Icarus with those delays, the
+inputs moved by each clock's mean arrival. It compares ``s_axis_tready``
+at every ``clk_core`` edge and every output transfer in order and content,
+and takes power from the activity of the released window. Icarus cannot
+compile the locked bench, so the cycle of each output word and the bench's
+own timing checks are not checked on the timed netlist. The SRAM macros
+keep their model's own delays, and wire delays are added to the delay
+paths of the cell that each wire reaches.

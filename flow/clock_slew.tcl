@@ -16,6 +16,8 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    # An antenna diode on a clock net has no clock pin
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} { error "clock_slew: pin $name not found" }

@@ -21,6 +21,60 @@ if {[info exists ::clock_slew_list]} {
     }
   }
   close $channel
+
+  # A buffer input over the target behind a weaker buffer, most often a balance stage of sg13g2_buf_2 that
+  # a twin below has given a second load, passes its slow edge on to every pin under it, and a twin there
+  # cannot help. Such a driver becomes a sg13g2_buf_8, the size of the rest of the tree.
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  dict for {net_name iterms} $slow {
+    if {[dict exists $clock_pins $net_name]} continue
+    set net [$block findNet $net_name]
+    lassign [net_ends $net] driver loads
+    if {$driver eq ""} continue
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
+    puts "clock_split: [$driver_inst getName] ([[$driver_inst getMaster] getName]) resized to sg13g2_buf_8 for [llength $iterms] slow buffer inputs on $net_name"
+    $driver_inst swapMaster $strong
+  }
+
+  # A slow pin on a net that a twin made above is off its long wire already, and its slew comes from the
+  # twin's own input. The net above then gets a twin of its driver for its slow buffer inputs, the twin's
+  # among them.
+  set upstream [dict create]
+  dict for {net_name iterms} $slow {
+    if {![dict exists $clock_pins $net_name] || ![string match clock_split_net_* $net_name]} continue
+    lassign [net_ends [$block findNet $net_name]] driver loads
+    if {$driver eq ""} continue
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL" || ![dict exists $slow [$input getName]]} continue
+    dict set upstream [$input getName] 1
+  }
+  dict for {net_name -} $upstream {
+    set net [$block findNet $net_name]
+    lassign [net_ends $net] driver loads
+    set iterms [dict get $slow $net_name]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    # Where every load is slow, the driver carries too much, and the twin takes the farther half.
+    if {[llength $iterms] >= [llength $loads]} {
+      lassign [$driver getAvgXY] found x0 y0
+      set ranked {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend ranked [list $iterm [expr {abs($x - $x0) + abs($y - $y0)}]]
+      }
+      set iterms [lmap item [lrange [lsort -integer -decreasing -index 1 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]] {
+        lindex $item 0
+      }]
+      if {![llength $iterms]} continue
+    }
+    set far {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend far [list $iterm $x $y]
+    }
+    twin_buffer $net $driver $far "over the slew target above a slow twin"
+  }
+
   dict for {net_name iterms} $slow {
     # Nets made above already took these pins off their long wires
     if {![dict exists $clock_pins $net_name] || [string match clock_split_net_* $net_name]} continue

@@ -79,6 +79,12 @@ export CTS_BUF_LIST = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 200
+# No dummy loads: the tree builder adds them to even out its branches, and at full load they took 0.2 mW of
+# route-12 and 0.3 mW more at the tree step of the release 2.2 trials (run record power-3), with the same
+# insertion and skew. The arguments are the flow's own with that one added.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

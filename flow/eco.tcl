@@ -204,9 +204,7 @@ source $::env(PROJECT_DIR)/flow/clock_split.tcl
 # nets that the repair makes are timed without wire until they are routed, and the second round below
 # then sees them extracted. 10% on slew and capacitance and 50 ps on setup cover what the second round
 # changes again. The hold margin is the flow's HOLD_SLACK_MARGIN.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_round
 detailed_placement
 check_placement
 report_figures "round 1 repaired, new nets without wire" repaired_1
@@ -221,9 +219,7 @@ report_figures "round 1 routed" routed_1
 
 set state [layout_state]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_round
 detailed_placement
 check_placement
 report_figures "round 2 repaired, new nets without wire" repaired_2

@@ -131,3 +131,18 @@ proc slow_clock_pins {list} {
   return $pins
 }
 
+
+# REPAIR
+# The repair buffers a net before it has wire, so a sg13g2_buf_1 or buf_2 looks strong enough, and once
+# routed across the array it drove 0.2 pF at 1.1 ns of slew. On the first layout of release 2.2 each round
+# then split the same long fanout net again, and setup went from -0.15 to -0.66 and -0.93 ns in three
+# rounds. Design and setup repair take sg13g2_buf_4 and up, and no delay cell, which they pick as a
+# buffer once the small buffers are barred. Hold repair keeps every cell.
+proc repair_round {} {
+  set weak {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_dont_use $weak
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  unset_dont_use $weak
+  repair_timing -hold -hold_margin 0.05 -verbose
+}

@@ -6,7 +6,7 @@
 # pin, a setup or hold miss, or a slew or capacitance violation repairs it and routes its nets again. The
 # fill is taken out ahead of routing and put back after it, so the router never has to keep clear of it.
 # The flow stops when a round past the last is still needed.
-set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] ? $::env(ECO_LAST_ROUND) : 6}]
+set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] ? $::env(ECO_LAST_ROUND) : 10}]
 set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET_PS)] ? $::env(ECO_SLEW_TARGET_PS) : 125}]
 set round 2
 set filled 0
@@ -46,9 +46,7 @@ while {1} {
   global_route -start_incremental
   source $::env(PROJECT_DIR)/flow/clock_slow_pins.tcl
   if {$timing_missed} {
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 0.05 -verbose
+    repair_round
   }
   detailed_placement
   check_placement

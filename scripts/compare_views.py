@@ -11,6 +11,7 @@ PROJECT = Path(__file__).resolve().parent.parent
 # The chip closed its timing against release 2.1's views. A port arc or a reference arrival that moves by
 # more than this from release 2.1 is an interface change.
 TOLERANCE = 0.050
+RELEASE = 'release 2.1'
 
 
 # RELEASE 2.1 TABLE
@@ -94,7 +95,7 @@ def compare(views, run, table_arcs, table_references):
     for name in strays:
         problems.append(f'{name}: a view of no known mode or corner')
     for mode, corner in sorted(set(found) - set(table_arcs)):
-        problems.append(f'{view_name(mode, corner)}: {mode} at {corner} is not in the release 2.1 table')
+        problems.append(f'{view_name(mode, corner)}: {mode} at {corner} is not in the {RELEASE} table')
 
     for mode, corner in sorted(table_arcs):
         name = view_name(mode, corner)
@@ -114,9 +115,9 @@ def compare(views, run, table_arcs, table_references):
             largest = None
             points = 0
             for key in sorted(set(expected) - set(view_arcs)):
-                problems.append(f'{name}.lib: {describe(key)} of release 2.1 is missing')
+                problems.append(f'{name}.lib: {describe(key)} of {RELEASE} is missing')
             for key in sorted(set(view_arcs) - set(expected)):
-                problems.append(f'{name}.lib: {describe(key)} is not in release 2.1')
+                problems.append(f'{name}.lib: {describe(key)} is not in {RELEASE}')
             for key in sorted(set(expected) & set(view_arcs)):
                 compared, reason = table_differences(expected[key], view_arcs[key])
                 if reason:
@@ -146,9 +147,9 @@ def compare(views, run, table_arcs, table_references):
         if view_references is not None:
             expected = table_references[(mode, corner)]
             for clock in sorted(set(expected) - set(view_references)):
-                problems.append(f'{name}.slack: reference arrival of {clock} of release 2.1 is missing')
+                problems.append(f'{name}.slack: reference arrival of {clock} of {RELEASE} is missing')
             for clock in sorted(set(view_references) - set(expected)):
-                problems.append(f'{name}.slack: reference arrival of {clock} is not in release 2.1')
+                problems.append(f'{name}.slack: reference arrival of {clock} is not in {RELEASE}')
             for clock in sorted(set(expected) & set(view_references)):
                 register, early, late = view_references[clock]
                 differences = []
@@ -176,7 +177,7 @@ def report(views, table, run, summary, arrivals, beyond, problems):
         table = Path(table).resolve().relative_to(PROJECT)
     print(f'compare views: {views} against {table}, run {run}, tolerance {tolerance}')
     print()
-    print('Port arcs, view less release 2.1')
+    print(f'Port arcs, view less {RELEASE}')
     print(f'{"mode":<6} {"corner":<16} {"tables":>6} {"points":>6}  {"largest (ns)":>12}  at')
     for mode, corner, tables, points, largest in summary:
         if largest is None:
@@ -186,7 +187,7 @@ def report(views, table, run, summary, arrivals, beyond, problems):
         where = describe(key) + (f' at {load} pF' if load else '') if difference else 'every point equal'
         print(f'{mode:<6} {corner:<16} {tables:>6} {points:>6}  {difference:>+12.4f}  {where}')
     print()
-    print('Reference arrivals, view less release 2.1')
+    print(f'Reference arrivals, view less {RELEASE}')
     print(f'{"mode":<6} {"corner":<16} {"clock":<9} {"early (ns)":>10} {"late (ns)":>10}  reference register')
     for mode, corner, clock, early, late, moved in arrivals:
         print(f'{mode:<6} {corner:<16} {clock:<9} {early:>+10.4f} {late:>+10.4f}  {moved}')
@@ -194,7 +195,7 @@ def report(views, table, run, summary, arrivals, beyond, problems):
     print(f'Beyond {tolerance}')
     if beyond:
         heading = ['mode', 'corner', 'pin', 'related pin', 'timing type', 'table', 'points beyond', 'worst at (pF)',
-                   'release 2.1 (ns)', 'view (ns)', 'difference (ns)']
+                   f'{RELEASE} (ns)', 'view (ns)', 'difference (ns)']
         widths = [max(len(str(row[column])) for row in beyond + [heading]) for column in range(len(heading))]
         for row in [heading] + beyond:
             print('  '.join(f'{str(field):<{width}}' for field, width in zip(row, widths)).rstrip())
@@ -213,14 +214,14 @@ def report(views, table, run, summary, arrivals, beyond, problems):
         arcs = sum(1 for row in beyond if row[4] != 'reference arrival')
         causes = []
         if beyond:
-            causes.append(f'{arcs} arc tables and {len(beyond) - arcs} reference arrivals beyond {tolerance} of release 2.1, '
+            causes.append(f'{arcs} arc tables and {len(beyond) - arcs} reference arrivals beyond {tolerance} of {RELEASE}, '
                           f'an interface change')
         if problems:
             causes.append(f'{len(problems)} missing, extra or unread (listed above)')
         print(f'FAIL compare views: {" and ".join(causes) or "no views compared"}')
         return 1
     print(f'PASS compare views: every port arc and reference arrival of {views_compared} views within {tolerance} '
-          f'of release 2.1')
+          f'of {RELEASE}')
     return 0
 
 
@@ -228,11 +229,14 @@ def main():
     parser = argparse.ArgumentParser(description='Port arcs and reference arrivals of a set of views against release 2.1.')
     parser.add_argument('--views', default='build/views')
     parser.add_argument('--table', default=str(PROJECT / 'scripts' / 'views_release_2.1.csv'))
+    parser.add_argument('--release', default='release 2.1', help='name of the release that the table was made from')
     arguments = parser.parse_args()
+    global RELEASE
+    RELEASE = arguments.release
     try:
         run, table_arcs, table_references = read_table(arguments.table)
     except (Unreadable, OSError) as error:
-        print(f'FAIL compare views: release 2.1 table not read: {error}')
+        print(f'FAIL compare views: {RELEASE} table not read: {error}')
         return 1
     if not Path(arguments.views).is_dir():
         print(f'FAIL compare views: no views folder {arguments.views}')

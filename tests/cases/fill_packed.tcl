@@ -3,9 +3,43 @@
 read_db $::env(PACKED_FROM)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set net [$block findNet $::env(PACKED_NET)]
+
+# NET
+# Without PACKED_NET the net is the one of the slowest register or gate clock pin at the typical corner,
+# read with the final parasitics, so that the case follows the layout that it runs on.
+if {[info exists ::env(PACKED_NET)] && $::env(PACKED_NET) ne ""} {
+  set net_name $::env(PACKED_NET)
+} else {
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+  set ::clock_tree_built 1
+  read_sdc $::env(PACKED_SDC)
+  read_spef $::env(PACKED_SPEF)
+  set net_name ""
+  set slowest 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $slowest} {
+        set slowest $slew
+        set net_name [$net getName]
+      }
+    }
+  }
+  if {$net_name eq ""} {
+    puts "FAIL packed fill: no clock pin with a slew found"
+    exit 1
+  }
+  puts [format "packed fill: slowest clock pin at %.1f ps on %s" [expr {1000.0 * $slowest}] $net_name]
+}
+set ::env(PACKED_NET) $net_name
+set net [$block findNet $net_name]
 if {$net eq "NULL"} {
-  puts "FAIL packed fill: no net $::env(PACKED_NET)"
+  puts "FAIL packed fill: no net $net_name"
   exit 1
 }
 

@@ -66,9 +66,10 @@ None of these is a limit of the specification.
 - The fill timing takes the fill as grounded metal. Floating fill, which
   couples neighbours through it, is not modelled.
 - The gate-level power-up run (resets low from time zero) passes from
-  seed1 only. From other starts 40 to 49 of 300 fail, because the kit's
-  models clear a register only on an edge of its reset, which the pins
-  held low never give.
+  seed1 only with the cell models that Yosys writes from the Liberty file,
+  which clear a register only on an edge of its reset. From other starts
+  40 to 49 of 300 fail. The kit's own cell models clear at the level of the
+  reset, and `make gatesim-kit` runs the power-up case on them.
 - The hand-off Liberty holds for the drivers that the hand-off SDC names,
   and its clock insertion arcs are not compared with sign-off.
 - The fill blocks a later metal-only ECO, which must take it out locally.
