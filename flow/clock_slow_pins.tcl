@@ -75,9 +75,11 @@ if {[info exists ::clock_slew_list]} {
     twin_buffer $net $driver $far "over the slew target above a slow twin"
   }
 
+  # A twin made above sits at the middle of the pins that it took, and where those lie far apart (a gate and
+  # an SRAM clock buffer 330 um either side on the first release 2.2 layout) its net is long again. It is
+  # twinned in turn for its slow pins, unless every load is slow.
   dict for {net_name iterms} $slow {
-    # Nets made above already took these pins off their long wires
-    if {![dict exists $clock_pins $net_name] || [string match clock_split_net_* $net_name]} continue
+    if {![dict exists $clock_pins $net_name]} continue
     set net [$block findNet $net_name]
     lassign [net_ends $net] driver loads
     if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {

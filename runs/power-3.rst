@@ -169,3 +169,124 @@ compared among the trials. Route-12's own tree step gives 41.984 and
      - -2.5 mW before more leaves
      - not built: route-12 reads 108.5 ps at typical with sg13g2_buf_8
        leaves against the 125 ps target of the ECO (finding U1)
+
+Trial A (the RTL changes) moved the whole ``clk_core`` tree about 0.19 ns
+later at the tree step (mean arrival 2.308 against 2.117 ns). The tree
+builder pulls every branch to its deepest gated subtree, and its root
+buffer sat 190 um further from the pin. The trials of the FIFO gating all
+moved it by about as much (mean 2.325 to 2.334 ns), so the move comes with
+the new placement rather than with one option. It is inside the 2.7 ns
+insertion limit but beyond the 50 ps that the chip's timing can take
+unannounced (finding U5).
+
+Windows and limits
+------------------
+
+The power script measured one full-load window, from the first input
+transfer to the last output word, and the last dump, with no frames in it,
+is 6,013.6 ns or 16.8% of it. ``scripts/metrics/power_ratio`` now also
+reads a steady window from the first beat of the second integration to the
+last input beat, where two dumps overlap frames, and prints the span and
+frame count of each. The wrapper counts frames at the ``s_axis`` port and
+takes the integration length from the settings that the bench loaded
+(4 x 20 = 80 frames). The idle run and the idle ratio stay on the released
+window. Route-12 measured again with the new revision, on the fill-timing
+extractions:
+
+============================================  =======  =========  =============
+figure (mW, typical corner)                   plain    with fill  release 2.2
+                                                                  limit
+============================================  =======  =========  =============
+full load, released window (27,961.9 to       42.153   43.007     38.706
+63,699.2 ns, 240 frames)
+full load, steady window (37,547.6 to         48.976   49.964     44.968
+57,685.6 ns, 160 frames)
+idle (37,992.8 to 64,651.6 ns)                3.197    3.311      3.311
+idle over full load, released window          7.58%    7.70%      10%
+SRAM macros, released window                  47.853   47.853     47.853
+SRAM macros, steady window                    66.369   66.369     66.369
+============================================  =======  =========  =============
+
+The released figures equal those of the old revision. The limits are
+entered in ``scripts/fill_timing_limits.toml`` against route-12 with the
+fill. ``scripts/fill_timing`` on route-12 with them fails on full load on
+both windows and passes every other figure::
+
+   full-load cell power, released window, typ (mW)  42.153  43.007  +0.854  38.706 (0.9 x 43.007)  FAIL
+   full-load cell power, steady window, typ (mW)    48.976  49.964  +0.988  44.968 (0.9 x 49.964)  FAIL
+   idle cell power, typ (mW)                         3.197   3.311  +0.114  3.311                  PASS
+   FAIL fill timing: 2 figures missed, 0 steps failed, 0 other
+
+Timed power of route-12
+-----------------------
+
+``scripts/metrics/power_timed`` runs the workload with the typical corner's
+delays, so that glitches count. On route-12 with the fill grounded, over the
+released window (mW):
+
+==================  ==========  ======  ======
+group               zero-delay  timed   change
+==================  ==========  ======  ======
+sequential          18.832      21.360  +13.4%
+combinational       12.657      17.302  +36.7%
+clock               11.518      11.519  +0.0%
+standard cells      43.007      50.181  +16.7%
+==================  ==========  ======  ======
+
+Glitch power is 26.8% of the timed combinational power. Glitches that reach
+the flops' data pins also show as register internal power (D-pin toggles
+7,495,039 against 4,392,970), so a saving must be read on the timed total.
+The operand isolation of release 2.2 holds data pins at zero outside their
+write cycles, which also stops the glitches on those pins. The timed run of
+the new layout has not been made, because the layout did not reach a
+database (below).
+
+The layouts
+-----------
+
+Route-13 was trial A through routing (with dummy loads), and route-14 trial
+A7 through routing, on the committed configuration. After global routing
+the balance step added 152 and 167 delay stages (route-12: 3), and the
+registers spread from 2.27 to 2.87 ns, about 0.26 ns later than route-12.
+Both then looped in the ECO's closing rounds, and each loop was traced to a
+fault of the round's repair, which the flow now handles:
+
+- Twins of a leaf sat behind a sg13g2_buf_2 balance stage, which then drove
+  two sg13g2_buf_8 inputs at up to 372 ps. A slow buffer input behind a
+  buffer weaker than sg13g2_buf_8 now gets that driver resized.
+- A gate clock pin on a twin's net took its slew from the twin's input, and
+  the rule that skips twin nets left it. The net above now gets a twin for
+  its slow buffer inputs, the farther half where all of them are slow.
+- An antenna diode on the ``clk_core`` port net counted as a slow clock
+  pin. ``flow/clock_slew.tcl`` now leaves diodes out.
+- ``repair_design`` split one long fanout net (``dump_slot_address`` to the
+  eight banks) with sg13g2_buf_1 in every round, timed without wire, and
+  once routed each stage drove 0.2 pF at 1.1 ns of slew: setup went from
+  -0.15 to -0.66 and -0.93 ns in three rounds. With the small buffers
+  barred, it took delay cells instead (-0.97 ns after round 1). Design and
+  setup repair now take sg13g2_buf_4 and up and no delay cell, and hold
+  repair keeps every cell. Route-14's first round then routed at +0.117 ns.
+- The closing rounds may now run to round 10.
+
+Route-14 with these fixes came to round 4 at +0.077 ns setup with one gate
+clock pin at 131.8 ps: a twin made in round 3 stood midway between the
+phase bank's gate and an SRAM clock buffer, 330 um either side of it. Twins
+of twins are now allowed for their slow pins. That run took the new rule
+only from its sixth round, so its database could not be rebuilt from the
+committed scripts, and a new ECO of route-14 with the final scripts was
+started. Neither reached a final database with its measurements in this
+record.
+
+What is open
+------------
+
+- Release 2.2 has no final layout yet, so none of its power targets is
+  measured on a routed, filled layout. At the tree step the changes take
+  4.78 mW (11.4%) off full load on the released window (37.20 against
+  41.98 mW) and 0.11 mW off idle. The steady window was not read at the
+  tree step.
+- The ``clk_core`` tree of the new placement is about 0.2 ns later than
+  route-12's, so the views will most likely move beyond 50 ps of release
+  2.1's and be stated as an interface change.
+- The leaf and sibling-merge options and smaller leaves were judged or
+  estimated only, and not built.

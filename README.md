@@ -13,12 +13,20 @@ about 31,000 cells with three asynchronous clocks.
 
 Release 2.1 is signed off at 150 MHz (`clk_core` at 6.6667 ns): commit
 ebd2385, run route-12, SIGNOFF PASS in its record and release runs (run
-records fill-1 and release-2.1). It is release 2.0's RTL, floorplan, pins
-and clock plan with the block's own fill. Sign-off's timing does not see
-the fill, so `make fill-timing`, the project's own check, stands in for it
-and times every endpoint with the fill. Every project measurement passes.
-What the chip needs is in *Karpathos-CORR integration notes*, and earlier
-releases are in *Karpathos-CORR release notes*.
+records fill-1 and release-2.1). Sign-off's timing does not see the fill,
+so `make fill-timing`, the project's own check, stands in for it and times
+every endpoint with the fill. What the chip needs is in *Karpathos-CORR
+integration notes*, and earlier releases are in *Karpathos-CORR release
+notes*. The table below is release 2.1's.
+
+Main now holds the work toward release 2.2, which must take full-load
+standard-cell power 10% below release 2.1's. Four units changed for power
+and are proved equal to release 2.1 at their ports (run record power-3). At
+the clock-tree step the changes take 11.4% off full load. The release 2.2
+layout has not yet come through the ECO's closing rounds, so it has no
+final database, measurements, record or release run, and `make signoff` on
+main does not pass: it has no checksums (`eco/release-2.2.md5`) or record
+of a release 2.2 run to hold the rebuild to.
 
 ## Targets and results
 
@@ -59,7 +67,22 @@ changes a figure, the second figure is with the fill. Every target is met.
 
 ## Open items
 
-None of these is a limit of the specification.
+Release 2.2 (run record power-3):
+
+- No final layout. Routes 13 and 14 looped in the ECO's closing rounds,
+  and the faults found there are fixed in the flow, but no run with the
+  final scripts has finished. Power, timing, views and sign-off of release
+  2.2 are therefore not measured.
+- The new placement's `clk_core` tree is about 0.2 ns later than route-12's
+  at the tree step, so the views will most likely move beyond the 50 ps of
+  `make compare-views` and must then be stated as an interface change.
+- The power-up case on the kit's models passes 48 of 48 runs on the
+  synthesized netlist of the release 2.2 RTL. The final netlist was not run,
+  because its build grew past 25 GB.
+- `make lockstep`, `make equiv-units` and the timed power run are in place;
+  the timed run was read on route-12 only.
+
+Release 2.1, none of them a limit of the specification:
 
 - TopMetal2 is left to the chip, so the block alone fails TM2.c (0% against
   25%). The chip must place about 697,000 um2 of TopMetal2 over it.
@@ -96,16 +119,17 @@ None of these is a limit of the specification.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls |
-| `make signoff` | release 2.1 from the RTL with release 1.3 beside it, the whole sign-off, the checksums, the fill and Liberty checks, `make fill-timing`, `make metrics` and the extra benches |
+| `make signoff` | the release from the RTL with release 1.3 beside it, the whole sign-off, the checksums, the fill and Liberty checks, `make fill-timing`, `make metrics` and the extra benches |
 | `make place`, `cts`, `route`, `final`, `eco` | the flow to each stage, and the ECO on the routed database |
 | `make base`, `make release-1.3` | releases 1.2 and 1.3 rebuilt from the git history and held to their checksums |
 | `make metrics`, `make spare-list` | the project's own measurements on the final layout, and the hand-off spare list |
 | `make timing-classes` | setup paths by class, crossing and reset-pin bounds and gate enables, both modes, every corner |
 | `make views`, `check-views`, `check-liberty` | the hand-off views, the macro model timed against the block, and every Liberty arc against sign-off |
 | `make fill-timing`, `make check-fill` | every endpoint timed with the fill, and the fill band and TopMetal2 on the GDS |
-| `make gatesim-extra` | the extra benches on the synthesized and final netlists |
+| `make gatesim-extra`, `make gatesim-kit` | the extra benches on the synthesized and final netlists, and their power-up case on the kit's own cell models |
+| `make metric-power-timed`, `make compare-views` | full load with the typical corner's delays, and the views against release 2.1's |
 | `make reset-race` | the final netlist with SDF at three corners, reset edges swept |
-| `make lockstep`, `make equiv-units` | release 1.3 beside the RTL on random traffic, and the unit proofs |
+| `make lockstep`, `make equiv-units` | release 2.1 beside the RTL on random traffic, and the unit proofs |
 | `make latency-plant` | a queued frame, and the latency assertion failing on a planted delay |
 | `make check-footprint-fails`, `check-spares-fails`, `check-spares-used-fails`, `gatesim-extra-fails`, `backpressure-fails`, `fill-timing-fails`, `check-liberty-fails`, `check-spares-stops`, `check-eco-stops` | each check or flow step failing or stopping on a planted bad input |
 
