@@ -81,6 +81,10 @@ Release 2.2 (run record power-3):
   because its build grew past 25 GB.
 - `make lockstep`, `make equiv-units` and the timed power run are in place;
   the timed run was read on route-12 only.
+- `duplicates --change` lists the new miters of `phase_bank`,
+  `frame_buffer` and `dump_ctrl` as repeating the release 1.1 miters'
+  wiring, and the timed run's port replay as repeating the benches'
+  instance of the block (about 30 lines each).
 
 Release 2.1, none of them a limit of the specification:
 
