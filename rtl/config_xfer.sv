@@ -42,6 +42,9 @@ module config_xfer (
   logic        status_ack_sync;
   logic        status_request_sync;
   logic        status_waiting;
+  logic        status_again;       // request came with a toggle in flight
+  logic        status_home;
+  logic        status_send;
   logic        snapshot_arrived;
   logic        snapshot_take;
 
@@ -77,17 +80,25 @@ module config_xfer (
   // clears them is masked by core_up no later than the cycle it arrives. The
   // ring side then returns its own toggles to zero for the core to start from.
   assign pending = core_up & (commit_toggle != commit_ack_sync);
-  assign snapshot_arrived = core_up & status_waiting & (status_ack_sync == status_toggle);
+
+  // A status request that meets a toggle still in flight waits for its
+  // acknowledge and then sends a toggle of its own. The snapshot that the
+  // older toggle brings back may predate the request, so it is not used.
+  assign status_home = status_ack_sync == status_toggle;
+  assign status_send = core_up & (status_request | status_again) & status_home;
+  assign snapshot_arrived = core_up & status_waiting & !status_again & !status_request & status_home;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       commit_toggle <= 1'b0;
       status_toggle <= 1'b0;
+      status_again <= 1'b0;
       status_waiting <= 1'b0;
       snapshot_ready <= 1'b0;
     end else if (!core_up) begin
       commit_toggle <= 1'b0;
       status_toggle <= 1'b0;
+      status_again <= 1'b0;
       status_waiting <= 1'b0;
       snapshot_ready <= 1'b0;
     end else begin
@@ -95,9 +106,11 @@ module config_xfer (
         commit_toggle <= !commit_toggle;
       end
 
-      if (status_request & !status_waiting) begin
+      if (status_send) begin
         status_toggle <= !status_toggle;
       end
+
+      status_again <= (status_request | status_again) & !status_home;
 
       if (status_request) begin
         status_waiting <= 1'b1;
