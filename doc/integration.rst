@@ -185,24 +185,24 @@ Views
 whichever database is there. None of them is committed. The views below
 were written from the final database of route-12.
 
-==================================  ===========================================================
-file                                content
-==================================  ===========================================================
-``karpathos_corr.gds``              layout, SRAMs merged
-``karpathos_corr.lef``              abstract: pins, supply straps and an obstruction of the
-                                    whole outline on Metal1 to TopMetal1
-``karpathos_corr.v``                flat netlist
-``karpathos_corr_<corner>.lib``     timing model of ``func`` at slow_1p08V_125C, typ_1p20V_25C and
-                                    fast_1p32V_m40C, each written with only its own corner loaded
+=====================================  ===========================================================
+file                                   content
+=====================================  ===========================================================
+``karpathos_corr.gds``                 layout, SRAMs merged
+``karpathos_corr.lef``                 abstract: pins, supply straps and an obstruction of the
+                                       whole outline on Metal1 to TopMetal1
+``karpathos_corr.v``                   flat netlist
+``karpathos_corr_<corner>.lib``        timing model of ``func`` at slow_1p08V_125C, typ_1p20V_25C and
+                                       fast_1p32V_m40C, each written with only its own corner loaded
 ``karpathos_corr_shift_<corner>.lib``  timing model of ``shift`` at the same corners
-``karpathos_corr_<corner>.spef``    parasitics of one OpenRCX extraction with the sign-off cut
-                                    resistances, capacitance scaled by 1.12, 1 and 0.88
-``karpathos_corr_func.sdc``,        constraints of both modes, written out by the timer with the
-``karpathos_corr_shift.sdc``        reference register of each clock named
-``skew_schedule.csv``               SRAM clock schedule with the offsets achieved at slow
-``karpathos_corr_<corner>.slack``   the block's own worst slack per port and clock
-``karpathos_corr_pins.rst``         the pin tables below
-==================================  ===========================================================
+``karpathos_corr_<corner>.spef``       parasitics of one OpenRCX extraction with the sign-off cut
+                                       resistances, capacitance scaled by 1.12, 1 and 0.88
+``karpathos_corr_func.sdc``,           constraints of both modes, written out by the timer with the
+``karpathos_corr_shift.sdc``           reference register of each clock named
+``skew_schedule.csv``                  SRAM clock schedule with the offsets achieved at slow
+``karpathos_corr_<corner>.slack``      the block's own worst slack per port and clock
+``karpathos_corr_pins.rst``            the pin tables below
+=====================================  ===========================================================
 
 The Liberty models are written from constraints without ``set_driving_cell``,
 because ``write_timing_model`` would fold the driver into every arc. Their
@@ -432,16 +432,17 @@ Resets
 
 Each reset pin may be asserted at any time. The block releases it through a
 synchronizer in its own domain, 2 cycles of its clock after the pin rises.
-Each reset must be held low for its minimum length with all three clocks
-running: 400 ns for ``rst_core_n`` and ``rst_ring_n``, 80 ns for
-``rst_rd_n``, which is 8 cycles of the slowest clock that each clears.
+Each reset must be held low with all three clocks running for 8 cycles of
+the slowest clock that it clears. At the rated clocks that is 400 ns for
+``rst_core_n`` and ``rst_ring_n`` and 80 ns for ``rst_rd_n``.
 
 The pins are independent, and *Karpathos-CORR interface*, section "Resets",
 gives what each does alone. For a clean start the chip releases them in this
 order:
 
-1. Release ``rst_ring_n`` and start ring packets on the third ``clk_ring``
-   cycle or later.
+1. Release ``rst_ring_n`` and start ring packets with their first byte
+   sampled on the third rising ``clk_ring`` edge after ``rst_ring_n``
+   rises, or later.
 2. Release ``rst_core_n``. ``s_axis_tready`` stays low until the first
    commit, so the ring loads the phases, rates and length and writes
    ``COMMIT``.

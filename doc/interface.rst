@@ -101,6 +101,11 @@ clock edge with ``tvalid`` and ``tready`` both high, and once ``tvalid``
 is high, it and the data stay unchanged until that transfer. All outputs
 are driven from registers.
 
+``clk_core`` may run at 137.5 to 150 MHz, and ``clk_rd`` and ``clk_ring``
+at their rated frequencies or below. Counts in cycles stay the same. A dump
+then takes 576 ``clk_rd`` cycles, and each reset is held for 8 cycles of
+the slowest clock that it clears.
+
 Input stream
 ------------
 
@@ -129,7 +134,10 @@ low, for at most 15 cycles.
   waiting for or in their product slots;
 - at an integration boundary, until the last frame's phase advances are
   written and a pending commit has been applied;
-- after an early ``tlast``, as above.
+- after an early ``tlast``, as above;
+- at LANES = 6, before the first beat of a frame, until the last frame
+  ahead of it that takes product slots has started them (dropped and
+  discarded frames take none).
 
 At full rate the block accepts one frame every 18 ``clk_core`` cycles, so
 the input is held for 2 cycles a frame. Each dump of a finished
@@ -277,14 +285,13 @@ integrations that kept at most one frame each.
 When an integration closes, its sums are dumped once its last frame's
 products are written. No further frame is needed for that. If the dump
 of the previous integration is still running, the next integration's
-frames wait in the frame buffer and then at the input. A dump takes 864
-``clk_core`` cycles with ``m_axis_tready`` high, and an integration of
-``L`` frames per channel takes ``4 * L * 18`` cycles at full rate plus 72
-dump slots,
-so integrations shorter than 11 frames per channel hold the input stream.
-At L = 11 both come to 864 cycles. In releases 1.0 to 1.3, with
-``clk_core`` at 137.5 MHz, a dump took 792 cycles and the threshold was
-10 frames per channel.
+frames wait in the frame buffer and then at the input. At the rated clocks
+a dump takes 864 ``clk_core`` cycles with ``m_axis_tready`` high, and an
+integration of ``L`` frames per channel takes ``4 * L * 18`` cycles at full
+rate plus 72 dump slots, so integrations shorter than 11 frames per channel
+hold the input stream. At L = 11 both come to 864 cycles. With ``clk_core``
+at 137.5 MHz a dump takes 792 cycles and the threshold is 10 frames per
+channel.
 
 Ring writes go to shadow registers, which the core does not use. A write
 of ``CONTROL`` with ``COMMIT`` set makes the commit pending. It is
@@ -306,7 +313,13 @@ on a new phase.
 While a commit is pending, ring writes to ``PHASE``, ``RATE``,
 ``LENGTH`` and a second ``COMMIT`` are refused. A refused write changes
 nothing, returns with ``REFUSED`` set, and sets the sticky ``REFUSED``
-bit of ``CONTROL``.
+bit of ``CONTROL``. Other writes, such as clearing ``REFUSED``, are
+carried out.
+
+Only a reset withdraws a pending commit: ``rst_ring_n``, which also clears
+the shadow registers, or ``rst_core_n``. To close an integration whose
+stream has stopped while a plain commit waits, reset the ring, load the
+shadow registers again and commit with ``RESTART``.
 
 Dump
 ----
@@ -324,8 +337,8 @@ A dump is 576 words on ``m_axis``, ``{imag[15:0], real[15:0]}``, with
 
 Dumps leave in the order in which their integrations closed. The readout
 holds each word until its handshake. The read side drains at up to one
-word per ``clk_rd`` cycle, so a dump with ``m_axis_tready`` high takes
-5.76 us.
+word per ``clk_rd`` cycle, so a dump with ``m_axis_tready`` high takes 576
+``clk_rd`` cycles, 5.76 us at 100 MHz.
 
 Register ring
 -------------
@@ -347,9 +360,9 @@ A packet is seven bytes on consecutive ``clk_ring`` cycles with
      - hops to the target node
    * - 1
      - ``CMD``
-     - bit 0 ``WRITE`` (1 write, 0 read); bit 5 ``NOCORE``, bit 6
-       ``REFUSED``, bit 7 ``DONE`` set by the target; bits 4:1 pass
-       unchanged
+     - bit 0 ``WRITE`` (1 write, 0 read), bits 4:1 pass unchanged,
+       bit 5 ``NOCORE``, bit 6 ``REFUSED``, bit 7 ``DONE``, written by the
+       target over what the packet carried
    * - 2
      - ``ADDR``
      - register address
@@ -362,7 +375,10 @@ arrived, with ``ring_out_valid`` following ``ring_in_valid`` in the same
 way. The node forwards ``HOP - 1`` (modulo 256) for every packet and
 executes the packet that arrives with ``HOP = 0``. It sets ``DONE`` in
 that packet, executes a write, and replaces the data of a read with the
-register's value. Bytes after the seventh are forwarded unchanged. A
+register's value. A write takes effect on the second ``clk_ring`` edge
+after the one that samples its seventh byte, as its ``HOP`` byte leaves.
+A ``COMMIT`` then reaches the core through a three-flop synchronizer.
+Bytes after the seventh are forwarded unchanged. A
 packet that ends before its seventh byte is forwarded with ``HOP``
 decremented and is not executed.
 
@@ -393,7 +409,8 @@ Registers
      - read/write
      - write: bit 0 ``COMMIT``, bit 1 ``RESTART`` (with ``COMMIT``),
        bit 2 clears ``REFUSED``; read: bit 0 ``PENDING``, bit 1 the
-       pending commit's ``RESTART``, bit 2 ``REFUSED``
+       pending commit's ``RESTART`` (0 with nothing pending), bit 2
+       ``REFUSED``
    * - 0x42
      - ``STATUS``
      - read, core snapshot
@@ -422,11 +439,14 @@ other three, so that software can treat the four counters alike.
 
 A read of ``STATUS``, ``FRAMES`` or ``WORDS`` asks the core for a
 snapshot of all three when its ``ADDR`` byte arrives. The snapshot is
-taken in ``clk_core`` and returns within the node's 8-cycle latency. If
-the core domain is in reset, or no snapshot has arrived by the time the
-reply's data leaves, the reply has ``NOCORE`` set and ``DATA`` zero. A
-status read always gets its reply 8 cycles after it arrived, whatever
-the stream and the core are doing.
+taken in ``clk_core`` after that byte and returns within the node's
+8-cycle latency, unless the read meets an older request still in flight
+(see "Where requests meet"). The reply has ``NOCORE`` set and ``DATA``
+zero if ``rst_core_n`` is low at any ``clk_ring`` edge from the packet's
+first byte to its sixth, or if no snapshot has arrived before its ``HOP``
+byte leaves. A core reset that starts later leaves the snapshot in the
+reply. A status read always gets its reply 8 cycles after it arrived,
+whatever the stream and the core are doing.
 
 Where requests meet
 -------------------
@@ -442,7 +462,8 @@ Where requests meet
    * - product read and write of one SRAM word
      - cannot meet: a word is read once per frame and written 2 cycles
        after its read; an RTL assertion checks it
-   * - ring write while a commit is pending
+   * - write of ``PHASE``, ``RATE`` or ``LENGTH`` while a commit is
+       pending
      - refused, ``REFUSED`` in the reply and in ``CONTROL``
    * - ``COMMIT`` while a commit is pending
      - refused in the same way; the first commit stands
@@ -460,7 +481,18 @@ Where requests meet
    * - status read while idle
      - answered after the node latency of 8 ``clk_ring`` cycles
    * - status read during or across a core reset
-     - answered at the same time, with ``NOCORE`` and zero data
+     - answered at the same time. The reply has ``NOCORE`` set and
+       ``DATA`` zero if ``rst_core_n`` is low at any ``clk_ring`` edge
+       from the packet's first byte to its sixth, or if no snapshot has
+       arrived before its ``HOP`` byte leaves. A core reset that starts
+       later leaves the snapshot in the reply.
+   * - status read right behind a status read cut off after its ``ADDR``
+       byte (two ``ADDR`` bytes 4 ``clk_ring`` cycles apart)
+     - if the older request's acknowledge has not yet returned, the read
+       waits for it and then asks for a snapshot of its own. The older
+       snapshot is not used. The reply carries a snapshot taken after the
+       read's own ``ADDR`` byte, or ``NOCORE`` and zero data if that
+       snapshot has not arrived before its ``HOP`` byte leaves.
    * - two packets
      - executed in arrival order; a packet is one transaction
 
@@ -471,7 +503,9 @@ Each reset is asserted asynchronously and released through a
 synchronizer in its own domain, 2 cycles of its clock after the pin
 rises. A domain that another domain's crossing touches samples that
 reset through two flops of its own clock and applies it as a synchronous
-clear. The clocks run during every reset.
+clear. The clocks run during every reset. Edges in this section are
+counted for a pin that meets the synchronizer's setup or recovery time.
+A pin that changes close to an edge can be seen one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -484,11 +518,19 @@ clear. The clocks run during every reset.
        empty, and ``s_axis_tready`` is low until the first commit.
        The SRAM contents are not cleared; the first frame of each
        channel overwrites its words. A pending commit is cancelled and
-       ``PENDING`` clears. The read side discards the FIFO's words; if
-       a dump was in progress on ``m_axis`` it is closed with zero
-       words up to word 576 and ``tlast``, each held until its
-       handshake, and counted in ``PADDED_WORDS``, which holds at
-       65535 and keeps its value through ``rst_core_n``.
+       ``PENDING`` clears. A ``COMMIT`` whose seventh byte comes before
+       the first ``clk_ring`` edge after ``rst_core_n`` rises is
+       cancelled as well. Its reply has ``DONE`` without ``REFUSED``.
+       The read side discards the FIFO's words; if a dump was in
+       progress on ``m_axis`` it is closed with zero words up to word
+       576 and ``tlast``, each held until its handshake, and counted in
+       ``PADDED_WORDS``, which holds at 65535 and keeps its value
+       through ``rst_core_n``. A dump is in progress on ``m_axis`` from
+       the time its first word is on the port until its last word is.
+       The read side takes the reset 2 ``clk_rd`` cycles after the pin
+       falls, so it can still load the next dump's first word, and that
+       dump is then padded. A dump with no word on the port is
+       discarded with the FIFO.
    * - ``rst_rd_n``
      - Clears the read side: ``m_axis_tvalid`` low, FIFO empty.
        A dump in progress ends in the core, and its words not yet
@@ -500,16 +542,20 @@ clear. The clocks run during every reset.
      - Returns the shadow registers, ``CONTROL`` and the node's
        pipeline to reset; ``ring_out_valid`` is low. Packets in flight
        are lost. A pending commit is cancelled in the core; the active
-       phases, rates and length stay, and the integration goes on.
+       phases, rates and length stay, and the integration goes on. If
+       the reset comes after a restart has closed the integration but
+       before its settings are copied, the integration stays closed and
+       the next one opens with the old settings.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` are low.
 The ring node ignores ``ring_in`` until its reset synchronizer has
-released it, 2 ``clk_ring`` cycles after ``rst_ring_n`` rises; a
-controller starts a packet on the third cycle or later.
+released it, 2 ``clk_ring`` cycles after ``rst_ring_n`` rises. A
+controller starts a packet with its first byte sampled on the third
+rising ``clk_ring`` edge after ``rst_ring_n`` rises, or later.
 
 Each reset must be held low for at least 8 cycles of the slowest clock
-that it clears:
+that it clears. At the rated clocks that is:
 
 .. list-table::
    :header-rows: 1

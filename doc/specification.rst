@@ -34,7 +34,9 @@ and scan rules.
 item                       target
 =========================  ==============================================================
 clocks in ``func``         ``clk_core`` 6.6667 ns (150 MHz), ``clk_rd`` 10 ns (100 MHz),
-                           ``clk_ring`` 50 ns (20 MHz), asynchronous to each other
+                           ``clk_ring`` 50 ns (20 MHz), asynchronous to each other. In
+                           use ``clk_core`` may run at 137.5 to 150 MHz and the other
+                           two at these rates or below, with the same counts in cycles
 clocks in ``shift``        the 25 MHz scan clock (40 ns) on all three clock ports, under
                            the same names
 modes                      ``func`` with ``test_mode`` = 0 and ``scan_en`` = 0, ``shift``
@@ -189,9 +191,8 @@ held when
    4L x 18 + 72 >= 864,   so 72 L >= 792,   so L >= 11
 
 Integrations shorter than 11 frames per channel therefore back-pressure the
-input stream. At L = 11 both sides equal 864. In releases 1.0 to 1.3, with
-the core at 137.5 MHz, a dump was 792 cycles and the threshold 10 frames
-per channel.
+input stream. At L = 11 both sides equal 864. With the core at 137.5 MHz a
+dump is 792 cycles and the threshold 10 frames per channel.
 
 The swap waits only until the last dump slot of the previous dump has read
 the banks, and that slot comes about 24 words (16 in the FIFO and 8 in the
@@ -202,7 +203,7 @@ L = 10 the integration is 72 cycles short. The threshold assumes that
 ``m_axis_tready`` stays high. A slower readout stretches the dumps and
 raises it.
 
-``test=backpressure`` of the top-level testbench still checks L = 10
+``test=backpressure`` of the top-level testbench checks L = 10
 against L = 9 with the 137.5 MHz figure, and sign-off runs it at the
 bench's default period of 7.2727 ns. One run of it at
 ``+period_ns=6.6667`` failed as the derivation above predicts, with L = 10
@@ -214,8 +215,11 @@ held by the dumps:
 
 L = 9 took 862.0 cycles in the same run. The threshold at 150 MHz has a
 bench of its own, ``tests/backpressure``, which expects L = 11 to run with
-no hold and L = 10 to be held near 864 cycles per integration. No result
-of it is recorded yet (finding S1 in *Design review*).
+no hold and L = 10 to be held near 864 cycles per integration. At
+6.6667 ns it measures 864.00 cycles per integration at L = 11 with no hold
+(longest input wait 4 cycles) and 864.00 at L = 10, held by the dumps
+(longest wait 82 cycles), as recorded in *Karpathos-CORR verification*,
+section "Back-pressure bench".
 
 Memories
 --------
@@ -306,6 +310,17 @@ each reset pin                         pin, own domain  reset synchronizer, asse
                                                         asynchronously, released after two
                                                         edges
 =====================================  ===============  ===================================
+
+A status read sends a toggle to ``clk_core`` as its ``ADDR`` byte arrives.
+The core takes the snapshot and toggles the acknowledge back, and the ring
+copies the snapshot when the acknowledge has returned. A packet cut off
+after its ``ADDR`` byte can put two ``ADDR`` bytes 4 ``clk_ring`` cycles
+apart, so a request can arrive while a toggle is still in flight. It then
+waits until that acknowledge has returned and sends a toggle of its own,
+and the snapshot that the older toggle brought back is not used. The reply
+therefore carries a snapshot taken after its own ``ADDR`` byte, or
+``NOCORE`` with zero data if that snapshot has not arrived when the packet
+executes.
 
 A reset of one domain alone resets that domain and the far ends of the
 crossings that it touches. The behaviour at the ports is given in

@@ -115,8 +115,9 @@ Release 2.1, none of them a limit of the specification:
 - The three extra benches repeat about 85 lines of set-up and the 93 lines
   of the reset sequence and reset-net check, because the locked bench
   package cannot take them.
-- The limits give 62,000 cells against the estimated 31,000, so the size
-  check allows twice the design.
+- The limits give 62,000 cells against the estimated 31,000, and the size
+  check allows 1.5 x 62,000 = 93,000 synthesized cells, three times the
+  estimate.
 
 ## Building
 
