@@ -141,8 +141,41 @@ proc slow_clock_pins {list} {
 proc repair_round {} {
   set weak {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set_dont_use $weak
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  set kept [resize_around {repair_design -slew_margin 10 -cap_margin 10}]
+  lappend kept {*}[resize_around {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose}]
   unset_dont_use $weak
-  repair_timing -hold -hold_margin 0.05 -verbose
+  lappend kept {*}[resize_around {repair_timing -hold -hold_margin 0.05 -verbose}]
+  foreach object $kept { $object setDoNotTouch 0 }
+}
+
+# Inside the incremental global route the resizer builds the tree of each net that it changes from the
+# net's global route. On the second layout of release 2.2 one net's route came back cut (RSZ-0074) in every
+# session, which ends the command. The net and its cells are then kept out of that repair, which runs
+# again. Returns the nets and cells that it marked, for the caller to release after the round.
+proc resize_around {command} {
+  set block [ord::get_db_block]
+  set kept {}
+  set nets {}
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 $command} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $output -> name]
+        || $name in $nets || [llength $nets] >= 10} {
+      error $message
+    }
+    lappend nets $name
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+    if {$net eq "NULL"} { error "eco: net $name of RSZ-0074 not found" }
+    foreach object [concat [list $net] [lmap iterm [$net getITerms] { $iterm getInst }]] {
+      if {![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend kept $object
+      }
+    }
+    puts "eco: [lindex $command 0] left net $name and its cells alone after RSZ-0074, and runs again"
+  }
+  return $kept
 }
