@@ -24,7 +24,7 @@ RELEASE_13 := build/release-1.3
 RELEASE_13_RESULTS := $(RELEASE_13)/results
 
 METRIC_PHONY := metric-utilization metric-clocks metric-hold metric-scan metric-reset metric-power metric-spares
-.PHONY: $(METRIC_PHONY) fill-timing fill-timing-fails check-rebuild check-fill check-spares-stops check-eco-stops gatesim-extra gatesim-extra-fails gatesim-kit metric-power-timed backpressure-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views compare-views compare-views-fails check-liberty check-liberty-fails reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
+.PHONY: $(METRIC_PHONY) fill-timing fill-timing-fails check-rebuild check-fill check-spares-stops check-eco-stops gatesim-extra gatesim-extra-fails gatesim-kit metric-power-timed backpressure-fails status-fails timing-classes base release-1.3 check-footprint-fails check-spares-used-fails synth floorplan global-place place cts route final eco images clock-report views check-views compare-views compare-views-fails check-liberty check-liberty-fails reset-race metrics bench lockstep latency-plant equiv-units mutants early timing-placed check-placed check-placed-fails check-spares-fails spare-list metric-spares rehearsal \
 	check-floorplan check-floorplan-fails ci signoff clean
 
 # FLOW STAGES
@@ -184,6 +184,35 @@ backpressure-fails:
 	! grep -q '^BENCH PASS' $(BACKPRESSURE)/period_7.2727.log
 	grep '^BENCH FAIL .*: L = 10 takes 792.00 cycles per integration' $(BACKPRESSURE)/period_7.2727.log
 	@echo "the back-pressure bench fails at 137.5 MHz, as it must"
+
+# STATUS READ BEHIND A CUT-OFF READ
+# The status bench is built with the RTL's hierarchy, so that its late case can hold the first flop of the
+# status acknowledge synchronizer. It must pass on the working RTL, and with config_xfer as it was before
+# 8a8f34d it must fail both fixed cases, since the full read then returns the cut-off read's snapshot.
+STATUS_WORK := build/status-fails
+STATUS_BENCH := tb/karpathos_tb_pkg.sv tb/axis_checker.sv tests/status/karpathos_status_tb.sv
+STATUS_BUILD := verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DRTL_HIERARCHY -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	--top-module karpathos_status_tb -o bench
+
+status-fails:
+	@mkdir -p $(STATUS_WORK)
+	$(STATUS_BUILD) --Mdir $(STATUS_WORK)/working $(KIT_MODELS) $(RTL_FILES) $(STATUS_BENCH) > $(STATUS_WORK)/working.log 2>&1
+	for test in cut_off cut_off_late sweep; do \
+	  $(STATUS_WORK)/working/bench +test=$$test +period_ns=6.6667 > $(STATUS_WORK)/working_$$test.log 2>&1; \
+	  grep -q '^BENCH PASS$$' $(STATUS_WORK)/working_$$test.log && ! grep -q 'BENCH FAIL' $(STATUS_WORK)/working_$$test.log \
+	    || { grep 'BENCH FAIL' $(STATUS_WORK)/working_$$test.log | head; exit 1; }; \
+	done
+	git show 8a8f34d~1:rtl/config_xfer.sv > $(STATUS_WORK)/config_xfer.sv
+	$(STATUS_BUILD) --Mdir $(STATUS_WORK)/before $(KIT_MODELS) $(patsubst rtl/config_xfer.sv,$(STATUS_WORK)/config_xfer.sv,$(RTL_FILES)) \
+	  $(STATUS_BENCH) > $(STATUS_WORK)/before.log 2>&1
+	for test in cut_off cut_off_late; do \
+	  $(STATUS_WORK)/before/bench +test=$$test +period_ns=6.6667 > $(STATUS_WORK)/before_$$test.log 2>&1 || true; \
+	  ! grep -q '^BENCH PASS' $(STATUS_WORK)/before_$$test.log || exit 1; \
+	  grep '^BENCH FAIL .*: cut-off read ahead, phase 1/8, beat at edge -12, gap 1: DROPPED_FRAMES 0, expected 1$$' \
+	    $(STATUS_WORK)/before_$$test.log || exit 1; \
+	done
+	grep -q '^[0-9.]* ns: [1-9][0-9]* late status acknowledges$$' $(STATUS_WORK)/before_cut_off_late.log
+	@echo "the status bench passes on the working RTL and fails on config_xfer before 8a8f34d, as it must"
 
 # LAYOUT PICTURES
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -556,7 +585,7 @@ latency-plant:
 equiv-units:
 	scripts/equiv/run
 	! scripts/equiv/run --planted > build/equiv/planted.log 2>&1
-	grep 'planted faults found with a counterexample: 20 of 20' build/equiv/planted.log
+	grep 'planted faults found with a counterexample: 21 of 21' build/equiv/planted.log
 
 # Mutants and coverage repeat the bench many times, so they get their own folder
 mutants:
@@ -610,7 +639,7 @@ $(RESULTS)/2_floorplan.odb $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb:
 	$(ORFS) place
 
 # Every step runs, and the failed ones are listed at the end.
-CI_STEPS := bench backpressure-fails equiv-units latency-plant mutants place check-placed check-placed-fails early check-floorplan check-floorplan-fails \
+CI_STEPS := bench backpressure-fails status-fails equiv-units latency-plant mutants place check-placed check-placed-fails early check-floorplan check-floorplan-fails \
 	check-spares-stops
 ci:
 	@failed=""; \

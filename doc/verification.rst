@@ -1222,6 +1222,21 @@ as expected: it opens every gate, and the new RTL then loads zero where
 release 2.1 loaded data, which shift mode never captures. Shift mode is
 covered by the scan simulation and sign-off, not by these proofs.
 
+``config_xfer_21`` proves ``config_xfer`` with the status-read repair of
+8a8f34d against ebd2385, with ``clk_ring`` and ``clk_core`` as free
+enables, under the assumption that no ``status_request`` is taken while
+release 2.1 still waits, because the repair changes behaviour there by
+design, which is left to the status bench (section "Status bench"). Both
+copies start in the reset of both domains, and the reset pins drive
+``core_up`` and the domain resets as the top level does and stay low for 8
+edges of each clock (*Karpathos-CORR specification*, section "Clocks,
+resets and crossings"), because with a free ``core_up`` a toggle can be in
+flight while no request waits and the copies then part. In ``make
+equiv-units`` on the working tree at 909c2a9 all 21 proofs pass
+(``config_xfer_21`` in 1 s, closed by invariants of the status handshake)
+and 21 of 21 planted faults are found, one of them a ``config_xfer`` that
+takes its acknowledge as home while it differs from the toggle.
+
 ``make lockstep`` now runs against ebd2385 (``LOCKSTEP_REV``): LOCKSTEP
 PASS on 12 seeds of 250,000 cycles, its log naming the revision. With each
 of the four planted faults put into a copy of the RTL in turn, lockstep
@@ -1270,3 +1285,162 @@ compile the locked bench, so the cycle of each output word and the bench's
 own timing checks are not checked on the timed netlist. The SRAM macros
 keep their model's own delays, and wire delays are added to the delay
 paths of the cell that each wire reaches.
+
+Status bench
+------------
+
+A read of ``STATUS``, ``FRAMES`` or ``WORDS`` asks the core for a snapshot
+when its ``ADDR`` byte arrives, and so does a packet of this node that is
+cut off after that byte. Every read must return a snapshot taken after its
+own ``ADDR`` byte, or ``NOCORE`` with ``DATA`` zero (*Karpathos-CORR
+interface*, section "Register ring"). ``tests/status/karpathos_status_tb.sv``
+is an extra bench of the sign-off configuration that holds reads behind a
+cut-off read to this rule.
+
+Stimulus
+~~~~~~~~
+
+Each case sends a three-byte read of ``FRAMES`` with ``HOP`` 0, then 1 to
+3 idle ``clk_ring`` cycles, then a full read of ``FRAMES``, so the two
+``ADDR`` bytes arrive 4 to 6 cycles apart. One beat with ``tlast`` is
+accepted at a chosen ``clk_core`` edge around the ``clk_ring`` edge that
+samples the full read's ``ADDR`` byte, and is dropped as a frame of one
+beat. The placement counts core edges from that ``ADDR`` edge: -12 is the
+twelfth edge before it and +2 the second after it. Before each case
+``clk_ring`` is held low once for part of a core period, so that the last
+``clk_core`` edge lies 1/8, 3/8, 5/8 or 7/8 of a period before the ``ADDR``
+edge. The beat is placed in core cycles, so the cases are the same at
+6.6667 ns and at 7.2727 ns. Every case is run first as a read alone,
+without the cut-off read, at the same phase and placement.
+
+Checks
+~~~~~~
+
+- Every packet leaves ``ring_out`` 8 cycles after it arrived, with ``HOP``
+  0xff. The cut-off read leaves as three bytes with ``CMD`` unchanged. The
+  full read has ``DONE`` set, ``REFUSED`` clear and ``CMD`` bits 4:0
+  unchanged.
+- A reply with ``NOCORE`` must have ``DATA`` zero, and a read alone must
+  not set ``NOCORE``.
+- Without ``NOCORE``, ``DISCARDED_FRAMES`` must be 0 and
+  ``DROPPED_FRAMES`` must lie within the window below.
+- After each case a read of ``FRAMES`` alone must return the whole count
+  without ``NOCORE``.
+- ``m_axis_tvalid`` stays low, and both streams are held to the protocol
+  checkers.
+
+The case's frame must be counted when it was accepted at edge -16 or
+earlier, because the block may finish a dropped frame's phase advances up
+to 15 cycles after the early ``tlast``. Behind a cut-off read it must also
+be counted when the read alone at the same phase and placement counted it,
+since no request reaches the core sooner than a read alone. It must not be
+counted when it was accepted after the reply's first ``DATA`` byte left,
+9 cycles after the ``ADDR`` edge. Between these bounds either count passes.
+
+Late acknowledge
+~~~~~~~~~~~~~~~~
+
+The first flop of a synchronizer may resolve one edge late
+(*Karpathos-CORR specification*, section "Clocks, resets and crossings").
+In ``test=cut_off_late`` the first flop of the ring side's status
+acknowledge synchronizer keeps its old value for one more ``clk_ring`` edge
+whenever its input changes. The bench reaches the flop only when it is
+built with one of two defines:
+
+=================  ==============================  =======================================================
+define             set by                          flop and how it is held
+=================  ==============================  =======================================================
+``RTL_HIERARCHY``  ``make status-fails``           ``u_config_xfer.u_status_ack_sync.stage[0]``, written
+                                                   back once after the edge
+``GATE_LEVEL``     ``scripts/gatesim_extra``       ``u_config_xfer.u_status_ack_sync.stage[2]$_DFF_PN0_``,
+                                                   whose ``D`` is ``status_ack`` in the netlists, its
+                                                   ``Q`` forced over the next edge
+=================  ==============================  =======================================================
+
+Sign-off's own runs set neither, because its mutant runs flatten the RTL
+and rename it. There ``test=cut_off_late`` prints ``late status
+acknowledge left out, built without RTL_HIERARCHY or GATE_LEVEL`` and
+repeats ``test=cut_off``. A late run that holds no acknowledge fails.
+
+Runs and results
+~~~~~~~~~~~~~~~~
+
+=====================  ============================================================
+run                    cases
+=====================  ============================================================
+``test=cut_off``       placement -12 at the four phases: the reads alone, then
+                       ``rst_core_n`` and a commit, then the reads behind a
+                       cut-off read with one idle cycle, the first of them
+                       from ``DROPPED_FRAMES`` 0
+``test=cut_off_late``  the same with the late acknowledge
+``test=sweep``         placements -20 to +4 at the four phases, 96 reads alone
+                       and 288 behind a cut-off read (1, 2 and 3 idle cycles)
+=====================  ============================================================
+
+``make status-fails`` builds the bench with ``RTL_HIERARCHY`` and runs it
+at 6.6667 ns. On the working tree at commit 8a8f34d all three runs pass,
+and the same build gives the same outcomes at 7.2727 ns:
+
+=====================  ===========  ==============================================================
+run                    result       full reads
+=====================  ===========  ==============================================================
+``test=cut_off``       BENCH PASS   4 of 4 behind a cut-off read count the frame
+``test=cut_off_late``  BENCH PASS   4 of 4 behind a cut-off read give ``NOCORE`` with ``DATA``
+                                    zero, 22 acknowledges held
+``test=sweep``         BENCH PASS   reads alone count the frame up to placement +2 at every phase,
+                                    and at each gap 88 of 96 count it (+3 and +4 do not), none
+                                    with ``NOCORE``
+=====================  ===========  ==============================================================
+
+The three runs take 0.1, 0.1 and 2.1 to 2.4 s. With ``config_xfer`` from the
+commit before 8a8f34d both fixed runs fail at all four phases, the late one
+with 18 acknowledges held, and the target requires this first line in each:
+
+.. code-block:: text
+
+   BENCH FAIL 18190.5 ns: cut-off read ahead, phase 1/8, beat at edge -12, gap 1: DROPPED_FRAMES 0, expected 1
+
+``make status-fails`` is part of CI. Probe runs of the sweep outside the
+configuration, with the same two builds at 6.6667 ns, gave more detail:
+
+===================================  ============================================================
+probe                                result
+===================================  ============================================================
+before the repair                    BENCH FAIL, 88 checks: no read with one idle cycle counts the
+                                     frame, and two and three idle cycles pass
+before the repair, ``+late_ack``     BENCH FAIL, 176 checks: no read with one or two idle cycles
+                                     counts the frame
+working RTL, ``+late_ack``           BENCH PASS: all 96 reads with one idle cycle give ``NOCORE``
+                                     with ``DATA`` zero, two and three idle cycles as above
+===================================  ============================================================
+
+The 8 reads with one idle cycle at placements +3 and +4 miss the frame
+before the repair too, but reads alone miss it there as well, so they pass.
+
+``scripts/gatesim_extra --top karpathos_status_tb`` on the synthesized
+netlist that the flow in ``build/flow`` wrote from commit 8a8f34d gives
+``GATESIM PASS`` with 49 runs (three runs from 16 starts, and the power-up
+case). The late runs held the netlist's flop with the same outcomes as on
+the RTL. With ``--models kit --power-up-only`` the power-up case passes
+from all 16 starts (1,234 s, most of it the build). The final netlist was
+not run, because that flow run was still in its ECO. In its clock-tree and
+routed databases the flop keeps its name, as a scan flop
+(``sg13g2_sdfrbpq_1``) with ``D`` on ``status_ack``.
+
+``make bench`` (``signoff run ... --only lock,design,bench``) gives SIGNOFF
+PARTIAL with lock, design and bench passed, but its bench check runs the
+locked bench alone and no extra bench. Sign-off's coverage and mutants,
+which run the extra benches, were not run with this bench.
+
+Weaknesses
+~~~~~~~~~~
+
+- With the acknowledge one edge late, the working RTL answers every read
+  4 cycles behind a cut-off read with ``NOCORE``. The interface allows
+  this, but such a read returns no data.
+- The bound tighter than edge -16 rests on the read alone at the same
+  phase taking the quickest path to the core.
+- Only ``FRAMES`` is read, and every cut-off read is three bytes long.
+  ``STATUS``, ``WORDS`` and cut-off reads of 4 to 6 bytes are not sent.
+- In sign-off's own runs the late case is the plain case, and a late flop
+  is modelled as a hold, never as a metastable value.

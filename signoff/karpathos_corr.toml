@@ -60,6 +60,15 @@ files = ["tb/karpathos_tb_pkg.sv", "tb/axis_checker.sv", "tests/backpressure/kar
 timescale = "1ns/1ps"
 plusargs = ["+test=backpressure"]
 
+# FRAMES read 1 to 3 idle cycles behind a cut-off read of this node, with a frame dropped around its ADDR byte.
+# +test=cut_off_late holds a synchronizer flop inside the design only when built with RTL_HIERARCHY (make
+# status-fails) or GATE_LEVEL (scripts/gatesim_extra); in sign-off's own runs it repeats +test=cut_off.
+[[extra_bench]]
+top = "karpathos_status_tb"
+files = ["tb/karpathos_tb_pkg.sv", "tb/axis_checker.sv", "tests/status/karpathos_status_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=cut_off", "+test=cut_off_late", "+test=sweep"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

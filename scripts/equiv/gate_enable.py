@@ -20,6 +20,8 @@ parser.add_argument("target")
 parser.add_argument("--top", required=True)
 parser.add_argument("--pair", nargs=2, metavar=("FIRST", "SECOND"))
 parser.add_argument("--initial", help="net that is high in the first cycle only")
+parser.add_argument("--alone", action="append", default=[], metavar="REGISTER",
+                    help="register of one copy that has no partner in the other")
 arguments = parser.parse_args()
 if (arguments.pair is None) != (arguments.initial is None):
     fail("--pair and --initial go together")
@@ -153,7 +155,8 @@ for name in free:
 # INITIAL STATE
 # Every register bit of one copy must have a partner of the same name in the other copy. The pairs start
 # equal, and the reset pulse of the first cycle then overrides those that have a reset. A miter of one
-# copy leaves its initial state free.
+# copy leaves its initial state free. A register that one copy has alone (--alone) starts free, and the
+# miter must set its start.
 if arguments.pair is None:
     json.dump(design, open(arguments.target, "w"), indent=1)
     print(f"{len(set(gates.values()))} gates, {moved} registers moved to enables, {len(free)} free values, "
@@ -165,6 +168,16 @@ for cell in cells.values():
     if cell["type"] in FLOPS:
         flop_bits.update(b for b in cell["connections"]["Q"] if isinstance(b, int))
 first, second = (prefix + "." for prefix in arguments.pair)
+
+# A register of the miter that drives an input of both copies is named in both. It is no copy's own and
+# starts free, as the miter's other registers do.
+seen = {first: set(), second: set()}
+for name, net in nets.items():
+    for prefix in seen:
+        if name.startswith(prefix):
+            seen[prefix].update(bit for bit in net["bits"] if bit in flop_bits)
+flop_bits -= seen[first] & seen[second]
+
 names = {}
 ranked = sorted(nets.items(), key=lambda item: (not item[0].startswith((first, second)),
                                                 item[1].get("hide_name", 0), len(item[0])))
@@ -194,7 +207,13 @@ for bit in flop_bits:
         fail(f"two register bits are named {key[0]}[{key[1]}]")
     by_name[key] = bit
 left, right, unmatched = [], [], []
+alone = set(arguments.alone)
+missing = alone - {name for name, _ in by_name}
+if missing:
+    fail(f"registers given with --alone not found: {', '.join(sorted(missing))}")
 for (name, offset), bit in sorted(by_name.items()):
+    if name in alone:
+        continue
     if name.startswith(first):
         partner = by_name.get((second + name[len(first):], offset))
         if partner is None:
