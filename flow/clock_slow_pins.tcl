@@ -77,7 +77,10 @@ if {[info exists ::clock_slew_list]} {
 
   # A twin made above sits at the middle of the pins that it took, and where those lie far apart (a gate and
   # an SRAM clock buffer 330 um either side on the first release 2.2 layout) its net is long again. It is
-  # twinned in turn for its slow pins, unless every load is slow.
+  # twinned in turn for its slow pins.
+  # Where every load is slow, the net itself is too long for its driver. On route-15 a level-3 net of the
+  # lane tree ran 620 um east to three product registers besides its four leaf buffers. The twin then takes
+  # the farthest load and every load nearer to that one than to the driver.
   dict for {net_name iterms} $slow {
     if {![dict exists $clock_pins $net_name]} continue
     set net [$block findNet $net_name]
@@ -87,8 +90,25 @@ if {[info exists ::clock_slew_list]} {
       continue
     }
     if {[llength $iterms] >= [llength $loads]} {
-      puts "clock_split: every load of $net_name is slow, so a twin would not help"
-      continue
+      lassign [$driver getAvgXY] found x0 y0
+      set farthest ""
+      set reach -1
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $x0) + abs($y - $y0) > $reach} {
+          set reach [expr {abs($x - $x0) + abs($y - $y0)}]
+          lassign [list $x $y] xf yf
+        }
+      }
+      set iterms {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $xf) + abs($y - $yf) < abs($x - $x0) + abs($y - $y0)} { lappend iterms $iterm }
+      }
+      if {![llength $iterms] || [llength $iterms] >= [llength $loads]} {
+        puts "clock_split: every load of $net_name is slow, and none lies apart from the rest"
+        continue
+      }
     }
     set far {}
     foreach iterm $iterms {
