@@ -45,6 +45,11 @@ while {1} {
   set state [layout_state]
   global_route -start_incremental
   source $::env(PROJECT_DIR)/flow/clock_slow_pins.tcl
+
+  # A twin stands at the middle of its loads, over other cells, until it is legalized. The incremental
+  # global route looks for pin access on every new cell when the repair asks it for routes, and on route-15
+  # a twin placed on its one load had none (DRT-0073), which ended the session.
+  detailed_placement
   if {$timing_missed} {
     repair_round
   }
