@@ -43,13 +43,16 @@ while {1} {
     set filled 0
   }
   set state [layout_state]
-  global_route -start_incremental
   source $::env(PROJECT_DIR)/flow/clock_slow_pins.tcl
 
   # A twin stands at the middle of its loads, over other cells, until it is legalized. The incremental
   # global route looks for pin access on every new cell when the repair asks it for routes, and on route-15
-  # a twin placed on its one load had none (DRT-0073), which ended the session.
+  # a twin placed on its one load had none (DRT-0073), which ended the session. The cells that legalizing
+  # moves inside an incremental route came back with routes that the resizer's tree builder could not
+  # follow (RSZ-0074 on eleven nets), so the round routes the legal placement afresh before the repair.
   detailed_placement
+  global_route
+  global_route -start_incremental
   if {$timing_missed} {
     repair_round
   }
