@@ -49,11 +49,19 @@ if {[info exists ::clock_slew_list]} {
     if {$input eq "NULL" || ![dict exists $slow [$input getName]]} continue
     dict set upstream [$input getName] 1
   }
+  # Where the driver there is a sg13g2_buf_8 it becomes a sg13g2_buf_16 instead, since a twin would hang
+  # one more load on a net that is slow already. With the fill in, a level-1 net of clk_core on route-15
+  # carried four leaf buffers over about 1,200 um of wire, one of them a twin, and gave them 168 to 256 ps.
   dict for {net_name -} $upstream {
     set net [$block findNet $net_name]
     lassign [net_ends $net] driver loads
     set iterms [dict get $slow $net_name]
     if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {[[[$driver getInst] getMaster] getName] eq "sg13g2_buf_8"} {
+      puts "clock_split: [[$driver getInst] getName] resized to sg13g2_buf_16 for [llength $iterms] slow buffer inputs on $net_name above a slow twin"
+      [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      continue
+    }
     # Where every load is slow, the driver carries too much, and the twin takes the farther half.
     if {[llength $iterms] >= [llength $loads]} {
       lassign [$driver getAvgXY] found x0 y0
@@ -89,6 +97,8 @@ if {[info exists ::clock_slew_list]} {
       puts "clock_split: $net_name has slow clock pins but no buffer to twin"
       continue
     }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input ne "NULL" && [dict exists $upstream [$input getName]]} continue
     if {[llength $iterms] >= [llength $loads]} {
       lassign [$driver getAvgXY] found x0 y0
       set farthest ""

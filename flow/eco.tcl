@@ -56,6 +56,15 @@ report_figures "before" before
 source $::env(PROJECT_DIR)/flow/pre_grt.tcl
 
 set state [layout_state]
+
+# SETUP BUFFERS OF THE TREE STEP
+# The tree step's setup repair buffers on estimated wires, and on route-15 it left eleven sg13g2_buf_1 in
+# series on the s_axis_tvalid path, 1.2 ns that no later repair took out. The ECO takes out every buffer
+# that repair made (rebuffer*) ahead of the incremental route, and its own repair buffers again where the
+# routed timing needs it.
+set rebuffers [get_cells -quiet rebuffer*]
+puts "eco: [llength $rebuffers] buffers of the tree step's setup repair taken out"
+if {[llength $rebuffers]} { remove_buffers {*}$rebuffers }
 global_route -start_incremental
 
 # CLOCK FANOUT

@@ -150,8 +150,8 @@ proc repair_round {} {
 
 # Inside the incremental global route the resizer builds the tree of each net that it changes from the
 # net's global route. On the second layout of release 2.2 one net's route came back cut (RSZ-0074) in every
-# session, which ends the command. The net and its cells are then kept out of that repair, which runs
-# again. Returns the nets and cells that it marked, for the caller to release after the round.
+# session, which ends the command, and in a closing round with the fill taken out eleven nets did so in
+# turn. The net and its cells are then kept out of that repair, which runs again, for up to 40 nets. Returns the nets and cells that it marked, for the caller to release after the round.
 proc resize_around {command} {
   set block [ord::get_db_block]
   set kept {}
@@ -162,7 +162,7 @@ proc resize_around {command} {
     set output [utl::teeStringEnd]
     if {!$failed} break
     if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $output -> name]
-        || $name in $nets || [llength $nets] >= 10} {
+        || $name in $nets || [llength $nets] >= 40} {
       error $message
     }
     lappend nets $name
