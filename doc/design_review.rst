@@ -519,3 +519,36 @@ found, U1 to U5.
      - ``make compare-views``, which passes on release 2.1's own views and
        fails on the planted copies of ``make compare-views-fails``. The
        release 2.2 views are not yet made
+
+Fault found in release 2.1
+--------------------------
+
+One fault of release 2.1's status handshake was found after its release.
+Its repair changes ``config_xfer`` alone and adds no feature.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A read cut off after its ``ADDR`` byte sends a status toggle, and a
+       full read whose ``ADDR`` byte follows 4 ``clk_ring`` cycles later
+       meets that toggle's acknowledge on its way back. The ring side sent
+       no toggle of its own while one was waiting, so the full read took
+       the older snapshot and returned it as good (``FRAMES`` 0 with a
+       frame dropped 12 ``clk_core`` cycles before its ``ADDR`` byte, at
+       150 MHz). A first synchronizer flop resolving one edge late gives
+       the same result with the acknowledge still in flight.
+     - serious
+     - A request that meets a toggle in flight waits for its acknowledge
+       and then sends a toggle of its own, and the older snapshot is not
+       used. The reply carries a snapshot taken after its own ``ADDR``
+       byte, or ``NOCORE`` with zero data.
+     - ``make status-fails`` (passes on the repair, fails on release
+       2.1's ``config_xfer``), and the ``config_xfer`` proof of ``make
+       equiv-units`` outside the repaired case

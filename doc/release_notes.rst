@@ -69,6 +69,12 @@ spare reach                            225 um                       196.6 um
 standard-cell area                                                  764,780 um2
 =====================================  ===========================  ===========================
 
+Known fault: a read of ``STATUS``, ``FRAMES`` or ``WORDS`` whose ``ADDR``
+byte comes 4 or 5 ``clk_ring`` cycles after that of a read cut off ahead
+of it can return the cut-off read's older snapshot without ``NOCORE`` (finding
+R1 in *Design review*). Software that never cuts off a status read does
+not meet it. The repair is on main and not yet released.
+
 The record run gave SIGNOFF PASS with 30 checks (committed as 808d17e).
 The kit's extra DRC rules then found the GatPoly fill without its end caps
 (GFil.j), and ebd2385 corrects the front-end fill and the GDS checksum; the

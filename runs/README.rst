@@ -58,6 +58,7 @@ trial-a5b       clock tree     not read    not read    not read     not run   no
 trial-a7        clock tree     not read    not read    not read     not run   not run     not read    **power-3**, trial-a without dummy loads, 37.20 mW
 route-13        ECO, stopped   -0.032      -0.1        not read     0         not read    not read    **power-3**, trial-a routed, ECO round 6 left a slow clock pin
 route-14        ECO, stopped   +0.077      0           +0.062       0         not read    not read    **power-3**, trial-a7 routed, ECO rounds looped, flow fixed
+route-15        ECO, stopped   -0.080      not read    +0.001       0         not read    not read    **route-15**, release 2.2 RTL with the status-read repair, six ECO attempts
 ==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where

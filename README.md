@@ -19,14 +19,24 @@ every endpoint with the fill. What the chip needs is in *Karpathos-CORR
 integration notes*, and earlier releases are in *Karpathos-CORR release
 notes*. The table below is release 2.1's.
 
-Main now holds the work toward release 2.2, which must take full-load
-standard-cell power 10% below release 2.1's. Four units changed for power
-and are proved equal to release 2.1 at their ports (run record power-3). At
-the clock-tree step the changes take 11.4% off full load. The release 2.2
-layout has not yet come through the ECO's closing rounds, so it has no
-final database, measurements, record or release run, and `make signoff` on
-main does not pass: it has no checksums (`eco/release-2.2.md5`) or record
-of a release 2.2 run to hold the rebuild to.
+Main now holds the work toward release 2.2. It must take full-load
+standard-cell power 10% below release 2.1's, and it carries a repair of
+the status read: a read of `STATUS`, `FRAMES` or `WORDS` right behind a
+read cut off after its `ADDR` byte returned the older request's snapshot.
+Release 2.1 has that fault (*Karpathos-CORR interface*, section "Where
+requests meet", gives the behaviour now). Five units differ from release
+2.1. Four changed for power and are proved equal to release 2.1 at their
+ports (run record power-3), and `config_xfer` is proved equal outside the
+repaired case, which the status bench (`make status-fails`) covers. At the
+clock-tree step the power changes take 11.4% off full load.
+
+The release 2.2 layout, run route-15, has not come through the ECO's
+closing rounds: its best attempt had no slow clock pin but setup at
+-0.080 ns with the fill when its repair stopped (run record route-15). So
+release 2.2 has no final database, measurements, record or release run,
+and `make signoff` on main does not pass: it has no checksums
+(`eco/release-2.2.md5`) or record of a release 2.2 run to hold the rebuild
+to.
 
 ## Targets and results
 
@@ -67,20 +77,31 @@ changes a figure, the second figure is with the fill. Every target is met.
 
 ## Open items
 
-Release 2.2 (run record power-3):
+Release 2.2 (run records power-3 and route-15):
 
-- No final layout. Routes 13 and 14 looped in the ECO's closing rounds,
-  and the faults found there are fixed in the flow, but no run with the
-  final scripts has finished. Power, timing, views and sign-off of release
-  2.2 are therefore not measured.
+- No final layout. Route-15's ECO stopped six times. The flow now takes
+  out the tree step's setup buffers, resizes a slow net's driver above a
+  slow twin, legalizes its twins before the repair and lets the repair
+  keep nets with RSZ-0074 out of a round. The attempt with all of these
+  had not finished when this was written. Power, timing, views and
+  sign-off of release 2.2 are therefore not measured.
+- The resizer stops on global routes that its tree builder cannot follow
+  (RSZ-0074). The ECO works round it by keeping such nets out of a
+  round's repair, which can leave a path on them unrepaired.
 - The new placement's `clk_core` tree is about 0.2 ns later than route-12's
   at the tree step, so the views will most likely move beyond the 50 ps of
   `make compare-views` and must then be stated as an interface change.
 - The power-up case on the kit's models passes 48 of 48 runs on the
-  synthesized netlist of the release 2.2 RTL. The final netlist was not run,
-  because its build grew past 25 GB.
-- `make lockstep`, `make equiv-units` and the timed power run are in place;
-  the timed run was read on route-12 only.
+  synthesized netlist of the release 2.2 power changes. The final netlist
+  was not run, because its build grew past 25 GB.
+- `make lockstep` against release 2.1 passes at 8a8f34d (12 seeds of
+  250,000 cycles), so its random ring traffic never met the repaired case.
+  The timed power run was read on route-12 only.
+- The status bench reads only `FRAMES`, behind a three-byte cut-off read.
+  Sign-off's own runs of it cannot hold the acknowledge late, so its late
+  case runs only in `make status-fails` and `make gatesim-extra`. With the
+  acknowledge one edge late, every read 4 cycles behind a cut-off read
+  returns `NOCORE`, which the interface allows.
 - `duplicates --change` lists the new miters of `phase_bank`,
   `frame_buffer` and `dump_ctrl` as repeating the release 1.1 miters'
   wiring, and the timed run's port replay as repeating the benches'
@@ -136,7 +157,7 @@ Release 2.1, none of them a limit of the specification:
 | `make reset-race` | the final netlist with SDF at three corners, reset edges swept |
 | `make lockstep`, `make equiv-units` | release 2.1 beside the RTL on random traffic, and the unit proofs |
 | `make latency-plant` | a queued frame, and the latency assertion failing on a planted delay |
-| `make check-footprint-fails`, `check-spares-fails`, `check-spares-used-fails`, `gatesim-extra-fails`, `backpressure-fails`, `fill-timing-fails`, `check-liberty-fails`, `check-spares-stops`, `check-eco-stops` | each check or flow step failing or stopping on a planted bad input |
+| `make check-footprint-fails`, `check-spares-fails`, `check-spares-used-fails`, `gatesim-extra-fails`, `backpressure-fails`, `status-fails`, `fill-timing-fails`, `check-liberty-fails`, `check-spares-stops`, `check-eco-stops` | each check or flow step failing or stopping on a planted bad input |
 
 ## Documents
 
@@ -159,3 +180,7 @@ unless asked, so they run in configurations of their own
 (`signoff/karpathos_corr_extra_drc.toml` and
 `signoff/karpathos_corr_density.toml`, `--only drc`). The SRAMs are black
 boxes in DRC and LVS. Sign-off has no pending item.
+
+The metal-only rehearsal of release 1.2 (`eco/rehearsal`, `make
+rehearsal`) is kept outside the build and CI. It was last run at e0d4805
+(run record rehearsal-1).
