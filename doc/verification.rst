@@ -1242,6 +1242,12 @@ PASS on 12 seeds of 250,000 cycles, its log naming the revision. With each
 of the four planted faults put into a copy of the RTL in turn, lockstep
 against ebd2385 failed on seeds 1 to 4 each time.
 
+With the status-read repair (8a8f34d) ``make lockstep`` against ebd2385
+passes again on the same 12 seeds of 250,000 cycles. Its ring traffic
+therefore never put a status read behind a cut-off one where the two
+releases' snapshots differ, and the repaired case rests on the status
+bench and the ``config_xfer`` proof.
+
 The power-up case on the kit's models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
