@@ -84,7 +84,7 @@ proc layout_state {} {
   return [list $placed $connected]
 }
 
-proc route_changed {state round} {
+proc changed_nets {state} {
   lassign $state placed connected
   set block [ord::get_db_block]
   set changed [dict create]
@@ -103,10 +103,25 @@ proc route_changed {state round} {
       dict set changed $name $net
     }
   }
+  return $changed
+}
+
+# The global route of a routed database routes only the nets that have no wire, and keeps the others'
+# routes as they were. A changed net must therefore lose its wire first. On route-15 a closing round gave
+# the clk_core root a twin across a row of SRAMs; with its wire still on, the global route kept the old
+# route, which did not reach the twin, and the detailed router went straight over the SRAM's Metal5
+# straps and left 16 shorts to the supplies.
+proc unroute {changed} {
   dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+}
+
+proc route_changed {state round} {
+  set block [ord::get_db_block]
+  set changed [changed_nets $state]
+  unroute $changed
   puts "eco: round $round, [dict size $changed] of [llength [$block getNets]] nets to route again"
   global_route -end_incremental
 
@@ -115,6 +130,11 @@ proc route_changed {state round} {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt -verbose 1
   }
+  # A round that leaves routing violations stops the flow here, rather than at sign-off.
+  set channel [open $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  if {$violations} { error "eco: round $round leaves $violations routing violations (5_eco_${round}_drc.rpt)" }
 }
 
 # SLOW CLOCK PINS
@@ -150,8 +170,10 @@ proc repair_round {} {
 
 # Inside the incremental global route the resizer builds the tree of each net that it changes from the
 # net's global route. On the second layout of release 2.2 one net's route came back cut (RSZ-0074) in every
-# session, which ends the command, and in a closing round with the fill taken out eleven nets did so in
-# turn. The net and its cells are then kept out of that repair, which runs again, for up to 40 nets. Returns the nets and cells that it marked, for the caller to release after the round.
+# session, which ends the command. In the closing rounds eleven nets did so in turn while the global route
+# still kept routes that no longer reached their moved pins, which the rounds now route afresh (see
+# unroute). The net and its cells are then kept out of that repair, which runs again, for up to 40 nets.
+# Returns the nets and cells that it marked, for the caller to release after the round.
 proc resize_around {command} {
   set block [ord::get_db_block]
   set kept {}

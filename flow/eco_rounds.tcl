@@ -47,10 +47,13 @@ while {1} {
 
   # A twin stands at the middle of its loads, over other cells, until it is legalized. The incremental
   # global route looks for pin access on every new cell when the repair asks it for routes, and on route-15
-  # a twin placed on its one load had none (DRT-0073), which ended the session. The cells that legalizing
-  # moves inside an incremental route came back with routes that the resizer's tree builder could not
-  # follow (RSZ-0074 on eleven nets), so the round routes the legal placement afresh before the repair.
+  # a twin placed on its one load had none (DRT-0073), which ended the session. So the twins are legalized
+  # first, and every net that they or the legalizing changed loses its wire and is routed afresh before
+  # the repair: the global route keeps the old route of any net that still has a wire, and on route-15
+  # such routes, which no longer reached the moved pins, were what the resizer's tree builder could not
+  # follow (RSZ-0074 on eleven nets).
   detailed_placement
+  unroute [changed_nets $state]
   global_route
   global_route -start_incremental
   if {$timing_missed} {
