@@ -49,17 +49,21 @@ route:
 final:
 	$(ORFS) finish
 
-# The timing ECO runs on the routed database ahead of the filler cells (flow/eco.tcl), and its closing
-# rounds put the metal fill into the database (flow/metal_fill.tcl), so it is repeated by taking away
-# everything from the filler cells on. The steps are named one by one because the finish target would start
-# again from synthesis whenever a source is newer than the results. The layer map is written again, since
+# The timing ECO runs on the routed database ahead of the filler cells (flow/eco.tcl), each closing round
+# in a session of its own (flow/eco_round.tcl), and its closing rounds put the metal fill into the database
+# (flow/metal_fill.tcl). The filler cells then go into its result (flow/fillcell.tcl), and the flow finishes
+# from there. It is repeated by taking away everything from the ECO on. The steps are named one by one
+# because the finish target would start again from synthesis whenever a source is newer than the results. The layer map is written again, since
 # it finds the LEFs relative to the work folder and a copied folder would stream a GDS without them. The
 # front-end fill goes into the streamed GDS (flow/front_fill.py), which is written without time stamps.
 ECO_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/karpathos_corr/base
 
 eco: $(RESULTS)/5_2_route.odb
-	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/6_* $(ECO_OBJECTS)/klayout.lyt $(ECO_OBJECTS)/klayout_tech.lef
-	$(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	rm -f $(RESULTS)/5_eco*.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/6_* \
+	  $(ECO_OBJECTS)/eco_round_next.txt $(ECO_OBJECTS)/klayout.lyt $(ECO_OBJECTS)/klayout_tech.lef
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/fillcell.tcl RUN_LOG_NAME_STEM=5_3_fillcell run
+	$(ORFS) do-5_route do-5_route.sdc do-finish do-gds
 	klayout -b -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_final.gds -r flow/front_fill.py \
 	  > $(FLOW_WORK)/logs/ihp-sg13g2/karpathos_corr/base/6_front_fill.log 2>&1 \
 	  || { cat $(FLOW_WORK)/logs/ihp-sg13g2/karpathos_corr/base/6_front_fill.log; exit 1; }
@@ -105,7 +109,7 @@ fill-timing-fails: $(FINAL)/6_final.odb $(FINAL)/6_final.spef
 	@echo "the fill timing fails on the copy with fill packed around one leaf clock net, as it must"
 
 # The flow's stops. The spare step on the global placement with no cluster allowed for coverage, and the
-# ECO's closing rounds on the final database with a slew target of 50 ps and no round left, must each stop.
+# ECO's closing round on the final database with a slew target of 50 ps and no round left, must each stop.
 FLOW_SETTING = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 check-spares-stops: $(RESULTS)/3_3_place_gp.odb
 	@mkdir -p $(CHECKS)/spares_stop
@@ -121,6 +125,7 @@ check-eco-stops: $(FINAL)/6_final.odb
 	! PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RESULTS_DIR=$(abspath $(CHECKS))/eco_stop/results \
 	  OBJECTS_DIR=$(abspath $(CHECKS))/eco_stop/objects LOG_DIR=$(abspath $(CHECKS))/eco_stop/logs REPORTS_DIR=$(abspath $(CHECKS))/eco_stop/reports \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules OPENROAD_EXE=$$(command -v openroad) \
+	  MIN_ROUTING_LAYER=$(call FLOW_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call FLOW_SETTING,MAX_ROUTING_LAYER) \
 	  ROUTED_ODB=$(FINAL)/6_final.odb ROUTED_SDC=$(FINAL)/6_final.sdc $(OPENROAD) tests/cases/eco_stop.tcl > $(CHECKS)/eco_stop.log 2>&1
 	grep 'eco: round 2 leaves [0-9]* register or gate clock pins over 50 ps' $(CHECKS)/eco_stop.log
 	@echo "the ECO's closing rounds stop the flow on their bad input, as they must"

@@ -28,66 +28,6 @@ proc split_side {y rows} {
   return $side
 }
 
-# A twin of a net's driving buffer, on the same input net and placed at the centre of the loads that it
-# takes over. Where the input net already drives 8 loads, the twin hangs one level higher, on the input of
-# the driver's parent. It saves that stage, which the longer wire to it partly takes back, so those loads
-# move a little earlier rather than later.
-proc twin_buffer {net driver far reason} {
-  global splits
-  set block [ord::get_db_block]
-  set leaf [$driver getInst]
-  set input [[$leaf findITerm A] getNet]
-  if {$input eq "NULL"} { return "" }
-  set siblings 0
-  foreach iterm [$input getITerms] {
-    if {[$iterm isInputSignal]} { incr siblings }
-  }
-  if {$siblings >= 8} {
-    set parent ""
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
-    }
-    if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} { return "" }
-    set input [[$parent findITerm A] getNet]
-    if {$input eq "NULL"} { return "" }
-    set siblings 0
-    foreach iterm [$input getITerms] {
-      if {[$iterm isInputSignal]} { incr siblings }
-    }
-    if {$siblings >= 8} {
-      puts "clock_split: [$net getName] has loads $reason, but the nets above it already drive 8 loads"
-      return ""
-    }
-  }
-  set xs [lmap item $far { lindex $item 1 }]
-  set ys [lmap item $far { lindex $item 2 }]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] "clock_split_$splits"]
-  set output [odb::dbNet_create $block "clock_split_net_$splits"]
-  $output setSigType CLOCK
-  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
-  foreach item $far {
-    set iterm [lindex $item 0]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  puts "clock_split: [$net getName], [llength $far] loads $reason moved to [$buffer getName]"
-  incr splits
-  return $buffer
-}
-
-proc net_ends {net} {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  return [list $driver $loads]
-}
-
 set ::splits 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue

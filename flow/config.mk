@@ -102,8 +102,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_drt.tcl
 
 # TIMING ECO
-# The ECO is a stage of its own on the routed database (make eco), which passes flow/eco.tcl as
-# PRE_FILLCELL_TCL, so that make final alone rebuilds the database before it.
+# The ECO is a stage of its own on the routed database (make eco, flow/eco.tcl), with the filler cells
+# after it (flow/fillcell.tcl), so that make final alone rebuilds the database before it.
 
 # FINISHING
 # Decap cells break M1.b beside some cells, so the rows get plain fill only.

@@ -1,3 +1,10 @@
+# THE TIMING ECO
+# It runs on the routed database in a session of its own (make eco), writes its result as 5_eco.odb, and
+# the filler cells go in after it (flow/fillcell.tcl).
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_2_route.odb 5_1_grt.sdc
+
 set block [ord::get_db_block]
 set max_fanout 8
 
@@ -236,12 +243,22 @@ route_changed $state 2
 global_connect
 
 # CLOSING ROUNDS
-source $::env(PROJECT_DIR)/flow/eco_rounds.tcl
-
-# The session ends without another extraction, which would drop the router's patches (Metal2 to Metal4
-# minimum area) from the database that fill and the final report write. The figures after the ECO come
-# from the same extraction of the finished database in a session of its own.
-
-# SPARE CELLS
-set ::spare_stage "timing ECO"
-source $::env(PROJECT_DIR)/flow/spare_count.tcl
+# Each in a session of its own (flow/eco_round.tcl), on the database that the round before wrote. The last
+# one, with the fill and nothing left to repair, becomes 5_eco.odb. A session ends without another
+# extraction, which would drop the router's patches (Metal2 to Metal4 minimum area) from the database; the
+# figures after the ECO come from the same extraction of the finished database in a session of its own.
+set name 5_eco_round_2
+set round 2
+set filled 0
+write_db $::env(RESULTS_DIR)/$name.odb
+while {1} {
+  exec env ECO_NAME=$name ECO_ROUND=$round ECO_FILLED=$filled $::env(OPENROAD_EXE) -no_splash -no_init -exit \
+    -threads $::env(NUM_CORES) $::env(PROJECT_DIR)/flow/eco_round_session.tcl >@stdout 2>@stderr
+  set channel [open $::env(OBJECTS_DIR)/eco_round_next.txt]
+  set next [string trim [read $channel]]
+  close $channel
+  if {$next eq "done"} break
+  lassign $next name round filled
+}
+file copy -force $::env(RESULTS_DIR)/$name.odb $::env(RESULTS_DIR)/5_eco.odb
+puts "eco: $name is the ECO's result"
