@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -202,6 +203,27 @@ def report(views, table, run, summary, arrivals, beyond, problems):
     else:
         print('none')
     print()
+    # The same moves by port, a bus taken as one, with the largest over every mode and corner
+    if beyond:
+        print(f'Beyond {tolerance}, by port')
+        groups = {}
+        for row in beyond:
+            if row[4] == 'reference arrival':
+                continue
+            mode, corner, pin, related, timing_type = row[:5]
+            key = (re.sub(r'\[[0-9]+\]', '[*]', pin), related, timing_type)
+            difference = float(row[-1])
+            tables, largest = groups.get(key, (0, None))
+            if largest is None or abs(difference) > abs(largest[0]):
+                largest = (difference, mode, corner)
+            groups[key] = (tables + 1, largest)
+        heading = ['port', 'related pin', 'timing type', 'tables beyond', 'largest (ns)', 'at']
+        rows = [[*key, str(tables), f'{largest[0]:+.4f}', f'{largest[1]} {largest[2]}']
+                for key, (tables, largest) in sorted(groups.items())]
+        widths = [max(len(str(row[column])) for row in rows + [heading]) for column in range(len(heading))]
+        for row in [heading] + rows:
+            print('  '.join(f'{str(field):<{width}}' for field, width in zip(row, widths)).rstrip())
+        print()
     print('Missing, extra or not read')
     for problem in problems:
         print(problem)
