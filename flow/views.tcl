@@ -34,6 +34,7 @@ if {$step eq "pins"} {
   # a pin's buffers is taken on the side that makes each check pessimistic.
   set late {}
   set bounds {}
+  set launched {}
   set channel [open $prefix.shift]
   foreach line [split [read $channel] "\n"] {
     if {![llength $line]} continue
@@ -41,10 +42,16 @@ if {$step eq "pins"} {
       dict set bounds [lrange $line 1 end] 1
       continue
     }
+    if {[lindex $line 0] eq "output"} {
+      lassign $line - port clock side shift
+      dict set launched $port $clock $side $shift
+      continue
+    }
     lassign $line port edge side least mean largest
     set lumped [get_property [get_pins u_block/$port] arrival_${side}_$edge]
     if {![string is double -strict $lumped] || abs($lumped) > 1e3} { error "no arrival at the model's pin $port" }
     set clock [expr {$port in $clock_ports}]
+    dict set late $port $edge $side lumped $lumped
     dict set late $port $edge $side mean [expr {$lumped - $mean}]
     dict set late $port $edge $side setup [expr {$lumped - ($clock ? $least : $largest)}]
     dict set late $port $edge $side hold [expr {$lumped - ($clock ? $largest : $least)}]
@@ -93,7 +100,13 @@ if {$step eq "pins"} {
           if {![dict exists $late $pin $edge min]} { error "no driver shift of $pin" }
           set change [expr {[dict get $late $pin $edge min hold] - [dict get $late $related rise max hold]}]
         }
-        rising_edge { set change [expr {-[dict get $nominal $related]}] }
+        rising_edge {
+          set change [expr {-[dict get $nominal $related]}]
+          if {[dict exists $launched $pin $related max] && [dict exists $launched $pin $related min]} {
+            set change [expr {-(([dict get $late $related rise max lumped] - [dict get $launched $pin $related max])
+              + ([dict get $late $related rise min lumped] - [dict get $launched $pin $related min])) / 2}]
+          }
+        }
         min_clock_tree_path - max_clock_tree_path { set change [expr {-[dict get $nominal $pin]}] }
         default { error "no driver fold for a $type arc of $pin" }
       }
@@ -404,12 +417,18 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 set shifts {}
+set register_shifts {}
 set channel [open $prefix.ideal]
 foreach line [split [read $channel] "\n"] {
   if {![llength $line]} continue
   set key [lrange $line 0 3]
   if {![dict exists $driven $key]} { error "no arrival at [lindex $key 3] with the drivers" }
-  dict lappend shifts [lrange $line 0 2] [expr {[dict get $driven $key] - [lindex $line 4]}]
+  set shift [expr {[dict get $driven $key] - [lindex $line 4]}]
+  dict lappend shifts [lrange $line 0 2] $shift
+  if {[lindex $line 0] in $clock_ports} {
+    set pin [lindex $line 3]
+    dict set register_shifts [lindex $line 2] [string range $pin 0 [string last / $pin]-1] $shift
+  }
 }
 close $channel
 set channel [open $prefix.shift w]
@@ -419,6 +438,31 @@ dict for {key values} $shifts {
 }
 dict for {key flag} $bounded {
   if {$flag} { puts $channel [list bound {*}$key] }
+}
+
+# An output's clock-to-output arcs take the shift of the registers that launch it. A clock's registers
+# spread over about 9 ps of shift at the fast corner, and with the clock's mean the s_axis_tready arcs of
+# route-15 came out 6.5 ps late against sign-off.
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set launch {}
+  foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1000] {
+    set clock [get_property $path_end startpoint_clock]
+    if {$clock in {"" NULL}} continue
+    set start [get_full_name [get_property $path_end startpoint]]
+    dict set launch [get_full_name $clock] [string range $start 0 [string last / $start]-1] 1
+  }
+  dict for {clock registers} $launch {
+    foreach side {max min} {
+      set values {}
+      foreach register [dict keys $registers] {
+        if {[dict exists $register_shifts $side $register]} { lappend values [dict get $register_shifts $side $register] }
+      }
+      if {[llength $values]} {
+        puts $channel [list output $name $clock $side [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+      }
+    }
+  }
 }
 close $channel
 

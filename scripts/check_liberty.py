@@ -108,11 +108,13 @@ def read_figures(path, step):
             if kind == 'arc':
                 port, direction, check, edge, clock, slack, end, start = fields[1:]
                 slack = float(slack)
+                pair = (port, end, 'max' if check == 'setup' else 'min')
+                ends[pair] = min(slack, ends.get(pair, slack))
+                if clock == 'unclocked':
+                    continue
                 key = (port, direction, check, edge, clock)
                 if key not in arcs or slack < arcs[key][0]:
                     arcs[key] = (slack, end, start)
-                pair = (port, end, 'max' if check == 'setup' else 'min')
-                ends[pair] = min(slack, ends.get(pair, slack))
             elif kind == 'reference':
                 clock, pin, early, late = fields[1:]
                 references[clock] = (float(early), float(late), pin)

@@ -59,7 +59,8 @@ if {$step eq "model"} {
 
 # PORT ARCS
 # The worst slack of every path from an input or to an output, by check, data edge and clock. A path
-# under a set_max_delay (the reset pins) is listed under the clock name "bound".
+# under a set_max_delay (the reset pins) is listed under the clock name "bound", or "unclocked" where it
+# ends at a pin that no clock reaches.
 proc arcs {port direction} {
   foreach side {max min} check {setup hold} {
     foreach edge {rise fall} {
@@ -68,7 +69,9 @@ proc arcs {port direction} {
       foreach path_end $paths {
         if {[$path_end is_unconstrained]} continue
         if {[$path_end is_path_delay]} {
-          set clock bound
+          # A bounded path to a pin that no clock reaches, such as an antenna diode on a reset net, has no
+          # counterpart in the views, whose constraints all relate to a clock (flow/views.tcl).
+          set clock [expr {[$path_end target_clk] eq "NULL" ? "unclocked" : "bound"}]
         } elseif {$direction eq "input"} {
           set clock [get_full_name [$path_end target_clk]]
         } else {
