@@ -453,8 +453,8 @@ found, U1 to U5.
        The options that were built keep the tree's buffers and change
        which registers a gate clocks.
      - Clock-pin slew and leaf count at the tree step of every trial (run
-       record power-3). The twins of the new layout's closing rounds are
-       not yet counted, because no release 2.2 layout has finished
+       record power-3). Route-15's closing rounds made two slow-pin twins
+       and ended at 122.6 ps with the fill (run record route-15)
    * - U2
      - The workload's window runs 35.74 us, of which the frames take
        29.76 us. The last 6 us are a dump with no frames. In a scan the
@@ -468,8 +468,8 @@ found, U1 to U5.
        script's arguments with the bench locked, and the 10% holds on
        each.
      - ``scripts/metrics/power_ratio``, which prints each window's span
-       and frame count, on route-12 (run record power-3). The new layout
-       is not yet measured
+       and frame count, on route-12 (run record power-3) and route-15,
+       0.885 and 0.883 of route-12 with the fill (run record release-2.2)
    * - U3
      - ``make fill-timing`` judged full load against 44.0 mW and idle only
        through the 10% ratio, which at 38.7 mW allows 3.87 mW idle,
@@ -517,8 +517,9 @@ found, U1 to U5.
        interface change in the integration and release notes, with the
        arcs tabled.
      - ``make compare-views``, which passes on release 2.1's own views and
-       fails on the planted copies of ``make compare-views-fails``. The
-       release 2.2 views are not yet made
+       fails on the planted copies of ``make compare-views-fails``.
+       Route-15's views move beyond it, and release 2.2 states the
+       interface change (run record release-2.2)
 
 Fault found in release 2.1
 --------------------------

@@ -15,6 +15,81 @@ clock offsets are at the slow corner, and skew is counted outside the SRAM
 schedule. Power is standard-cell power at the typical corner from ``make
 metric-power``. Where a run record gives no figure, the table says so.
 
+Release 2.2
+-----------
+
+Release 2.2 is commit f7cbc4d with the database of run route-15 (run
+records power-3, route-15 and release-2.2). It is release 2.1's function,
+clocks, footprint and pins at 150 MHz on a new layout, with less power at
+full load and a repair of the status read.
+
+What changed:
+
+- A read of ``STATUS``, ``FRAMES`` or ``WORDS`` that meets the status
+  handshake of a read cut off ahead of it waits for that acknowledge and
+  then asks the core for a snapshot of its own. The reply carries a
+  snapshot taken after its own ``ADDR`` byte, or ``NOCORE`` with zero data
+  (*Karpathos-CORR interface*, section "Where requests meet"). Release 2.1
+  could return the cut-off read's older snapshot as good (finding R1 in
+  *Design review*).
+- Four units switch less at full load, each proved equal to release 2.1
+  at its ports (``make equiv-units``): the phase accumulators hold their
+  data at zero outside their advance cycle, the frame buffer writes only
+  the group of pairs being written, the dump buffer loads data only in a
+  landing cycle, and every FIFO word has a clock gate behind the storage
+  gate. The clock tree is built without dummy loads.
+- The layout is new, on release 1.3's die, core and pins (sign-off
+  ``frozen``). The ECO's closing rounds each run in a session of their
+  own, and a round that leaves a routing violation stops the flow.
+- Interface change: the new clock tree and placement move the views.
+  1,330 arc tables and the ``clk_core`` reference arrivals at slow and
+  typical lie beyond 50 ps of release 2.1's, by up to +1.55 ns on the
+  ``ring_in_data`` setup arcs and +0.60 ns on the ``s_axis_tvalid`` setup
+  arc at slow. The ``clk_core`` reference arrivals at slow are 1.856
+  (early) and 2.051 ns (late), 62 and 69 ps later. The chip must be timed
+  again with the release 2.2 views. *Karpathos-CORR integration notes*
+  tables the moves by port, and ``make compare-views`` holds the views to
+  release 2.2's own table.
+
+==========================================  ===========================  ===========================
+figure                                      limit                        route-15, with fill
+==========================================  ===========================  ===========================
+setup, ``func``, slow                       >= 0                         +0.268 ns, +0.071 ns
+setup, ``shift``, slow                      >= 0                         +1.585 ns, +1.419 ns
+hold                                        >= 0                         +0.033 ns, +0.035 ns
+clock-pin slew, typical                     140 ps                       119.5 ps, 122.6 ps
+insertion, ``clk_core``                     2.7 ns                       2.173 ns, 2.322 ns
+skew outside the schedule                   0.55 ns                      0.431 ns, 0.496 ns
+SRAM clock offsets                          within 150 ps of -0.8 ns     -0.773 to -0.868 ns
+hold buffers                                8% of cell area              0.32% (147 cells)
+full load, released window                  0.90 of release 2.1's        37.27 mW, 38.05 mW
+                                            (38.71 mW with fill)         (0.885 of 43.01 mW)
+full load, steady window                    0.90 of release 2.1's        43.21 mW, 44.11 mW
+                                            (44.97 mW with fill)         (0.883 of 49.96 mW)
+idle                                        3.311 mW with fill, 10%      3.10 mW, 3.22 mW (8.45%)
+SRAM power, released window                 release 2.1's 47.85 mW       47.85 mW
+density                                     the kit's rules              all but TM2.c (chip's)
+spare reach                                 225 um                       201.2 um (1,200 cells)
+standard-cell area                                                       759,773 um2
+==========================================  ===========================  ===========================
+
+The record run gave SIGNOFF PASS with 30 checks (committed as f7cbc4d),
+and the release run at f7cbc4d gave SIGNOFF PASS with 31 checks. A clean
+clone of 2d89b95, whose flow is that of f7cbc4d, rebuilt ``6_final.odb``,
+``6_final.v`` and the filled ``6_final.gds`` byte for byte, but was stopped
+before its sign-off run (run record release-2.2).
+
+Known items:
+
+- The views of f7cbc4d overstate the hold margin of ``s_axis_tready`` at
+  the fast corner by 6.5 ps, beyond the 5 ps of ``make check-liberty``.
+  The views to hand off are those of ``make views`` at d86ab39, which
+  take each output's launching registers' driver difference and are
+  within 2.3 ps of sign-off.
+- The block has 1,200 spare cells in 75 clusters, against release 2.1's
+  1,280, because the spare step adds clusters only where a register is
+  beyond its reach on the new placement.
+
 Release 2.1
 -----------
 
@@ -73,7 +148,7 @@ Known fault: a read of ``STATUS``, ``FRAMES`` or ``WORDS`` whose ``ADDR``
 byte comes 4 or 5 ``clk_ring`` cycles after that of a read cut off ahead
 of it can return the cut-off read's older snapshot without ``NOCORE`` (finding
 R1 in *Design review*). Software that never cuts off a status read does
-not meet it. The repair is on main and not yet released.
+not meet it. Release 2.2 repairs it.
 
 The record run gave SIGNOFF PASS with 30 checks (committed as 808d17e).
 The kit's extra DRC rules then found the GatPoly fill without its end caps

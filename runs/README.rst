@@ -48,7 +48,7 @@ route-10        final, GDS     +0.168 (s)  0 (s)       +0.057 (s)   0         0 
 route-11        final, GDS     +0.323 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,701     **closure-2.0**, SIGNOFF PASS at 6.6667 ns, **release-2.0**
 clean-10        final, GDS     +0.323 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,701     **release-2.0**, ``make signoff`` from a clone, equals route-11
 fill-a to e     final, GDS     not read    not read    not read     0         not run     764,701     **fill-1**, metal fill trials on route-11's database
-route-12        final, GDS     +0.270 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,780     **fill-1**, route-11 with fill and closing ECO rounds, SIGNOFF PASS, **release-2.1**, ``runs/final.png`` (redrawn with the clock nets), ``runs/fill.png``
+route-12        final, GDS     +0.270 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,780     **fill-1**, route-11 with fill and closing ECO rounds, SIGNOFF PASS, **release-2.1**
 clean-12        final, GDS     +0.270 (s)  0 (s)       +0.049 (s)   0         0 (s)       764,780     **release-2.1**, ``make signoff`` from a clone of ebd2385, equals route-12 with its GDS
 trial-a         clock tree     not read    not read    not read     not run   not run     not read    **power-3**, release 2.2 RTL, 37.52 mW at the tree step
 trial-a2        clock tree     not read    not read    not read     not run   not run     not read    **power-3**, FIFO word gates on the clock, insertion 2.93 ns, dropped
@@ -58,7 +58,8 @@ trial-a5b       clock tree     not read    not read    not read     not run   no
 trial-a7        clock tree     not read    not read    not read     not run   not run     not read    **power-3**, trial-a without dummy loads, 37.20 mW
 route-13        ECO, stopped   -0.032      -0.1        not read     0         not read    not read    **power-3**, trial-a routed, ECO round 6 left a slow clock pin
 route-14        ECO, stopped   +0.077      0           +0.062       0         not read    not read    **power-3**, trial-a7 routed, ECO rounds looped, flow fixed
-route-15        ECO, stopped   -0.080      not read    +0.001       0         not read    not read    **route-15**, release 2.2 RTL with the status-read repair, six ECO attempts
+route-15        final, GDS     +0.268 (s)  0 (s)       +0.033 (s)   0         0 (s)       759,773     **route-15**, nine ECO attempts, SIGNOFF PASS, **release-2.2**, ``runs/final.png``, ``runs/fill.png``, ``runs/units.png``
+clean-15        final, GDS     not run     not run     not run      0         not run     not read    **release-2.2**, ``make signoff`` from a clone of 2d89b95 up to the final GDS, database, netlist and GDS equal to route-15, stopped before sign-off
 ==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where

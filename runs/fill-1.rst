@@ -175,9 +175,10 @@ rules then ran again on the corrected GDS (run record release-2.1).
 Pictures
 --------
 
-``runs/final.png`` is route-12's GDS without its fill, and ``runs/fill.png``
-the fill alone (datatype 22 of every layer), both from ``make images``.
-``runs/units.png`` shows route-12's cells by unit.
+``make images`` drew route-12's GDS without its fill (``runs/final.png``),
+the fill alone (``runs/fill.png``, datatype 22 of every layer) and its
+cells by unit (``runs/units.png``). The same pictures of route-15 have
+since replaced them.
 
 Not checked here
 ----------------

@@ -16,9 +16,11 @@ with no violation. Before the ECO setup was -0.003 ns on one endpoint and
 hold +0.044 ns, which is far closer than route-13 and route-14 (-0.93 ns
 after their third rounds).
 
-The ECO then stopped six times, each for a reason of its own. Each fix is
-a flow change, and each rerun of ``make eco`` starts again from
-``5_2_route.odb``. The attempts are tabled at the end.
+The ECO then stopped eight times, each for a reason of its own, and the
+ninth attempt finished. Each fix is a flow change, and each rerun of
+``make eco`` starts again from ``5_2_route.odb``. The attempts are tabled
+at the end. The finished layout is release 2.2 (run record
+release-2.2).
 
 RSZ-0074 in the second round
 ----------------------------
@@ -117,6 +119,63 @@ the driver above a slow twin is a ``sg13g2_buf_8``, it now becomes a
 ``sg13g2_buf_16`` in place of another twin, and the nets below it wait for
 that round's result.
 
+Shorts over an SRAM in a closing round
+--------------------------------------
+
+Attempt 7 (up to 40 nets kept out of a repair) repeated attempt 6 through
+round 6, with the same figures. Its round 6 routing then ended with 16
+violations after 64 iterations of the detailed router, all shorts of
+``clknet_0_clk_core`` to ``VDD`` and ``VSS`` on Metal5 over bank 4's
+SRAM::
+
+   violation type: Short
+     srcs: net:VSS net:clknet_0_clk_core
+     bbox = (844.9600, 899.0600) - (845.1600, 901.0600) on Layer Metal5
+
+Round 6 had given the ``clk_core`` root a new load: a twin of the level-1
+buffer, legalized at (818, 1038) in the channel above bank 4, while the
+root buffer stands at (1238, 739) below it. The round's global route
+(``global_route``) wrote guides for that net that reached only its three
+old pins. A probe in a session of its own showed why: the global route of
+a routed database routes only the nets that have no wire (``Routed nets:
+2``, the twins' new output nets), and keeps the old route of every other
+net. With the root's wire taken out first, the same global route took it
+up the column gap at x = 1303 um and west along the channel to the twin.
+The detailed router, without a guide to the twin, had gone straight over
+the SRAM, where Metal5 carries the macro's supply straps. The closing
+rounds now take the wire off every net that the twins and their
+legalizing changed before the global route, and a round that leaves
+routing violations stops the flow. Attempt 7 was stopped in round 7,
+where its repair had kept twelve nets out after RSZ-0074.
+
+EST-0104 in the same session
+----------------------------
+
+Attempt 8, with the wires taken out, stopped in round 6 (setup -0.009 ns
+after round 5) as soon as its repair began::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+Probes from round 5's database with the fill, each in a session of its
+own, ran the round's steps and the repair:
+
+========================================================  ======================================
+before the round                                          repair
+========================================================  ======================================
+fresh session, wires out, ``global_route``, incremental   repaired, setup +0.028 ns
+the same with ``estimate_parasitics -global_routing``     RSZ-0074 on 40 nets, stopped
+an incremental route started and ended first              repaired, setup +0.028 ns
+``estimate_parasitics -placement`` first                  EST-0104
+========================================================  ======================================
+
+So the resizer's parasitics keep a state from round to round that a fresh
+session does not have, and with it the repair stops on routes it cannot
+follow (RSZ-0074) or on EST-0104. Which step of the earlier rounds leaves
+that state was not traced. Each closing round now runs in a session of its
+own on the database that the round before wrote (``flow/eco_round.tcl``),
+and the ECO and the filler cells are steps of their own (``flow/eco.tcl``,
+``flow/fillcell.tcl``).
+
 Attempts
 --------
 
@@ -136,7 +195,12 @@ attempt  flow change before it                where it ended
 6        tree-step buffers taken out,         round 6 with fill: no slow clock pin, setup
          ``sg13g2_buf_16`` above a slow twin  -0.080 ns (2 ends), hold +0.001 ns; round 7's
                                               repair stopped at the tenth net with RSZ-0074
-7        up to 40 nets kept out               running at the end of this record
+7        up to 40 nets kept out               round 6 left 16 shorts of the ``clk_core`` root over
+                                              an SRAM, stopped by hand in round 7
+8        changed nets lose their wires        round 6, EST-0104 as its repair began
+         before the round's global route
+9        each closing round in a session of   finished after round 4 with the fill: no slow clock
+         its own (2d89b95)                    pin, setup +0.071 ns, hold +0.038 ns
 =======  ===================================  ====================================================
 
 Attempt 6 by round:
@@ -154,18 +218,34 @@ before the ECO         -0.003 ns  +0.044    not read          none
 6, with fill           -0.080 ns  +0.001    0                 22
 =====================  =========  ========  ================  =============
 
+Attempt 9 by round, the finished ECO (log ``5_eco.log``):
+
+=====================  =========  ========  ================  =============
+round                  setup      hold      slow clock pins   nets routed
+=====================  =========  ========  ================  =============
+before the ECO         -0.003 ns  +0.044    not read          none
+1, routed              +0.160 ns  +0.005    not read          448
+2, routed              +0.160 ns  +0.052    2                 11
+3, routed              +0.165 ns  +0.032    0                 3
+3, with fill           +0.070 ns  +0.037    1                 none
+4, with fill           +0.071 ns  +0.038    0                 3
+=====================  =========  ========  ================  =============
+
+Attempts 6 and 9 agree through round 2. From round 3 on, the twins' nets
+are routed afresh, and the twin of ``clknet_leaf_0_clk_core`` made in round
+4 cleared its slow gate pin at once (attempts 6 to 8 needed a
+``sg13g2_buf_16`` and two more twins and still missed setup).
+
 Left open
 ---------
 
-- No attempt finished, so route-15 has no final database, and release 2.2
-  has no measured power, timing, views, record or release run.
-- The RSZ-0074 stops are a fault of the resizer's tree builder on some
-  global routes. The same eleven nets failed in attempts 4, 5 and 6, but not
-  in a session of their own started from the same database, which points
-  at state that the session keeps from round to round. This was not traced
-  further.
-- The closing rounds restructure the upper ``clk_core`` tree late, with the
-  fill in, and each change moves the input paths' reference arrival. The
-  rounds with fill went from +0.065 to -0.080 ns over three rounds.
+- Which step of the earlier rounds leaves the resizer's parasitics in the
+  state that gives RSZ-0074 and EST-0104 within one session was not
+  traced. The rounds no longer share a session, so the flow does not meet
+  it, but ``resize_around`` still keeps a net with RSZ-0074 out of a
+  repair, which can leave a path on it unrepaired.
 - The ECO's round 1 still repairs before its twins are legalized. It did
   not stop there on this layout.
+- A twin stands at the middle of its loads, and where those lie either side
+  of a row of SRAMs its input net goes round the row, as the ``clk_core``
+  root's did in attempts 7 and 8.
