@@ -735,17 +735,14 @@ Not checked
 
 On run route-15, sign-off passed with 30 checks (SIGNOFF PASS, record run).
 ``make metrics`` met every measurement, and ``make views``, ``make
-check-views``, ``make check-liberty-fails``, ``make compare-views-fails``,
-``make fill-timing``, ``make timing-classes`` and ``make spare-list
+check-views``, ``make check-liberty``, ``make check-liberty-fails``,
+``make compare-views-fails``, ``make fill-timing``, ``make check-fill``,
+``make check-footprint-fails``, ``make timing-classes``, ``make
+gatesim-extra`` (180 runs on each netlist) and ``make spare-list
 RUN=route-15`` were run and passed. ``make compare-views`` fails against
 release 2.1, which is the interface change of release 2.2, and passes
-against release 2.2's own table. ``make check-liberty`` fails (section
-"Timing model"). The following remains unchecked or open.
+against release 2.2's own table. The following remains unchecked or open.
 
-- ``make check-fill``, ``make check-footprint-fails`` and ``make
-  gatesim-extra`` have not been run on route-15. Their last passing runs
-  are route-12's, where ``make gatesim-extra`` passed its 131 runs of the
-  extra benches on both the synthesized and the final netlist.
 - The gate-level reset run (``make reset-race``) passed at typical, slow
   and fast on route-15, but could not annotate 525 delay paths at each
   corner, all from the second input of spare gates whose inputs share one

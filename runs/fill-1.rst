@@ -152,7 +152,7 @@ limit 140``. The net is named in the Makefile, so the target follows the
 layout it was chosen on.
 
 Extra DRC rules and the GatPoly end caps
----------------------------------------
+----------------------------------------
 
 The kit's extra rules, run once on route-12's filled GDS
 (``signoff/karpathos_corr_extra_drc.toml`` pointed at a copy of its results,

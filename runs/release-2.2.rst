@@ -86,17 +86,19 @@ extra rules (``--only drc``)                the kit's rules              @EXTRA@
                                                                          worst crossing
                                                                          +2.226 ns, reset pins
                                                                          +1.585 ns (shift)
-``make gatesim-extra``                      16 starts, both netlists     @GATESIM@
+``make gatesim-extra``                      16 starts, both netlists     180 of 180 runs on each, the
+                                                                         status bench's late case among
+                                                                         them
 ``make reset-race``                         three corners                pass at typical, slow and fast,
                                                                          525 spare-gate paths not
                                                                          annotated at each
 ``make check-eco-stops``                    stop on a bad input          stops: "round 2 leaves 1634
                                                                          register or gate clock pins
                                                                          over 50 ps"
-``make check-footprint-fails``,             fail on a bad input          @FAILS@
-``make fill-timing-fails``,
-``make check-liberty-fails``,
-``make compare-views-fails``
+``make check-footprint-fails``,             fail on a bad input          each fails; the packed fill
+``make fill-timing-fails``,                                              gives 205.2 ps of clock-pin
+``make check-liberty-fails``,                                            slew on the slowest pin's net,
+``make compare-views-fails``                                             chosen on route-15
 ==========================================  ===========================  ==============================
 
 Sign-off's power figure is 37.37 mW (route-12: 40.10 mW), its wire length
