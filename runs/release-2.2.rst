@@ -70,7 +70,9 @@ measurement                                 limit                        route-1
                                                                          and 43.01 mW), glitch share of
                                                                          combinational power 28.9%
 density (``--only drc``)                    the kit's rules              only TM2.c, the chip's
-extra rules (``--only drc``)                the kit's rules              @EXTRA@
+extra rules (``--only drc``)                the kit's rules              not finished: 8 of 9 decks
+                                                                         gave no marker, the ninth
+                                                                         (extra4) ran over 100 minutes
 ``make check-fill``                         band, no TopMetal2           pass, and rejects a planted
                                                                          shape
 ``make check-liberty``                      5 ps                         views of f7cbc4d: 6.5 ps on

@@ -52,7 +52,7 @@ changes a figure, the second figure is with the fill.
 | SRAM power | release 2.1's 47.85 mW | 47.85 mW (released window) |
 | static IR drop per rail | 3% | 0.103% (1.24 mV, VDD) |
 | density | the kit's rules | all pass but TM2.c, TopMetal2 being the chip's |
-| extra DRC rules | the kit's | {{EXTRA}} |
+| extra DRC rules | the kit's, once on the filled layout | not finished: 8 of 9 decks without a marker, the ninth still running at the time of writing |
 | fill band | 0.42 um metal, 3.0 um TopMetal1, 1.1 um Activ | 10.08 um metal, 1.10 um Activ, 1.44 um GatPoly |
 | footprint | release 1.3's die, core and pins | unchanged (sign-off `frozen`) |
 | DRC and LVS | clean | clean with the fill |
@@ -81,6 +81,10 @@ Release 2.2:
   check-liberty`. The database and sign-off are unchanged.
 - The views moved beyond 50 ps of release 2.1's (interface change). The
   chip's timing against the release 2.2 views has not been run here.
+- The kit's extra DRC rules (`signoff/karpathos_corr_extra_drc.toml`,
+  `--only drc`) have no result on route-15: eight of their nine decks ended
+  without a marker, and the ninth had not finished when the release was
+  written up. Release 2.1's GDS passed them.
 - Sign-off's control mutant 102 (`stage_data[1] == HOP_TARGET` stuck at 1
   in `ring_node`, reaching `status_request`) survives the locked bench. No
   test was added for it, and why the bench misses it was not traced.
