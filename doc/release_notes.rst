@@ -86,6 +86,8 @@ Known items:
   The views to hand off are those of ``make views`` at d86ab39, which
   take each output's launching registers' driver difference and are
   within 2.3 ps of sign-off.
+- The kit's extra DRC rules have no result on route-15: eight of their
+  nine decks ended without a marker, and the ninth had not finished.
 - The block has 1,200 spare cells in 75 clusters, against release 2.1's
   1,280, because the spare step adds clusters only where a register is
   beyond its reach on the new placement.
