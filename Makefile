@@ -655,7 +655,7 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed: $(CI_STEPS)"
 
-# The whole sign-off: release 2.1 from the RTL with its ECO and fill, while release 1.3 is rebuilt beside it
+# The whole sign-off: the release from the RTL with its ECO and fill, while release 1.3 is rebuilt beside it
 # for the footprint, then the views, the command, the checksums against the release run, and the project's
 # measurements, which run side by side
 signoff:

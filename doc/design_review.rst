@@ -143,8 +143,10 @@ Findings
        its last accumulator write comes 42 cycles after its last beat,
        against a bound of 40.
      - moderate
-     - At 6 lanes ``s_axis_tready`` is held until a frame's first beat is
-       at most 26 cycles ahead of its first slot.
+     - At 6 lanes ``s_axis_tready`` is held before a frame's first beat
+       until the last frame ahead of it that takes product slots has
+       started them; with no swap wait or dump slot between them, the
+       first beat is then at most 26 cycles ahead of its first slot.
      - RTL assertion on the bound of 16 + 144/LANES cycles, exercised by
        every bench run.
    * - R14

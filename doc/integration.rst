@@ -2,7 +2,7 @@ Karpathos-CORR integration notes
 ================================
 
 Karpathos-CORR is delivered as one hardened block, ``karpathos_corr``, of
-2,101.44 x 1,330.78 um with eight SRAMs inside. These notes give what a chip
+2,101.44 x 1,326.78 um with eight SRAMs inside. These notes give what a chip
 integrator needs beyond *Karpathos-CORR interface*. The hand-off database
 is that of run route-15 (release 2.2), a new layout of the RTL closed with
 ``clk_core`` at 6.6667 ns, with the block's own fill and the ECO's closing
@@ -191,7 +191,7 @@ Footprint
 ~~~~~~~~~
 
 The layout is new, but the footprint is release 1.3's: the same die of
-2,101.44 x 1,330.78 um, the same core of 2,081.28 x 1,304.10 um, and the
+2,101.44 x 1,326.78 um, the same core of 2,081.28 x 1,304.10 um, and the
 same pins with their names, layers, shapes and order. Sign-off's
 ``frozen`` check compares ports, pins, pin order and outline with release
 1.3's layout, rebuilt from commit 3c0fad3 (``make release-1.3``), and finds

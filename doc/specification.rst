@@ -163,8 +163,10 @@ The bound is loose: the frame buffer releases a half 7 slots before its
 frame ends, and the longest latency measured in simulation at LANES = 8
 is 29 cycles (``make lockstep``), for frames that no dump delayed.
 
-At LANES = 6, ``s_axis_tready`` is therefore held until a frame's first beat
-is at most 26 cycles ahead of its first slot. The last beat follows the
+At LANES = 6, ``s_axis_tready`` is therefore held before a frame's first beat
+until the last frame ahead of it that takes product slots has started them.
+With no swap wait or dump slot between them, the first beat is then at most
+26 cycles ahead of its first slot. The last beat follows the
 first by at least 15 cycles, so the first slot comes at most 11 cycles after
 the last beat and the last write at most 11 + 5 + 24 = 40 cycles after it.
 An RTL assertion checks the bound of 16 + N cycles on each frame in all
