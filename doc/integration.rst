@@ -733,7 +733,9 @@ Keep-outs
 Not checked
 -----------
 
-On run route-15, sign-off passed with 30 checks (SIGNOFF PASS, record run).
+On run route-15, sign-off passed with 30 checks (SIGNOFF PASS, record run),
+and ``make signoff`` from a clean clone of release commit 3c2aad7 rebuilt
+the same database, netlist and GDS and passed to its end.
 ``make metrics`` met every measurement, and ``make views``, ``make
 check-views``, ``make check-liberty``, ``make check-liberty-fails``,
 ``make compare-views-fails``, ``make fill-timing``, ``make check-fill``,
@@ -750,8 +752,8 @@ against release 2.2's own table. The following remains unchecked or open.
 - The fill is timed as grounded metal. In silicon it floats, and its
   coupling between neighbouring wires is not modelled.
 - The density rules pass on route-15 but TM2.c, which the chip meets.
-  The kit's extra DRC rules passed on route-12's GDS of release commit
-  ebd2385 and have no result on route-15's GDS yet.
+  The kit's extra DRC rules, 862 rules, gave no marker on route-15's
+  filled GDS.
 - The views of run route-15 have not been read by a chip flow. The model
   checks above are the only use of them.
 - The abstract is not compared with the GDS beyond its pins, which the model

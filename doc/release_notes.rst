@@ -18,7 +18,7 @@ metric-power``. Where a run record gives no figure, the table says so.
 Release 2.2
 -----------
 
-Release 2.2 is commit f7cbc4d with the database of run route-15 (run
+Release 2.2 is commit 3c2aad7 with the database of run route-15 (run
 records power-3, route-15 and release-2.2). It is release 2.1's function,
 clocks, footprint and pins at 150 MHz on a new layout, with less power at
 full load and a repair of the status read.
@@ -69,28 +69,27 @@ full load, steady window                    0.90 of release 2.1's        43.21 m
 idle                                        3.311 mW with fill, 10%      3.10 mW, 3.22 mW (8.45%)
 SRAM power, released window                 release 2.1's 47.85 mW       47.85 mW
 density                                     the kit's rules              all but TM2.c (chip's)
+extra DRC rules, filled GDS                  the kit's rules              no marker (862 rules)
 spare reach                                 225 um                       201.2 um (1,200 cells)
 standard-cell area                                                       759,773 um2
 ==========================================  ===========================  ===========================
 
-The record run gave SIGNOFF PASS with 30 checks (committed as f7cbc4d),
-and the release run at f7cbc4d gave SIGNOFF PASS with 31 checks. A clean
-clone of 2d89b95, whose flow is that of f7cbc4d, rebuilt ``6_final.odb``,
-``6_final.v`` and the filled ``6_final.gds`` byte for byte, but was stopped
-before its sign-off run (run record release-2.2).
+The record run gave SIGNOFF PASS with 30 checks, committed with the
+checksums as f7cbc4d, and the release run at 3c2aad7 gave SIGNOFF PASS with
+31 checks. ``make signoff`` ran to its end from a clean clone of 3c2aad7:
+it rebuilt ``6_final.odb``, ``6_final.v`` and the filled ``6_final.gds``
+byte for byte, and releases 1.2 and 1.3 beside them, gave SIGNOFF PASS and
+passed every project check in it. The kit's extra DRC rules, 862 rules,
+gave no marker on the filled GDS (run record release-2.2).
 
 Known items:
 
-- The views of f7cbc4d overstate the hold margin of ``s_axis_tready`` at
-  the fast corner by 6.5 ps, beyond the 5 ps of ``make check-liberty``.
-  The views to hand off are those of ``make views`` at d86ab39, which
-  take each output's launching registers' driver difference and are
-  within 2.3 ps of sign-off.
-- The kit's extra DRC rules have no result on route-15: eight of their
-  nine decks ended without a marker, and the ninth had not finished.
 - The block has 1,200 spare cells in 75 clusters, against release 2.1's
   1,280, because the spare step adds clusters only where a register is
   beyond its reach on the new placement.
+- Sign-off caught 18 of 20 control mutants (bar 14). Mutants 102 in
+  ``ring_node`` and 107 in ``config_xfer``, both in the status-read logic,
+  survive, and no test was added for them.
 
 Release 2.1
 -----------

@@ -60,6 +60,7 @@ route-13        ECO, stopped   -0.032      -0.1        not read     0         no
 route-14        ECO, stopped   +0.077      0           +0.062       0         not read    not read    **power-3**, trial-a7 routed, ECO rounds looped, flow fixed
 route-15        final, GDS     +0.268 (s)  0 (s)       +0.033 (s)   0         0 (s)       759,773     **route-15**, nine ECO attempts, SIGNOFF PASS, **release-2.2**, ``runs/final.png``, ``runs/fill.png``, ``runs/units.png``
 clean-15        final, GDS     not run     not run     not run      0         not run     not read    **release-2.2**, ``make signoff`` from a clone of 2d89b95 up to the final GDS, database, netlist and GDS equal to route-15, stopped before sign-off
+clean-15b       final, GDS     +0.268 (s)  0 (s)       +0.033 (s)   0         0 (s)       759,773     **release-2.2**, ``make signoff`` from a clone of 3c2aad7 to its end, equals route-15, SIGNOFF PASS
 ==============  =============  ==========  ==========  ===========  ========  ==========  ==========  ================================================
 
 The DRC column counts the detailed router's markers, or the kit's deck where

@@ -7,38 +7,43 @@ ECO of 2d89b95 in release 1.3's footprint. ``signoff run
 signoff/karpathos_corr.toml --record`` passed on it (SIGNOFF PASS, 30
 checks) and was committed with the checksums of the database, netlist and
 filled GDS (``eco/release-2.2.md5``) and release 2.2's views table as
-f7cbc4d. One ``--release`` at f7cbc4d gave::
+f7cbc4d. The release commit is 3c2aad7. Against f7cbc4d it changes the
+hand-off views and their table (``flow/views.tcl``,
+``scripts/views_release_2.2.csv``), the Liberty check, the hand-off spare
+list and documents, and leaves the RTL, constraints and layout flow as
+they were. One
+``--release`` at 3c2aad7, on route-15's database, gave::
 
-   PASS  lock         3 of 3 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 8 s
-   PASS  structure    6 of 6 items passed, 43 s
-   PASS  placement    3 of 3 items passed, 86 s
-   PASS  antenna      1 of 1 items passed, 97 s
-   PASS  equiv        6 of 6 items passed, 108 s
-   PASS  bench        17 of 17 items passed, 109 s
-   PASS  crossings    9 of 9 items passed, 111 s
-   PASS  parasitics   3 of 3 items passed, 153 s
-   PASS  electrical   19 of 19 items passed, 154 s
-   PASS  slack        39 of 39 items passed, 157 s
-   PASS  corners      12 of 12 items passed, 167 s
-   PASS  grid         7 of 7 items passed, 172 s
-   PASS  coverage     3 of 3 items passed, 188 s
-   PASS  macros       7 of 7 items passed, 214 s
-   PASS  frozen       4 of 4 items passed, 266 s
-   PASS  constrained  19 of 19 items passed, 284 s
-   PASS  clocks       22 of 22 items passed, 284 s
-   PASS  exceptions   3 of 3 items passed, 285 s
-   PASS  sdc          24 of 24 items passed, 285 s
-   PASS  gatesim      24 of 24 items passed, 309 s
-   PASS  power        5 of 5 items passed, 380 s
-   PASS  mutants      2 of 2 items passed, 476 s
-   PASS  routing      6 of 6 items passed, 485 s
-   PASS  ir           2 of 2 items passed, 553 s
-   PASS  rtl          6 of 6 items passed, 586 s
-   PASS  lvs          10 of 10 items passed, 793 s
-   PASS  drc          3 of 3 items passed, 859 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    6 of 6 items passed, 46 s
+   PASS  bench        17 of 17 items passed, 74 s
+   PASS  placement    3 of 3 items passed, 95 s
+   PASS  crossings    9 of 9 items passed, 105 s
+   PASS  antenna      1 of 1 items passed, 110 s
+   PASS  equiv        6 of 6 items passed, 122 s
+   PASS  parasitics   3 of 3 items passed, 126 s
+   PASS  electrical   19 of 19 items passed, 127 s
+   PASS  slack        39 of 39 items passed, 132 s
+   PASS  grid         7 of 7 items passed, 147 s
+   PASS  corners      12 of 12 items passed, 161 s
+   PASS  macros       7 of 7 items passed, 194 s
+   PASS  coverage     3 of 3 items passed, 199 s
+   PASS  clocks       22 of 22 items passed, 246 s
+   PASS  constrained  19 of 19 items passed, 246 s
+   PASS  sdc          24 of 24 items passed, 247 s
+   PASS  exceptions   3 of 3 items passed, 247 s
+   PASS  gatesim      24 of 24 items passed, 256 s
+   PASS  frozen       4 of 4 items passed, 295 s
+   PASS  power        5 of 5 items passed, 310 s
+   PASS  mutants      2 of 2 items passed, 337 s
+   PASS  ir           2 of 2 items passed, 492 s
+   PASS  routing      6 of 6 items passed, 520 s
+   PASS  rtl          6 of 6 items passed, 604 s
+   PASS  lvs          10 of 10 items passed, 858 s
+   PASS  drc          3 of 3 items passed, 904 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -70,9 +75,8 @@ measurement                                 limit                        route-1
                                                                          and 43.01 mW), glitch share of
                                                                          combinational power 28.9%
 density (``--only drc``)                    the kit's rules              only TM2.c, the chip's
-extra rules (``--only drc``)                the kit's rules              not finished: 8 of 9 decks
-                                                                         gave no marker, the ninth
-                                                                         (extra4) ran over 100 minutes
+extra rules (``--only drc``)                the kit's rules              PASS, 862 rules, no marker in
+                                                                         any of 9 decks, 8,442 s
 ``make check-fill``                         band, no TopMetal2           pass, and rejects a planted
                                                                          shape
 ``make check-liberty``                      5 ps                         views of f7cbc4d: 6.5 ps on
@@ -106,10 +110,12 @@ extra rules (``--only drc``)                the kit's rules              not fin
 Sign-off's power figure is 37.37 mW (route-12: 40.10 mW), its wire length
 2.818 m (2.773 m), its cell area 759,773 um2 (764,777 um2) and its static
 IR drop 1.24 mV on VDD. Sign-off's mutants caught 27 of 30 over the whole
-design and 18 of 20 in the control logic. The survivor of the control
-draw, mutant 102 (``stage_data[1] == HOP_TARGET`` stuck at 1 in
-``ring_node``, in the logic of ``u_config_xfer.status_request``), has no
-test of its own yet.
+design and 18 of 20 in the control logic. The two survivors of the
+control draw, mutant 102 (``stage_data[1] == HOP_TARGET`` stuck at 1 in
+``ring_node``, in the logic of ``u_config_xfer.status_request``) and
+mutant 107 (``core_up & status_waiting & !status_again &
+!status_request`` stuck at 1 in ``config_xfer``, in the logic of
+``u_config_xfer.snapshot_arrived``), have no test of their own yet.
 
 Views
 -----
@@ -181,22 +187,57 @@ With those views the check passes in both modes::
 compare-views`` against release 2.1 and release 2.2's table, regenerated
 from these views, gave the figures above.
 
-Clean rebuild
--------------
+Sign-off from a clean clone (run clean-15b)
+-------------------------------------------
 
-A clone of 2d89b95, whose flow is f7cbc4d's, ran ``make signoff`` with an
-empty ``HOME``, It rebuilt release 2.2 from the RTL
-through the flow, the ECO with its closing rounds in sessions of their own
-and the front-end fill, in 54 minutes to the routed database and 72 more
-for the ECO and the finishing steps, beside the other runs. Its ``6_final.odb``,
-``6_final.gds`` and ``6_final.v`` against ``eco/release-2.2.md5`` of
-f7cbc4d::
+A clean clone of 3c2aad7 ran ``make signoff`` on 8 flow threads, from
+01:46 to 05:15 (3 h 29 min), beside the extra DRC rules below and the
+release run above. It exited 0. In it:
 
-   6_final.odb: OK
-   6_final.gds: OK
-   6_final.v: OK
+- The flow rebuilt release 2.2 from the RTL to the routed database in 68
+  minutes and the ECO with its closing rounds, the filler step and the GDS
+  in 59 more. ``make check-rebuild`` against ``eco/release-2.2.md5``::
 
-The clone was stopped while it rebuilt release 1.2 for the footprint, to
-free the machine for the measurements above, so it made no sign-off run
-and ``make signoff`` did not finish there. Its checkout had neither the
-checksums nor the record, so it could not have exited 0 at that commit.
+     6_final.odb: OK
+     6_final.gds: OK
+     6_final.v: OK
+
+- Beside it, ``make release-1.3`` rebuilt release 1.2 (``BASE PASS:
+  5e05517 rebuilt in 98 min, equal to release-1.2.md5``) and release 1.3
+  on it (``RELEASE 1.3 PASS: 3c0fad3 rebuilt in 10 min, equal to
+  release-1.3.md5``), which the ``frozen`` check reads.
+- ``make views`` wrote the hand-off views, and ``signoff run
+  signoff/karpathos_corr.toml`` gave ``SIGNOFF PASS karpathos_corr: 30
+  passed; not applicable: lock, rebuilt, levels, faults``, with ``record``
+  20 of 20 against the committed record. ``lock`` has nothing to compare
+  in a clone outside the project's own checkout; the release run above
+  passed it.
+- ``make check-fill`` passed and rejected its planted copy. ``make
+  compare-views`` found the interface change against release 2.1 (1,330
+  arc tables and 6 reference arrivals) and every arc and reference arrival
+  within 50 ps of release 2.2's table, and ``make compare-views-fails``
+  rejected its shifted copy.
+- ``make check-liberty`` passed in both modes (largest excess +2.3 ps at
+  slow and typical, +2.1 ps at fast, tolerance 5 ps). ``make fill-timing``
+  passed every figure, with setup +0.071 ns and hold +0.035 ns with the
+  fill. ``make metrics`` met every measurement (full load 37.273 mW, idle
+  8.33%, spare reach 201.2 um). ``make gatesim-extra`` passed 180 of 180
+  runs on each netlist.
+
+An earlier clone, of 2d89b95 (run clean-15), rebuilt the same database,
+netlist and GDS but was stopped before its sign-off run.
+
+Extra DRC rules
+---------------
+
+``signoff run signoff/karpathos_corr_extra_drc.toml --only drc`` on
+route-15's filled GDS, with ``patience = 8``, ran from 01:45 to 04:06. The
+longest deck, extra4, took 8,213 s. It gave::
+
+   PASS  drc          3 of 3 items passed, 8442 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL karpathos_corr_extra_drc (not signed off): 1 passed; not run: [every other check]
+
+Its deck item ran 862 KLayout rules, and every one of the nine report
+files holds no marker. Density runs in its own configuration (above).

@@ -12,22 +12,20 @@ about 31,000 cells with three asynchronous clocks.
 ## Status
 
 Release 2.2 is signed off at 150 MHz (`clk_core` at 6.6667 ns): commit
-f7cbc4d, run route-15, SIGNOFF PASS in its record and release runs (run
-records route-15 and release-2.2). It is release 2.1's function, clocks,
-footprint and pins on a new layout, with 11.5% less standard-cell power at
-full load and a repair of the status read (*Karpathos-CORR interface*,
-section "Where requests meet"). Its views differ from release 2.1's by
-more than 50 ps, so the chip must be timed again with them (*Karpathos-CORR
-integration notes*, section "Interface change in release 2.2").
-Sign-off's timing does not see the fill, so `make fill-timing`, the
+3c2aad7, run route-15. `make signoff` ran to its end from a clean clone of
+3c2aad7: it rebuilt release 2.2 from the RTL, and releases 1.2 and 1.3
+beside it, each equal to its checksums; sign-off gave SIGNOFF PASS; and
+every project check in it passed (run record release-2.2, run clean-15b).
+The release run at 3c2aad7 gave SIGNOFF PASS, and the kit's extra DRC
+rules gave no marker on the filled GDS. It is release 2.1's function,
+clocks, footprint and pins on a new layout, with 11.5% less standard-cell
+power at full load and a repair of the status read (*Karpathos-CORR
+interface*, section "Where requests meet"). Its views differ from release
+2.1's by more than 50 ps, so the chip must be timed again with them
+(*Karpathos-CORR integration notes*, section "Interface change in release
+2.2"). Sign-off's timing does not see the fill, so `make fill-timing`, the
 project's own check, stands in for it and times every endpoint with the
 fill. Earlier releases are in *Karpathos-CORR release notes*.
-
-The hand-off views are those that `make views` writes at d86ab39 or
-later: the views of f7cbc4d overstate the hold margin of `s_axis_tready`
-at the fast corner by 6.5 ps, which `make check-liberty` rejects. `make
-signoff` was not run to its end on main; its steps were run one by one on
-route-15 (run record release-2.2).
 
 ## Targets and results
 
@@ -52,7 +50,7 @@ changes a figure, the second figure is with the fill.
 | SRAM power | release 2.1's 47.85 mW | 47.85 mW (released window) |
 | static IR drop per rail | 3% | 0.103% (1.24 mV, VDD) |
 | density | the kit's rules | all pass but TM2.c, TopMetal2 being the chip's |
-| extra DRC rules | the kit's, once on the filled layout | not finished: 8 of 9 decks without a marker, the ninth still running at the time of writing |
+| extra DRC rules | the kit's, once on the filled layout | 862 rules, no marker (8,442 s) |
 | fill band | 0.42 um metal, 3.0 um TopMetal1, 1.1 um Activ | 10.08 um metal, 1.10 um Activ, 1.44 um GatPoly |
 | footprint | release 1.3's die, core and pins | unchanged (sign-off `frozen`) |
 | DRC and LVS | clean | clean with the fill |
@@ -66,36 +64,24 @@ changes a figure, the second figure is with the fill.
 | spare cells | every register within 225 um | 1,200 cells, farthest 201.2 um |
 | starting utilization | 53% +- 2 points | 52.68% |
 | reset race, three corners | pass | pass at typical, slow and fast |
-| rebuild from a clean clone | equal byte for byte | database, netlist and filled GDS equal (clone of 2d89b95); its `make signoff` stopped before sign-off |
-| hand-off Liberty | no arc more optimistic than sign-off | largest excess 2.3 ps (5 ps tolerance), both modes, views of d86ab39 |
+| rebuild from a clean clone | equal byte for byte | database, netlist and filled GDS equal; `make signoff` in a clone of 3c2aad7 passed |
+| hand-off Liberty | no arc more optimistic than sign-off | largest excess 2.3 ps (5 ps tolerance), both modes |
 | views against release 2.1 | within 50 ps, or an interface change | interface change: 1,330 arc tables and the `clk_core` reference arrivals moved |
 
 ## Open items
 
 Release 2.2:
 
-- The views of the release commit f7cbc4d folded each clock's mean driver
-  difference into the clock-to-output arcs, so the `s_axis_tready` hold
-  arcs at fast were 6.5 ps more optimistic than sign-off. The views of
-  d86ab39 take the launching registers' own difference and pass `make
-  check-liberty`. The database and sign-off are unchanged.
 - The views moved beyond 50 ps of release 2.1's (interface change). The
   chip's timing against the release 2.2 views has not been run here.
-- The kit's extra DRC rules (`signoff/karpathos_corr_extra_drc.toml`,
-  `--only drc`) have no result on route-15: eight of their nine decks ended
-  without a marker, and the ninth had not finished when the release was
-  written up. Release 2.1's GDS passed them.
-- Sign-off's control mutant 102 (`stage_data[1] == HOP_TARGET` stuck at 1
-  in `ring_node`, reaching `status_request`) survives the locked bench. No
-  test was added for it, and why the bench misses it was not traced.
+- Two of sign-off's control mutants survive the locked bench: 102
+  (`stage_data[1] == HOP_TARGET` stuck at 1 in `ring_node`, reaching
+  `status_request`) and 107 (`core_up & status_waiting & !status_again &
+  !status_request` stuck at 1 in `config_xfer`, reaching
+  `snapshot_arrived`). No test was added for either, and why the bench
+  misses them was not traced.
 - The block has 1,200 spare cells against release 2.1's 1,280; the spare
   step adds clusters only where a register is beyond reach.
-- The clean rebuild ran `make signoff` in a clone of 2d89b95, which has the
-  flow of f7cbc4d but neither its checksums nor its record. Its database,
-  netlist and filled GDS equal `eco/release-2.2.md5`, but the clone was
-  stopped while it rebuilt release 1.2, so no sign-off run was made there
-  and `make signoff` from a clean clone of the release commit was not run
-  to its end.
 - Within one OpenROAD session the resizer stopped on RSZ-0074 and EST-0104
   in the ECO's later rounds, so each closing round now runs in a session of
   its own. The state that causes it was not traced (run record route-15).
@@ -183,4 +169,6 @@ boxes in DRC and LVS. Sign-off has no pending item.
 
 The metal-only rehearsal of release 1.2 (`eco/rehearsal`, `make
 rehearsal`) is kept outside the build and CI. It was last run at e0d4805
-(run record rehearsal-1).
+(run record rehearsal-1). The probes `scripts/grt_probe.tcl` and
+`scripts/crossing_nets.tcl` (run record gap-1, at ff91c21) and
+`scripts/module_cells.py` (at b309d8c) are outside the build and CI too.
